@@ -1,0 +1,356 @@
+Interface of the parametric measurement engine
+==============================================
+
+The engine (top module ``pme``) measures one channel of the acquisition ASIC.
+It is fed eight samples a ``clk_core`` cycle, returns one result record for
+every segment marker it sees, streams its statistics on request and is
+configured over the register ring in ``clk_ring``. Everything that a user sees
+at the ports is defined here, closely enough to write a checking testbench
+from it. Numbers are exact unless marked otherwise.
+
+Ports
+-----
+
+South edge, listed west to east in the order the acquisition fabric fixes.
+
+================== ===== ======= ========= ===================================
+port               dir   width   clock     timing (``func``)
+================== ===== ======= ========= ===================================
+``sample_valid``   in    1       clk_core  input delay 380 ps
+``sample_first``   in    1       clk_core  input delay 380 ps
+``sample_data``    in    128     clk_core  input delay 380 ps, bit 0 westmost
+``result_valid``   out   1       clk_core  output delay 470 ps
+``result_last``    out   1       clk_core  output delay 470 ps
+``result_data``    out   64      clk_core  output delay 470 ps
+``result_ready``   in    1       clk_core  input delay 470 ps
+``readout_valid``  out   1       clk_core  output delay 470 ps
+``readout_last``   out   1       clk_core  output delay 470 ps
+``readout_data``   out   64      clk_core  output delay 470 ps
+``readout_ready``  in    1       clk_core  input delay 470 ps
+================== ===== ======= ========= ===================================
+
+North edge.
+
+================== ===== ======= ========= ===================================
+port               dir   width   clock     timing (``func``)
+================== ===== ======= ========= ===================================
+``clk_ring``       in    1                 50 MHz, asynchronous to clk_core
+``rst_ring_n``     in    1       async     active low
+``ring_in_valid``  in    1       clk_ring  input delay 8 ns
+``ring_in_data``   in    48      clk_ring  input delay 8 ns
+``ring_out_valid`` out   1       clk_ring  output delay 8 ns
+``ring_out_data``  out   48      clk_ring  output delay 8 ns
+``clk_core``       in    1                 1.0625 GHz (941 ps)
+``rst_core_n``     in    1       async     active low
+``scan_en``        in    1                 0 in functional use
+``test_mode``      in    1                 0 in functional use
+``scan_in``        in    8                 scan chain inputs
+``scan_out``       out   8                 scan chain outputs
+================== ===== ======= ========= ===================================
+
+All registers are clocked on the rising edge. ``scan_en`` and ``test_mode``
+are held at 0 in functional use. With ``test_mode`` at 1 the internal resets
+follow the reset pins directly, so that a tester controls them.
+
+Samples
+-------
+
+A transfer happens on every rising ``clk_core`` edge at which
+``sample_valid`` is 1. It carries one beat of eight samples. Lane ``i``
+(0 to 7) is ``sample_data[16*i+11:16*i]``, a 12-bit offset-binary code from 0
+to 4095. Bits ``[16*i+15:16*i+12]`` are ignored. There is no backpressure.
+
+A beat with ``sample_first`` at 1 is a *marker* and starts a segment. A
+segment is 256 beats, the marker included, so 2,048 samples. Sample ``n`` of a
+segment is lane ``n mod 8`` of beat ``n div 8``. ``sample_valid`` may fall
+inside a segment; beats are counted, not cycles. ``sample_first`` is ignored
+when ``sample_valid`` is 0, and beats with ``sample_valid`` at 1 that belong
+to no segment are ignored.
+
+Every marker gets the next 16-bit sequence number (0 after a core reset,
+wrapping) and exactly one result record. A segment is *dropped* when
+
+* its marker comes fewer than 96 cycles after the last beat, counted as
+  cycles with ``sample_valid`` at 0 between that beat and the marker
+  (flag ``GAP``); any beat counts, also one that belongs to no segment, and
+  after a core reset the count starts full;
+* a marker arrives before its segment has received 256 beats; the segment so
+  cut is dropped (flag ``SHORT``) and the new marker is then judged on its own;
+* its marker arrives while the histogram banks are still being cleared, after
+  a core reset or after a ``SHORT`` segment (flag ``NOT_READY``).
+
+The beats of a dropped segment are ignored. At the minimum spacing of 352
+cycles (256 beats and 96 idle cycles) no segment is dropped and every record
+is complete.
+
+Measurement
+-----------
+
+Codes, levels and hysteresis are compared in 12.4 fixed point: a code ``c``
+is the 16-bit value ``16*c``.
+
+Histogram and levels. Each sample adds one to bin ``c[11:4]`` (256 bins). The
+eight lanes' histograms are summed. The *base* bin is the bin of bins 0 to
+127 with the largest count and the *top* bin that of bins 128 to 255, ties
+going to the lower bin in both halves (so an empty upper half gives bin 128).
+A bin ``k`` stands for the level ``256*k + 128``. With ``T`` the top level,
+``B`` the base level and ``A = T - B``::
+
+    L10 = B + floor(A / 10)
+    L50 = B + floor(A / 2)
+    L90 = B + floor(9 * A / 10)
+
+all as 16-bit values.
+
+Crossings. For each of the three levels ``L`` the detector keeps a state, high
+or low, with the hysteresis ``H`` (register ``HYST``, in codes, so ``16*H`` in
+12.4). The state at sample 0 of each segment is high if ``16*s0 > L`` and low
+otherwise, and reports no crossing. At every later sample ``s``:
+
+* a low state turns high when ``16*s > L + 16*H`` (a rising crossing);
+* a high state turns low when ``16*s < L - 16*H`` (a falling crossing);
+* otherwise it holds.
+
+The sums are taken without wrapping (17-bit and signed), so ``L + 16*H`` above
+65,535 never lets a state rise, and ``L - 16*H`` below 0 never lets it fall.
+
+The state decides that a crossing happened; the latest *straddling pair* up
+to and including that sample decides where. A pair is two consecutive samples
+``a`` (sample ``j``) and ``b`` (sample ``j+1``) of the segment. A rising pair
+has ``16*a <= L < 16*b`` and a falling pair ``16*a >= L > 16*b``. A crossing's
+time is ``256*j + f`` in 1/256 of a sample, where::
+
+    rising:   f = floor(256 * (L - 16*a) / (16*b - 16*a))
+    falling:  f = floor(256 * (16*a - L) / (16*a - 16*b))
+
+so ``f`` lies in 0 to 255. Such a pair always exists within the segment when
+a state turns. Crossings are taken in the order of the samples at which the
+states turned. Within one sample, rising crossings come in the order L10, L50,
+L90 and falling crossings in the order L90, L50, L10 (one sample never turns
+one level up and another down). The record counts every crossing.
+
+Measurements. Six measurements are formed from the crossings of one segment
+in that order. Nothing is carried from one segment to the next. Each is a
+20-bit unsigned value, a time difference in 1/256 of a sample except the
+overshoot. The assembler keeps, for the segment, the times ``r10``, ``f90``,
+``r50`` and ``f50``, each with a valid bit that is 0 at the segment start.
+
+============ ===== =========================================================
+measurement  unit  formed
+============ ===== =========================================================
+rise         0     at an L90 rising crossing at ``t``, if ``r10`` is valid:
+                   ``t - r10``, and ``r10`` becomes invalid. An L10 rising
+                   crossing sets ``r10``, an L10 falling one clears its valid
+                   bit.
+fall         1     at an L10 falling crossing, if ``f90`` is valid:
+                   ``t - f90``, and ``f90`` becomes invalid. An L90 falling
+                   crossing sets ``f90``, an L90 rising one clears it.
+period       2     at an L50 rising crossing, if ``r50`` is valid:
+                   ``t - r50``. Every L50 rising crossing then sets ``r50``.
+pos. width   3     at an L50 falling crossing, if ``r50`` is valid:
+                   ``t - r50``. Every L50 falling crossing then sets ``f50``.
+neg. width   4     at an L50 rising crossing, if ``f50`` is valid:
+                   ``t - f50`` (taken before that crossing sets ``r50``).
+overshoot    5     at an L90 falling crossing: ``max(0, P - T)``, where
+                   ``P`` is the largest ``16*s`` over the samples from the one
+                   at which the L90 state turned high (sample 0 if it started
+                   high) to the one before it turned low.
+============ ===== =========================================================
+
+Statistics. Each unit keeps a count (48 bits), a sum (64 bits) and a sum of
+squares (96 bits) of its measurements, and their minimum and maximum (20 bits
+each). Each of the three accumulators saturates at its largest value and then
+sets its own sticky overflow bit. After a clear or a core reset the count,
+sums, maximum and overflow bits are 0 and the minimum is ``0xFFFFF``. The units
+accumulate over all segments until they are cleared.
+
+Schedule and overrun. A segment is written into one of two segment buffers
+and reread once its levels are known, at up to one beat a cycle. The reread
+of a segment must end before the marker of the segment after next is
+accepted, because that segment is written into the same buffer. If it has not
+ended, it stops there, the crossings not yet measured are lost, and the
+record carries ``OVERRUN``. No crossing is lost in any other way. At 352-cycle
+spacing a segment whose beats each hold at most six crossings never overruns
+with the delivered ``N_INTERP``.
+
+Configuration. The hysteresis in force for a segment is the value that the
+core held when the segment's marker was accepted, and the record states it. A
+``HYST`` write reaches the core within 12 ``clk_ring`` cycles of its response
+leaving the ring, so every segment whose marker comes later uses it.
+
+Result stream
+-------------
+
+A record is three 64-bit words, sent in order with ``result_last`` on the
+third. A word is transferred on a rising ``clk_core`` edge with
+``result_valid`` and ``result_ready`` both 1. ``result_valid`` stays 1 and the
+word stays unchanged until it is transferred. Records leave in the order in
+which segments end. A complete segment ends when its reread ends; a dropped
+segment ends when it is dropped, which can be before the record of the
+segment in front of it.
+
+==== ======== =============================================================
+word bits     content
+==== ======== =============================================================
+0    63:48    sequence number
+0    47:32    flags (below)
+0    31:16    top level ``T`` (0 in a dropped record)
+0    15:0     base level ``B`` (0 in a dropped record)
+1    63:48    L10 (0 in a dropped record)
+1    47:32    L50 (0 in a dropped record)
+1    31:16    L90 (0 in a dropped record)
+1    15:0     hysteresis in force, in codes, in bits 11:0
+2    63:48    crossings counted in the segment
+2    47:32    reread cycles: cycles from the marker's acceptance to the end
+              of the reread (0 in a dropped record)
+2    31:0     0
+==== ======== =============================================================
+
+The reread cycles let a testbench measure the reread's margin against its
+deadline, the acceptance of the marker two segments later.
+
+==== ============= =========================================================
+flag name          set when
+==== ============= =========================================================
+0    ``GAP``       dropped, marker too close to the previous beat
+1    ``SHORT``     dropped, cut short by a marker
+2    ``NOT_READY`` dropped, banks being cleared
+3    ``OVERRUN``   the reread reached its deadline
+4    ``LOST``      one or more records were lost before this one
+==== ============= =========================================================
+
+The result buffer holds four records. A record that finds no room for all
+three words is lost whole, counted in ``LOST_RECORDS`` and flagged ``LOST`` in
+the next record written. Backpressure is free otherwise: the stream may stall
+for any time.
+
+Readout stream
+--------------
+
+A ``START_READOUT`` command takes a snapshot of all six statistics units in
+one cycle and sends it as 30 words, five a unit in unit order, with
+``readout_last`` on the last. The handshake is the same as the result
+stream's. A snapshot never holds a measurement in one accumulator of a unit
+and not in another. Measurements that reach the units after the snapshot
+cycle count only in later snapshots.
+
+==== ======== =============================================================
+word bits     content
+==== ======== =============================================================
+0    63:60    unit number (0 rise, 1 fall, 2 period, 3 positive width,
+              4 negative width, 5 overshoot)
+0    59:51    0
+0    50:48    overflow bits: sum of squares, sum, count
+0    47:0     count
+1    63:0     sum
+2    63:0     sum of squares, bits 63:0
+3    63:32    0
+3    31:0     sum of squares, bits 95:64
+4    63:40    0
+4    39:20    maximum
+4    19:0     minimum
+==== ======== =============================================================
+
+Register ring
+-------------
+
+The ring passes one 48-bit frame a ``clk_ring`` cycle through one register in
+each node. This node registers ``ring_in_valid`` and ``ring_in_data`` and
+drives them, changed or not, onto ``ring_out_valid`` and ``ring_out_data``
+one cycle later. A cycle with ``ring_in_valid`` at 0 is passed on as a cycle
+with ``ring_out_valid`` at 0.
+
+======== ============================================================
+bits     field
+======== ============================================================
+47:46    operation: 0 empty, 1 read, 2 write, 3 response
+45:40    hop count
+39:32    register address
+31:0     data
+======== ============================================================
+
+* An empty frame or a response is passed on unchanged.
+* A read or write with a hop count above 0 is passed on with the hop count
+  one lower.
+* A read or write with a hop count of 0 is answered in the same pass: the
+  frame leaves as a response with hop count 0, the same address, and as data
+  the register's value (read) or the write status (write).
+
+Write status: 1 executed, 2 busy (nothing executed), 4 no writable register at
+that address or an unknown command (nothing executed). A read of an address
+with no register returns 0.
+
+==== ================= ====== =============================================
+addr register          access content
+==== ================= ====== =============================================
+0x00 ``ID``            R      ``0x504D4501``
+0x01 ``HYST``          RW     bits 11:0, hysteresis in codes; reset 16
+0x02 ``CMD``           RW     write 1 ``CLEAR_STATS`` or 2 ``START_READOUT``;
+                              reads the pending command (0 when none)
+0x03 ``STATUS``        R,W1C  bit 0 core ready, bit 1 command pending,
+                              bit 2 aborted (sticky; writing 1 clears it)
+0x04 ``SEGMENTS``      R      records written to the result buffer
+0x05 ``DROPS``         R      dropped segments
+0x06 ``OVERRUNS``      R      records with ``OVERRUN``
+0x07 ``LOST_RECORDS``  R      records lost to a full result buffer
+==== ================= ====== =============================================
+
+The four counters are 32 bits, kept in ``clk_core``, cleared by a core reset,
+and copied to the ring at least every 16 ``clk_ring`` cycles. A ring reset
+sets the copies to 0 until the next copy arrives.
+
+Commands. One command is in flight at a time. A write to ``CMD`` answers busy
+and executes nothing while a command is pending or while the ring's
+synchronized copy of the core's ready flag is 0 (core in reset or clearing its
+banks). Otherwise it answers executed and the command becomes pending. The
+core executes a pending command exactly once. ``START_READOUT`` waits until
+the readout stream has sent the previous snapshot's last word. A
+``CLEAR_STATS`` clears all six units at one cycle; measurements that reach
+them after it count. A pending command stops being pending when the core has
+taken it. If a core reset withdraws it first, it is not executed and
+``STATUS.aborted`` is set. After a core reset the core never executes a
+command that was sent before the reset.
+
+Resets
+------
+
+Each reset pin is synchronized in its own domain. ``rst_core_n`` and
+``rst_ring_n`` may be asserted at any time, with their clock running, for at
+least 4 cycles of their own clock. Edge ``k`` below is the ``k``-th rising
+edge of the clock after the reset pin rose.
+
+``clk_core`` alone. By the third rising edge after ``rst_core_n`` falls,
+``result_valid`` and ``readout_valid`` are 0, and they stay 0 until the reset
+has ended. A core reset clears the pipelines, the statistics, the counters,
+the sequence number and both output buffers, then clears the eight histogram
+banks. Sample port: beats at edges 1 to 3 are ignored, markers at edges 4 to
+71 are dropped with ``NOT_READY``, and a marker at edge 72 is the first that
+is accepted. The ring keeps running and keeps its registers; the core takes
+the configuration again from the next transfer across the crossing, which
+comes within 16 ``clk_ring`` cycles.
+
+``clk_ring`` alone. By the third rising edge after ``rst_ring_n`` falls,
+``ring_out_valid`` is 0, and it stays 0 until the reset has ended. The ring
+registers return to their reset values. Frames at edges 1 to 3 are not taken
+and leave nothing on ``ring_out``; a frame at edge 4 is the first that is
+taken. The core keeps measuring with the configuration it holds and takes the
+reset values from the next transfer across the crossing; a segment uses them
+from the first marker after that.
+
+Where requests meet
+-------------------
+
+* Readout against clear against measurement: commands are taken one at a
+  time, so a readout and a clear never meet. A snapshot or a clear acts at
+  one cycle, and a measurement belongs wholly before or wholly after it.
+  Which one is free.
+* Command against core reset: a command taken before the reset is executed or
+  not, as the reset's timing falls; one withdrawn sets ``aborted``; none is
+  executed after the reset.
+* Configuration write against marker: a segment uses the old or the new
+  hysteresis, as the crossing's timing falls; the record says which. After
+  the 12-cycle bound above it is the new one.
+* Result backpressure against a new record: a record that does not fit is
+  lost whole, counted and flagged in the next record.
+* Ring frame against ring reset: frames during the reset and at edges 1 to 3
+  are lost.
