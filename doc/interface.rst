@@ -12,6 +12,7 @@ Ports
 -----
 
 South edge, listed west to east in the order the acquisition fabric fixes.
+Within every bus bit 0 lies furthest west.
 
 ================== ===== ======= ========= ===================================
 port               dir   width   clock     timing (``func``)
@@ -79,7 +80,9 @@ wrapping) and exactly one result record. A segment is *dropped* when
 * its marker arrives while the histogram banks are still being cleared, after
   a core reset or after a ``SHORT`` segment (flag ``NOT_READY``).
 
-The beats of a dropped segment are ignored. At the minimum spacing of 352
+A record carries at most one of these flags. A marker that fails both the gap
+rule and the ready rule is flagged ``GAP``. The beats of a dropped segment are
+ignored. At the minimum spacing of 352
 cycles (256 beats and 96 idle cycles) no segment is dropped and every record
 is complete.
 
@@ -170,11 +173,13 @@ of a segment must end before the marker of the segment after next is
 accepted, because that segment is written into the same buffer. If it has not
 ended, it stops there, the crossings not yet measured are lost, and the
 record carries ``OVERRUN``. No crossing is lost in any other way. At 352-cycle
-spacing a segment whose beats each hold at most six crossings never overruns
-with the delivered ``N_INTERP``.
+spacing a segment with at most 1,024 crossings (a 12-sample period) never
+overruns with the delivered ``N_INTERP``.
 
 Configuration. The hysteresis in force for a segment is the value that the
-core held when the segment's marker was accepted, and the record states it. A
+core held when the segment's marker was accepted, and the record states it.
+After a core reset the core holds 16 until the next transfer across the
+crossing. A
 ``HYST`` write reaches the core within 12 ``clk_ring`` cycles of its response
 leaving the ring, so every segment whose marker comes later uses it.
 

@@ -1,0 +1,146 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in
+it, working concrete cases through it step by step. The table keeps the
+findings with their failing cases, the fix now in the design plan
+(``doc/plan.rst``) and the bench run or flow step that covers each. A later
+change of the architecture gets the same review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 7 34 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix in the plan
+     - Covered by
+   * - DR-1
+     - High
+     - With a hysteresis of 64 codes, L50 at code 2048 and the samples 1978,
+       2078 and 2178, the state turns at 2178, one sample after the signal
+       crossed L50. Interpolating the pair that turned the state gives
+       -0.30, which clamped to 0. Each edge slower than the hysteresis a
+       sample snapped to a whole sample.
+     - For each level and direction the detector carries the last pair that
+       straddles the level itself, lane to lane and beat to beat outside the
+       state loop, and interpolates that pair when the state turns.
+     - ``edge`` run (slow ramps below the hysteresis a sample, sines, zero
+       hysteresis, hysteresis above the amplitude), each fraction compared
+       with the model's
+   * - DR-2
+     - High
+     - A beat can hold up to 24 crossings (codes alternating between 0 and
+       4095), 12 from a full-swing 4-sample period and 8 on one level from
+       noise at zero hysteresis. The queue took six a cycle and the reread
+       stalled only by whole beats, so crossings were lost with no flag, the
+       assembler paired the wrong ones and a statistics unit could get two
+       measurements in one cycle.
+     - The detector holds such a beat and passes six crossings a cycle while
+       the reread stalls. Crossings are lost only at the deadline, with
+       ``OVERRUN``. The assembler stalls rather than give a unit two
+       measurements in a cycle.
+     - ``overload`` run with 2-, 4- and 8-sample periods and noise at zero
+       hysteresis, statistics equal to the model's
+   * - DR-3
+     - High
+     - A command written while the core was in reset was accepted by the
+       ring, acknowledged after the reset and not executed, with no trace.
+       Two commands in consecutive ring cycles merged into one handshake and
+       lost their order. A frame in the first ring cycle after
+       ``rst_ring_n`` rose fell into the internal reset and was swallowed.
+     - One command in flight. A command write is answered busy, executing
+       nothing, while a command is pending or while the synchronized core
+       ready flag is low. A withdrawn command sets ``STATUS.aborted``. The
+       interface specification states the release latency of each port.
+     - ``core_reset`` and ``ring_reset`` runs (busy during a core reset,
+       back-to-back commands, aborted command, an access at the first edge
+       each port accepts)
+   * - DR-4
+     - High
+     - Both modes held ``scan_en`` by case analysis (0 in ``func``, 1 in
+       ``shift``). Sign-off rejects an inserted enable held at one value in
+       all modes. The switch from shift to capture on about 8,000 enable pins
+       was not timed, and with SE held at 1 the timer passed no clock edge
+       through the ICGs, so gated registers got no hold repair in shift.
+     - ``shift`` holds only ``test_mode`` at 1. ``scan_en`` is a timed input
+       on the 10 ns clocks and drives the ICGs' SE. Equivalence holds
+       ``scan_en`` at 0 as an inserted port.
+     - ``signoff run --early`` and the whole sign-off run in both modes
+       (constrained, slack), scan shift simulation through each chain
+   * - DR-5
+     - High
+     - With the buffers in the middle of the bank row, the 12 um channel
+       left 8 um rows that the placement rules blocked, yet the reread logic
+       had to sit there. Sample pins of lanes 3 to 7 lay under the buffers,
+       40 um from their banks, and the result and readout registers had a
+       6 um strip under banks 4 to 7. The row needed 184 to 206 um in a
+       182 um core, and up to 7,000 hold buffers at macro inputs were
+       missing from the cell budget.
+     - Banks in lane order as four facing pairs over the sample pins in the
+       west. Buffers facing a 20 um channel in the east, where each 128-bit
+       bus ends, raised 28 um for the result and readout registers. Hold
+       buffers in the budget (core about 186 x 117 um). Taps in the narrow
+       rows placed by the floorplan script.
+     - First placement run (legality, taps, overflow, utilization against
+       52%) and the floorplan check script in CI (pin order and sides)
+   * - DR-6
+     - Medium
+     - Configuration applied at the next segment start landed inside the
+       previous segment's reread, since at 352-cycle spacing each marker
+       falls within it. A hysteresis change from 16 to 64 codes taking
+       effect at beat 7 of a reread split that segment between two settings.
+     - Configuration latched at each marker and carried with the segment's
+       levels to the detector, assembler and statistics.
+     - ``ring`` run writing ``HYST`` in a marker's cycle and in mid-reread,
+       compared with the model
+   * - DR-7
+     - Medium
+     - The squarer's pipeline put the sum of squares 3 to 4 cycles behind
+       count and sum, and the snapshot waited only for the one-cycle carry.
+       A readout inside a burst of 205-unit measurements read count n, sum
+       205n and sum of squares 205^2 (n - 1), a negative variance.
+     - Count, sum, minimum and maximum are updated in the same cycle as the
+       sum of squares, after the squarer. The snapshot waits for the carries.
+     - ``stats`` run with readouts landing inside measurement bursts, each
+       snapshot equal to the model's
+   * - DR-8
+     - Medium
+     - With ``N_INTERP`` = 2, a 12-sample period gives 1,024 crossings a
+       segment, and two interpolators finish 716 in the 358-cycle reread
+       window. About 300 crossings were lost in each segment of legal
+       traffic.
+     - ``N_INTERP`` is set between 3 and 6 (the accepted range is 2 to 6).
+       Three finish 1,074 in the window.
+     - ``workload`` run with a 12-sample period at 352-cycle spacing and the
+       final ``N_INTERP``, with no overrun
+   * - DR-9
+     - Medium
+     - The throughput figure was the bench's own marker spacing, which reads
+       352 whatever the design does.
+     - ``segment_interval`` is the mean spacing of result records and
+       ``reread_slack`` the least margin to the deadline. Both throughput
+       runs fail on a wrong, missing or dropped record or an overrun.
+     - ``workload`` and ``flat`` runs, with the goals on
+       ``bench_segment_interval`` and ``bench_flat_segment_interval``
+   * - DR-10
+     - Medium
+     - A 64-bit sum of squares of periods of 2^18 units wraps after 2^28
+       measurements, 89 s at one a segment. A 32-bit count of rise times at
+       a 12-sample period wraps in about 8 s. Both wrapped silently.
+     - Count 48 bits, sum 64 bits, sum of squares 96 bits, each saturating
+       with a sticky overflow bit in the readout.
+     - Unit bench of ``pme_stats`` with narrowed widths, since the top bench
+       cannot reach saturation in seconds
+   * - DR-11
+     - Medium
+     - The specification fixes the compare against in-flight bins in the
+       loop cycle, but the plan decoded it a cycle earlier, so its budget and
+       loop report covered a shorter path. With the compare (about 70 ps)
+       and hold buffers at the write pins (about 60 ps), the 587 ps from the
+       bank output leave about 450 ps.
+     - The compare stays in the loop cycle. The budget counts it and the hold
+       buffers, and the loop report covers the whole cycle.
+     - Per-lane merge loop report at placement and at sign-off, all eight
+       lanes positive

@@ -1,0 +1,243 @@
+Integration notes
+=================
+
+The parametric measurement engine (``pme``) is delivered as one flat ASAP7
+hard macro, one instance per input channel. Its core is planned at about
+186 x 117 um and will be fixed from the measured cells at RTL freeze. All
+wide interfaces are on the south edge, facing the acquisition fabric, and
+the ring, clocks and scan are on the north edge. The supplies are M7 straps,
+and the block uses nothing above M7.
+
+The behaviour at the ports is specified in "Interface of the parametric
+measurement engine" (``doc/interface.rst``). These notes cover what the chip
+needs to place, clock, power and test the block. Figures marked planned are
+not yet measured on a routed block.
+
+Pins
+----
+
+Pins on both edges are planned on M5.
+
+South edge, 264 pins, west to east in the order that the acquisition fabric's
+hardened tile fixes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 10 26
+
+   * - Position
+     - Pins
+     - Count
+     - Span (planned)
+   * - 1 to 130
+     - ``sample_valid``, ``sample_first``, then ``sample_data[0]`` to
+       ``[127]``, lane 0 (bits 0 to 15) to lane 7 (bits 112 to 127)
+     - 130
+     - Western 121 um, each lane below its histogram bank
+   * - 131 to 197
+     - ``result_valid``, ``result_last``, ``result_data[0]`` to ``[63]``,
+       ``result_ready``
+     - 67
+     - East part, below the segment buffers
+   * - 198 to 264
+     - ``readout_valid``, ``readout_last``, ``readout_data[0]`` to ``[63]``,
+       ``readout_ready``
+     - 67
+     - East part, below the segment buffers
+
+North edge, 120 pins, west to east:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 70 16
+
+   * - Position
+     - Pins
+     - Count
+   * - 1 to 2
+     - ``clk_ring``, ``rst_ring_n``
+     - 2
+   * - 3 to 51
+     - ``ring_in_valid``, ``ring_in_data[0]`` to ``[47]``
+     - 49
+   * - 52 to 100
+     - ``ring_out_valid``, ``ring_out_data[0]`` to ``[47]``
+     - 49
+   * - 101 to 104
+     - ``clk_core``, ``rst_core_n``, ``scan_en``, ``test_mode``
+     - 4
+   * - 105 to 120
+     - ``scan_in[0]`` to ``[7]``, ``scan_out[0]`` to ``[7]``
+     - 16
+
+The bits ``[16*i+15:16*i+12]`` of ``sample_data`` are ignored by the block but
+keep their pins, so that each lane occupies 16 positions.
+
+Port timing
+-----------
+
+All registers are clocked on the rising edge. In functional use the port
+budgets are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 14 10 16 16
+
+   * - Ports
+     - Clock
+     - Dir
+     - Max delay
+     - Min delay
+   * - ``sample_valid``, ``sample_first``, ``sample_data``
+     - ``clk_core``
+     - in
+     - 380 ps
+     - 0
+   * - ``result_valid``, ``result_last``, ``result_data``
+     - ``clk_core``
+     - out
+     - 470 ps
+     - 0
+   * - ``result_ready``
+     - ``clk_core``
+     - in
+     - 470 ps
+     - 0
+   * - ``readout_valid``, ``readout_last``, ``readout_data``
+     - ``clk_core``
+     - out
+     - 470 ps
+     - 0
+   * - ``readout_ready``
+     - ``clk_core``
+     - in
+     - 470 ps
+     - 0
+   * - ``ring_in_valid``, ``ring_in_data``
+     - ``clk_ring``
+     - in
+     - 8 ns
+     - 0
+   * - ``ring_out_valid``, ``ring_out_data``
+     - ``clk_ring``
+     - out
+     - 8 ns
+     - 0
+
+The delays are counted from the mean arrival of the clock at the block's port
+registers, not from the clock pin. Those registers are clocked within 30 ps of
+that mean and stand within a few micrometers of their pins. The block's
+Liberty view carries the clock insertion delay from the ``clk_core`` pin,
+and the chip's clock tree must balance against it. An input budget of 380 ps
+leaves the block about 500 ps from the sample pin to its register, and an
+output budget of 470 ps leaves about 360 ps from the last register to the pin.
+
+The scan inputs and outputs carry 200 ps against the clock of their chain.
+In shift mode, at 10 ns, ``scan_en`` and the reset pins are timed inputs with
+2 ns of input delay. Both figures are those of the present constraints.
+
+Clocks
+------
+
+=============== ============ ============ ===========================================
+Clock           Functional   Shift        Delivered as
+=============== ============ ============ ===========================================
+``clk_core``    941 ps       10 ns        The 8.5 GHz sample clock divided by eight
+                (1.0625 GHz)              in the chip, at the block boundary
+``clk_ring``    20 ns        10 ns        The register ring's clock, asynchronous to
+                (50 MHz)                  ``clk_core``
+=============== ============ ============ ===========================================
+
+The block contains no divider and defines ``clk_core`` on its port. The
+deserializer that drives the sample bus must launch from the same divided
+clock, or a known phase of it, for the 380 ps budget to hold. Clock
+uncertainty inside the block is budgeted at 30 ps for setup and 8 ps for
+hold, and the chip's jitter and skew at the boundary must fit within it. The
+crossings between the two clocks are inside the block, and the two clocks may
+have any phase relation. ``clk_ring`` must not run faster than 50 MHz.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_ring_n`` are active low and asynchronous at the pin.
+Each is synchronized inside the block in the domain of its clock, and the
+chip need not align it with that clock. Each must be held low for at least 4 cycles
+of its clock, with that clock running. Either reset may be applied alone at
+any time. The effect of each, the cycle by which the outputs are quiet and
+the first edge at which each port accepts a transfer again are stated in the
+Resets section of the interface specification. Those latencies count edges
+after the pin rises. A rise that falls within the setup window of the first
+synchronizer flop can be seen one edge later. No port accepts a transfer
+while the logic behind it is in reset, and ``result_valid`` and
+``readout_valid`` stay low during a core reset.
+
+With ``test_mode`` at 1 the internal resets follow the reset pins directly, so
+that a tester controls them.
+
+Scan
+----
+
+The block has eight scan chains, with every flop on a chain.
+
+======== ============ ==================== ==========================
+Chain    Clock        Pins                 Length (planned)
+======== ============ ==================== ==========================
+0 to 6   ``clk_core`` ``scan_in[6:0]``,     About 1,100 flops each
+                      ``scan_out[6:0]``
+7        ``clk_ring`` ``scan_in[7]``,       A few hundred flops
+                      ``scan_out[7]``
+======== ============ ==================== ==========================
+
+* ``test_mode`` is 1 throughout test and 0 in functional use.
+* ``scan_en`` at 1 shifts and at 0 captures. It is a timed input in shift
+  mode, at 100 MHz on both clocks, so the tester may switch it between cycles.
+* In functional use ``scan_en`` and ``test_mode`` must be tied or driven to 0.
+* No chain crosses a clock domain, and the chains need no lockup latch at
+  the block boundary.
+
+The final chain lengths are reported with the netlist.
+
+Power
+-----
+
+================= ===============================================================
+Item              Plan
+================= ===============================================================
+Supply nets       ``VDD`` and ``VSS``
+Block pins        M7 straps over the whole core, where the chip grid lands
+Chip grid         M8 and M9 above the block, left to the chip
+Inside the block  M1 and M2 rails, M5 and M6 straps, with M5 straps over the
+                  macros reaching their M4 supply pins
+Static IR drop    At most 2% of the supply on each rail, from the M7 pins
+Macro power       1.5 mW for each of the 8 banks and 4 mW for each of the 2
+                  buffers (20 mW), added to the workload's power
+================= ===============================================================
+
+The block's 2% is measured from its M7 pins. Static drops add through the
+hierarchy, so the drop of the chip grid on M8 and M9 down to those pins comes
+on top and must fit in the chip's budget beside the block's share. The
+workload's power is not measured yet, and the M7 strap pitch will be stated in
+the LEF view.
+
+Hand-off views
+--------------
+
+``make views`` builds the hand-off views from the routed database into
+``build/views/``. None of them is committed.
+
+=========== =========================== ================================================
+View        File (planned)              Content
+=========== =========================== ================================================
+GDS         ``pme.gds``                 Layout merged with the macros and cells
+LEF         ``pme.lef``                 Abstract with signal pins on M5, supply pins on
+                                        M7 and obstructions up to M7
+Liberty     ``pme_ss.lib``,             Timing model of the routed block at SS (setup)
+            ``pme_ff.lib``              and FF (hold)
+Netlist     ``pme.v``                   Final routed netlist with scan
+SPEF        ``pme.spef``                Extracted parasitics of the routed block
+SDC         ``pme_func.sdc``,           Constraints of the two modes
+            ``pme_shift.sdc``
+=========== =========================== ================================================
+
+The SRAM macros have typical-only Liberty, so arcs of the Liberty views that
+pass through them are estimates.

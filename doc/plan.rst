@@ -1,0 +1,614 @@
+Design plan of the parametric measurement engine
+================================================
+
+The parametric measurement engine (``pme``) measures one input channel of the
+8.5 GS/s acquisition ASIC, which carries four of them. It takes eight 12-bit
+samples a ``clk_core`` cycle in segments of 2,048 samples and builds a
+histogram of each segment. From the histogram it finds the top and base levels
+and the 10, 50 and 90% levels between them. It then rereads the segment, finds
+and interpolates the crossings of those three levels, and pairs the crossings
+into six measurements (rise time, fall time, period, positive width, negative
+width and overshoot). A statistics unit for each measurement keeps the count,
+sum, sum of squares, minimum and maximum.
+
+The block is hardened as one flat ASAP7 macro at 1.0625 GHz (941 ps). It holds
+about 50,000 placed cells, eight fakeregfile_64x64 histogram banks and two
+fakeram_256x128 segment buffers. What is seen at the ports and registers is
+specified in "Interface of the parametric measurement engine"
+(``doc/interface.rst``), and the ports of each unit in "Units and their
+connections" (``doc/units.rst``). This plan says how the block is built and
+why, and does not repeat the rules given there.
+
+Data flow
+---------
+
+``clk_core`` is the sample clock divided by eight. One beat of the sample bus
+carries eight samples, and a segment is 256 beats. The first pass writes
+each beat into a segment buffer and merges its eight samples into the eight
+histogram banks. The second pass rereads the buffer once the levels are known.
+
+::
+
+  sample pins -> pme_capture -+-> pme_hist_lane x 8 (one bank each) -> pme_level
+                              +-> pme_seg_store (buffer A or B)
+
+  pme_seg_store (reread) -> pme_cross -> pme_cross_queue -> pme_interp x N_INTERP
+    -> pme_assemble -> pme_stats x 6 -> pme_readout -> readout pins
+
+  pme_capture, pme_seg_store, pme_assemble -> pme_result -> result pins
+
+  ring pins <-> pme_ring, pme_regs (clk_ring) <-> bundles <-> core configuration
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 66
+
+   * - Unit
+     - Instances
+     - Work
+   * - ``pme_capture``
+     - 1
+     - Input registers, segment framing (beat count, gap check, drop rules),
+       sequence number, and the beat stream to the lanes and buffers
+   * - ``pme_hist_lane``
+     - 8
+     - Merge of one sample a cycle into the lane's bank, with forwarding of
+       bins still in flight, and the scan and clear port
+   * - ``pme_level``
+     - 1
+     - Scan of all eight banks in step, lane sum per bin, the two modes and
+       the three levels, and the clear after a reset or a cut segment
+   * - ``pme_seg_store``
+     - 1
+     - Ping-pong control of the two buffers, reread at up to one beat a cycle,
+       stall and deadline
+   * - ``pme_cross``
+     - 1
+     - Comparators, hysteresis state for each level, straddling pairs,
+       crossing extraction and the running maximum for overshoot
+   * - ``pme_cross_queue``
+     - 1
+     - Descriptor FIFO in time order, up to six written and ``N_INTERP`` read
+       a cycle
+   * - ``pme_interp``
+     - ``N_INTERP``
+     - Pipelined truncating divider, one quotient bit a stage, one crossing a
+       cycle
+   * - ``pme_assemble``
+     - 1
+     - Pairing of crossings into the six measurements, in time order
+   * - ``pme_stats``
+     - 6
+     - Count (48 bits), sum (64 bits) and sum of squares (96 bits), each
+       saturating with a sticky overflow bit, plus minimum and maximum
+   * - ``pme_result``, ``pme_readout``
+     - 1 each
+     - Record formatting and output FIFOs of the two streams
+   * - ``pme_command``
+     - 1
+     - Execution of ``CLEAR_STATS`` and ``START_READOUT`` in ``clk_core``
+   * - ``pme_ring``, ``pme_regs``
+     - 1 each
+     - Ring node and register file in ``clk_ring``
+   * - ``pme_bundle_tx``, ``pme_bundle_rx``
+     - 2 each
+     - Four-phase handshake of the configuration and status bundles
+   * - ``pme_reset_sync``
+     - 2
+     - Reset synchronizer and distribution register, one a domain
+   * - ``pme_hist_bank``, ``pme_seg_buffer``, ``pme_clock_gate``, ``pme_sync``
+     - wrappers
+     - The only places where macros, ICG cells and synchronizer flops are
+       instantiated
+
+Segment schedule
+----------------
+
+The schedule below counts cycles from the first beat of segment N at the
+minimum spacing of 352 cycles (256 beats and 96 idle cycles). Segment N uses
+buffer X, and N+1 uses buffer Y.
+
+================= ================================================================
+Cycles            Work
+================= ================================================================
+0 to 255          Beats written to buffer X and merged into the banks
+up to 260         Last bank write (merge latency at most 5 cycles, 4 planned)
+about 261 to 330  Scan of the 64 words of all banks, each word cleared behind the
+                  read, both modes found
+about 330 to 345  Level arithmetic, sequential over a few cycles
+about 345 to 600  Reread of buffer X at one beat a cycle, with crossings,
+                  interpolation, assembly and statistics behind it
+352 to 607        Segment N+1 written to buffer Y and merged into the cleared banks
+about 613 to 697  Levels of N+1 found
+704               Segment N+2 starts writing buffer X, which is the deadline of
+                  the reread of N
+================= ================================================================
+
+The scan and clear end about 20 cycles before N+1 starts merging, which is
+what the 96 idle cycles are for. An unstalled reread ends near cycle 600,
+which leaves about 100 spare cycles before its deadline. The
+crossing queue spends them as stalls when a beat brings more crossings than
+the interpolators take. If the reread of N has not ended when the marker of
+N+2 is accepted, it stops there, the remaining crossings are dropped and the
+record of N carries ``OVERRUN``. No crossing is lost in any other way.
+
+Levels are double-buffered, because the levels of N+1 can be ready (about
+cycle 697) while a stalled reread of N still runs. The configuration is latched
+at each accepted marker and travels with that segment's levels to the detector,
+assembler and statistics. A change applied at the marker itself would split
+the previous segment's reread between two settings, because at the minimum
+spacing each marker falls inside that reread.
+
+Interpolator count
+------------------
+
+Each signal period brings six crossings (three levels, two edges). The reread
+window of a segment is about 358 cycles (345 to 703), and each interpolator
+finishes one crossing a cycle. ``N_INTERP`` is planned at 4 and will be set
+between 3 and 6 after trial synthesis. The accepted range is 2 to 6, but two
+interpolators overrun on legal traffic.
+
+========== ============================ ===================================
+N_INTERP   Crossings in 358 cycles      Shortest period kept up with
+========== ============================ ===================================
+2          716                          about 17 samples
+3          1,074                        about 11.4 samples
+4          1,432                        about 8.6 samples
+5          1,790                        about 6.9 samples
+6          2,148                        about 5.7 samples
+========== ============================ ===================================
+
+A 12-sample period gives 2,048 / 12 x 6 = 1,024 crossings a segment (four a
+beat). Two interpolators finish 716 of them, and three finish 1,074. An
+8-sample period, with six crossings in each beat, gives 1,536 and needs five.
+Queue depth and the interpolator latency shift these figures by a few cycles.
+
+A beat can bring far more than six crossings. Alternating codes 0 and 4095
+give 24 (three levels on eight pairs), and noise at zero hysteresis gives up to
+eight on one level. The detector holds such a beat and passes its crossings to
+the queue six a cycle while the reread stalls. Crossings are then lost only
+at the deadline. The assembler takes crossings in time order and stalls for a
+cycle rather than give one statistics unit two measurements in a cycle.
+
+Hard loops
+----------
+
+Four loops cannot be pipelined away and set the cycle time of their units.
+
+Merge loop (one a lane)
+    The bank word holds four 16-bit bins and is addressed by ``bin[7:2]``.
+    The read is issued a cycle ahead and its data arrive in the loop cycle.
+    In that cycle the lane compares the bin with the bins whose writes have
+    not reached the bank yet, selects the newest count, adds one and drives
+    the masked write (16 of the 64 bits). The specification fixes the compare
+    in this cycle and limits the merge latency to 5 cycles, so the loop
+    cannot be split. A run on one bin takes the forward path every cycle. We
+    do not rely on a read and a write of the same word at one edge. The
+    project's bank model returns X in the written bits in that case, to make
+    a missing forward fail the bench.
+
+Hysteresis state (one a level)
+    Each lane's comparisons against the level and against the level plus and
+    minus the hysteresis are registered a cycle earlier. The loop is then the
+    state through eight lanes (a prefix of set, clear and hold) and back to
+    its register. Where the crossing lies is decided outside the loop. For
+    each level and direction the detector carries the last pair that
+    straddles the level itself (sample index and both samples) lane to lane
+    and beat to beat, and hands that pair to an interpolator when the state
+    turns. The fraction is then always 0 to 255 without clamping.
+
+Assembler state
+    The valid bits and stored times of ``r10``, ``f90``, ``r50`` and ``f50``
+    are updated across the ``N_INTERP`` crossings of a cycle in order. The
+    subtractions that form measurements are registered after the loop.
+
+Accumulators
+    Each accumulator is split into 32-bit slices with registered carries.
+    The squarer is pipelined over three or four stages, because a single 8 by
+    8 multiplier with the kit's stock adder mapping already misses an 800 ps
+    clock by about 160 ps. Count, sum, minimum and maximum are updated in the
+    same cycle as the sum of squares, after the squarer. A readout snapshot is taken only
+    once the carries have settled, so no snapshot holds a measurement in one
+    accumulator and not in another.
+
+Timing budget
+-------------
+
+At SS with 5% OCV a scan flop costs about 80 ps from clock to output and
+30 ps of setup, and the clock uncertainty is 30 ps. A bank gives read data
+240 ps after its clock (218 ps in its typical view plus the 10% derate) and
+needs 55 ps of setup. These two bank figures rest on a typical-only view and
+are estimates, and so are the figures derived from them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 44 12 14
+
+   * - Path
+     - Derivation (ps)
+     - Before derate
+     - After 5% OCV (/ 1.05)
+   * - Ordinary stage, flop to flop
+     - 941 - 30 uncertainty - 80 clock to output - 30 setup
+     - 801
+     - 763
+   * - Merge loop from bank output (estimate)
+     - 941 - 30 uncertainty - 240 bank read - 55 bank setup
+     - 616
+     - 587
+   * - Select, increment and write mux (estimate)
+     - 587 - 70 compare - 60 hold buffers
+     -
+     - 457
+   * - Sample pin to first register
+     - 941 - 380 input delay - 30 uncertainty - 30 setup
+     - 501
+     - 477
+   * - Last register to output pin
+     - 941 - 470 output delay - 30 uncertainty - 80 clock to output
+     - 361
+     - 344
+
+We plan about 760 ps of logic and wire for an ordinary stage and about 450 ps
+for the select, increment and write mux of the merge loop. We count the
+compare in series with the bank read, which is pessimistic when the bin
+registers settle early. The hold buffers at the bank's write pins are counted
+because each macro input needs about 50 ps of hold at all corners. The port
+registers of the sample, result and readout streams must stand within a few
+micrometers of their pins.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 30 14 22
+
+   * - Macro
+     - Count
+     - Use
+     - Clocks
+     - Notes
+   * - fakeregfile_64x64 (8.36 x 28 um)
+     - 8
+     - One lane's histogram, 256 bins of 16 bits, four bins a word, bit mask
+       per field
+     - ``rclk`` and ``wclk`` on ``clk_core``
+     - The kit's model has the wrong ports, and the project provides a
+       corrected one
+   * - fakeram_256x128 (16.72 x 84 um)
+     - 2
+     - One segment each, 256 words of eight samples
+     - ``clk`` on ``clk_core``
+     - Single port. A buffer is written or reread in a cycle, not both
+
+Both macros have typical-only Liberty. Timing through them carries a 10%
+derate and is an estimate. All their pins lie on the left edge, on M4.
+
+We give each lane its own bank instead of one histogram store with eight read
+and eight write ports. The area of a multi-port register file grows with the
+square of its port count and its access time with each added port
+("Architectural Tradeoff Analysis of Partitioned VLIWs", Section 3). Splitting
+it into files of one read and one write port saves area, power and access time
+without losing bandwidth, as long as no two accesses of one cycle need the same
+file ("Register File Partitioning with Constraint Programming", Sections I and
+II). The histogram meets that condition trivially, since lane i only ever
+touches bank i. The cost is the sum across the eight lanes during the scan.
+
+Clocks, resets and crossings
+----------------------------
+
+=============== ========== ========== ======================================
+Clock           ``func``   ``shift``  Source
+=============== ========== ========== ======================================
+``clk_core``    941 ps     10 ns      Port ``clk_core``, the sample clock
+                                      divided by eight outside the block
+``clk_ring``    20 ns      10 ns      Port ``clk_ring``, asynchronous to
+                                      ``clk_core``
+=============== ========== ========== ======================================
+
+Setup uncertainty is 30 ps and hold uncertainty 8 ps in both modes. Setup is
+signed off at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV.
+
+Registers use a synchronous active-high reset ``rst``, because the ASAP7 scan
+flops have no asynchronous reset. Each reset pin goes through
+``pme_reset_sync`` in its domain (a two-flop ``pme_sync`` and a
+distribution register). With ``test_mode`` at 1 the internal reset follows
+the pin for the tester. The release latency of each port, and what a
+reset of one domain alone does, are given in the Resets section of the
+interface specification. The bench checks each at the first edge the port
+may accept.
+
+Two bundles cross between the domains, each with a four-phase request and
+acknowledge that restarts as soon as it completes:
+
+* ring to core, the configuration (``HYST``) and the pending command,
+  qualified by the synchronized request
+* core to ring, the four counters, the core ready flag and the command taken
+  flag, sent the same way
+
+Only the request and acknowledge pass through ``pme_sync``. The bundle data
+are held stable while the request is up, and the receiving side samples them
+once the synchronized request arrives. The core latches the configuration at
+each accepted marker. One command is in flight at a time, and the ring answers
+a command write with busy while a command is pending or while its synchronized
+copy of the core ready flag is low. A pending command that a core reset
+withdraws sets ``STATUS.aborted``. After a core reset the core acknowledges a
+handshake already in flight without acting on it, so a command is executed at
+most once and never lost without a trace.
+
+Timing constraints
+------------------
+
+Constraints are written per mode, each arranged by clock and then by
+interface.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Item
+     - ``func``
+     - ``shift``
+   * - Clocks
+     - ``clk_core`` 941 ps, ``clk_ring`` 20 ns
+     - Both at 10 ns
+   * - Case analysis
+     - ``scan_en`` = 0, ``test_mode`` = 0
+     - ``test_mode`` = 1 only
+   * - ``scan_en``
+     - Held by case analysis
+     - Timed input on the 10 ns clocks, which times the switch between shift
+       and capture
+   * - Sample inputs
+     - 380 ps from the mean clock arrival
+     - Same delays on the 10 ns clocks
+   * - Result and readout ports
+     - 470 ps, outputs and the ready inputs
+     - Same delays on the 10 ns clocks
+   * - Ring ports
+     - 8 ns in and out
+     - Same delays on the 10 ns clocks
+   * - Crossings
+     - ``set_max_delay`` of one core period without clock latency, with
+       ``set_false_path -hold``
+     - Same
+   * - Reset pins
+     - Bounded in the same way as the crossings
+     - Timed inputs on the 10 ns clocks, because ``test_mode`` routes them
+       straight to the registers
+
+There are no other exceptions and no multicycle paths. The level arithmetic
+runs sequentially over a few cycles instead. Each exception carries a comment
+with its reason in the constraint file.
+
+Scan and clock gating
+---------------------
+
+Every flop is a scan flop. Flops are swapped to scan flops after the floorplan
+and stitched by location after the first global placement.
+
+======== ============ ============================================
+Chain    Clock        Planned contents
+======== ============ ============================================
+0 to 6   ``clk_core`` About 1,100 flops each
+7        ``clk_ring`` The ring node, register file and ring side of
+                      the bundles, a few hundred flops
+======== ============ ============================================
+
+No chain crosses a domain, so no lockup latch is needed. No chain ends on the
+first stage of a synchronizer. ``scan_en`` is distributed by a buffer tree.
+
+Clock gates are ICG cells behind ``pme_clock_gate``, with SE on ``scan_en``,
+on each register bank that has a common enable: the input pipeline, the
+segment buffer data, the interpolators, the assembler, the statistics units
+and the register file.
+
+Floorplan
+---------
+
+The outline is sized from the planned cell count and will be set from the
+measured cells at RTL freeze. Utilization counts cells and macros over the
+core.
+
+=============================== ============ ============== ==========
+Item                            Count        Area each      um2
+=============================== ============ ============== ==========
+Scan flops                      8,000        0.36 um2       2,880
+Other cells                     42,000       0.075 um2 avg  3,150
+Hold buffers at macro inputs    up to 7,000                 500
+Histogram banks                 8            234 um2        1,873
+Segment buffers                 2            1,404 um2      2,809
+Total                                                       11,212
+=============================== ============ ============== ==========
+
+The 1,412 macro inputs need about 50 ps of hold each at all corners, which
+takes up to five buffers an input after the clock tree. These buffers are
+among the 50,000 placed cells, and we carry their area as a separate line as
+well, which leaves about 500 um2 of margin if the gate average already covers
+them. At 52% the core needs 11,212 / 0.52 = 21,560 um2. At 1.6 to 1 that is
+about 186 x 117 um (21,762 um2, 51.5%).
+
+The segment buffers are 84 um tall, nearly three quarters of the core height,
+so they cannot stand above the bank row. The banks follow the sample pins in
+the west and the buffers stand in the east.
+
+* The banks stand in lane order as four facing pairs (lanes 0 and 1, 2 and
+  3, 4 and 5, 6 and 7), about 8 um above the south edge. The even lane's bank
+  is mirrored (pins east) and the odd lane's is as drawn (pins west). Both
+  face a 12 um gap that holds the two merge loops and the hold buffers at
+  their pins. A pair is 8.36 + 12 + 8.36 = 28.7 um wide, and four pairs with
+  2 um between them span 4 x 28.7 + 3 x 2 = 121 um.
+* The sample pins span the same 121 um of the south edge in lane order, with
+  each lane's pins below its bank. The input registers and bin pipelines
+  sit in the 8 um of rows between the pins and the banks.
+* Buffer A (mirrored, pins east) and buffer B (as drawn, pins west) stand in
+  the east and face a channel of about 20 um. Together they are
+  16.72 + 20 + 16.72 = 53.4 um wide. The channel holds the write registers, the reread mux and
+  registers and the crossing detector, and all 128-bit buses end inside it.
+  Only the write bus (in) and the crossing descriptors (out) pass its south
+  mouth.
+* The buffers are raised 28 um off the south edge. Their tops stand at
+  28 + 84 = 112 um, within the 117 um height. The rows below them hold the
+  result and readout registers and FIFOs, over their pins in the east of the
+  south edge.
+* Above the bank row, from west to east, stand the level finder near the
+  middle of the row, then the statistics units, assembler, interpolators and
+  queue toward the channel's mouth.
+* The ring node and register file sit along the north edge near their pins.
+
+The bank row and the buffers take 121 + 53.4 = 174.4 um of the 186 um width,
+and the rest goes to halos and the gap between them. Macros get halos of about
+2 um and stand on the track grid. The rows between facing banks are 8 um wide
+once the halos are taken off, narrower than the stock tap insertion serves.
+The floorplan script places their taps. The placement check must show each
+cell within 30 um of a tap.
+
+Pin plan
+--------
+
+All wide interfaces are on the south edge in the order that the acquisition
+fabric's hardened tile fixes. Ring, clocks and scan are on the north edge.
+
+========= ============================================================ =======
+Edge      Order, west to east                                          Pins
+========= ============================================================ =======
+South     ``sample_valid``, ``sample_first``, ``sample_data`` bit 0 to   264
+          127 (lane 0 to 7), then the 67 result pins, then the 67
+          readout pins
+North     ``clk_ring``, ``rst_ring_n``, ring inputs (49), ring outputs   120
+          (49), ``clk_core``, ``rst_core_n``, ``scan_en``,
+          ``test_mode``, ``scan_in`` (8), ``scan_out`` (8)
+========= ============================================================ =======
+
+The 130 sample pins share 121 um (about 0.9 um a pin), and the 134 result and
+readout pins share the east part of the edge below the buffers. The
+integration notes (``doc/integration.rst``) give the full order and layers.
+
+Power grid
+----------
+
+* M1 and M2 carry the cell rails.
+* M5 and M6 carry the straps. M5 straps over the macros reach their M4 supply
+  pins.
+* M7 carries straps that are the block's supply pins, where the chip grid on
+  M8 and M9 lands.
+* Nothing above M7 is used, for signals or supplies.
+
+Static IR drop must stay within 2% of the supply on each rail, at the power
+of the workload run with 1.5 mW added for each bank and 4 mW for each segment
+buffer (20 mW in all). The block is one level of the chip's hierarchy, and
+the drops of the levels add up. The drop of the chip grid on M8 and M9 comes
+on top of the block's 2%, and the chip's budget must hold room for both.
+
+Verification
+------------
+
+The specification and a Python model come before the RTL. The self-checking
+SystemVerilog bench is written from the specification by an author other than
+the RTL's, and checks each record and snapshot against the model. Its ten
+runs must take under 40 s together, and sign-off runs them in Verilator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 50 34
+
+   * - Run
+     - Stimulus
+     - Shows
+   * - ``workload``
+     - Back-to-back segments of mixed waveforms at 352-cycle spacing,
+       including a 12-sample period
+     - ``FIGURE segment_interval``, ``FIGURE reread_slack``, and the
+       activity for power
+   * - ``flat``
+     - Every lane on one bin for whole segments
+     - ``FIGURE flat_segment_interval``, the merge forward path in each cycle
+   * - ``edge``
+     - Slow ramps with a slope below the hysteresis, sines, zero hysteresis
+       and hysteresis above the amplitude
+     - Fractions equal to the model's
+   * - ``overload``
+     - Periods of 2, 4 and 8 samples, noise at zero hysteresis
+     - Crossings lost only at the deadline, always with ``OVERRUN``
+   * - ``framing``
+     - ``GAP``, ``SHORT`` and ``NOT_READY`` cases, ``sample_valid`` gaps
+       inside segments
+     - Drop records and counters
+   * - ``backpressure``
+     - Stalls on ``result_ready`` and ``readout_ready``, a full result buffer
+     - ``LOST`` records and ``LOST_RECORDS``
+   * - ``ring``
+     - All registers, ``HYST`` written in a marker's cycle and in
+       mid-reread, back-to-back commands
+     - Configuration per segment as the model has it
+   * - ``stats``
+     - Readouts and clears landing inside measurement bursts
+     - Snapshots equal to the model's
+   * - ``core_reset``
+     - ``clk_core`` reset alone in mid-traffic, a command during the reset
+     - Quiet outputs, busy answer, ``aborted``, first accepted marker
+   * - ``ring_reset``
+     - ``clk_ring`` reset alone in mid-traffic
+     - Quiet ring output, defaults, first accepted frame
+
+``segment_interval`` is the mean spacing in cycles between consecutive result
+records over the run, and must not exceed 352 in the workload and flat runs.
+``reread_slack`` is the fewest cycles by which any reread ended before its
+deadline. Both throughput runs fail on any wrong, missing or dropped record and
+on any overrun flag.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - What it shows
+   * - Unit bench of ``pme_stats``
+     - Saturation and sticky overflow, with narrowed widths, which the top
+       bench cannot reach in seconds
+   * - Mutants and coverage
+     - The sign-off bars on the RTL, coverage from RTL freeze on
+   * - Equivalence
+     - The last netlist of the CI flow equal to the RTL, with ``scan_en``
+       held at 0
+   * - Scan shift simulation
+     - A pattern shifted through each of the eight chains of the netlist
+   * - Four-state simulation
+     - No control output unknown after reset
+   * - Merge loop report
+     - Worst setup slack of each lane's loop cycle at SS with OCV, and the
+       SLVT share (at most 25% of cells)
+   * - Floorplan check
+     - Utilization, keep-outs, pin sides and order, macro orientation,
+       chains and routing layers of the placed design
+   * - Early sign-off
+     - Constraints and taps in both modes at each landing
+       (``signoff run --early``)
+   * - Full sign-off
+     - The block rebuilt from a clean checkout and the whole run in both
+       modes, outside CI
+
+Hand-off views
+--------------
+
+The Makefile builds GDS, LEF, Liberty, the final netlist, SPEF and the
+constraints from the routed database. The integration notes list them.
+
+Status
+------
+
+RTL not frozen. The following points stand open against the interface
+specification and the unit ports:
+
+* The interface promises no overrun at 352-cycle spacing for beats of up to
+  six crossings each. Six in each beat gives 1,536 crossings, which needs
+  ``N_INTERP`` of 5 or more (four finish about 1,432 in the window).
+* In the crossing descriptor, the end token's count in ``desc[15:0]``
+  overlaps the kind field ``desc[1:0]``.
+* The hysteresis that the core holds between a core reset and the next
+  configuration transfer is not stated.
+* Whether a dropped record may carry more than one of ``GAP``, ``SHORT`` and
+  ``NOT_READY`` is not stated.
+* The bit order along the edge is fixed only for ``sample_data``. The pin plan
+  puts bit 0 of ``result_data`` and ``readout_data`` west as well.
