@@ -78,7 +78,9 @@ wrapping) and exactly one result record. A segment is *dropped* when
 * a marker arrives before its segment has received 256 beats; the segment so
   cut is dropped (flag ``SHORT``) and the new marker is then judged on its own;
 * its marker arrives while the histogram banks are still being cleared, after
-  a core reset or after a ``SHORT`` segment (flag ``NOT_READY``).
+  a core reset or after a ``SHORT`` segment (flag ``NOT_READY``). The clear
+  after a ``SHORT`` segment ends at most 72 cycles after the marker that cut
+  it.
 
 A record carries at most one of these flags. A marker that fails both the gap
 rule and the ready rule is flagged ``GAP``. The beats of a dropped segment are
@@ -114,7 +116,7 @@ otherwise, and reports no crossing. At every later sample ``s``:
 * a high state turns low when ``16*s < L - 16*H`` (a falling crossing);
 * otherwise it holds.
 
-The sums are taken without wrapping (17-bit and signed), so ``L + 16*H`` above
+The sums are taken without wrapping (18-bit and signed), so ``L + 16*H`` above
 65,535 never lets a state rise, and ``L - 16*H`` below 0 never lets it fall.
 
 The state decides that a crossing happened; the latest *straddling pair* up
@@ -162,8 +164,9 @@ overshoot    5     at an L90 falling crossing: ``max(0, P - T)``, where
 
 Statistics. Each unit keeps a count (48 bits), a sum (64 bits) and a sum of
 squares (96 bits) of its measurements, and their minimum and maximum (20 bits
-each). Each of the three accumulators saturates at its largest value and then
-sets its own sticky overflow bit. After a clear or a core reset the count,
+each). Each of the three accumulators saturates at its largest value. An
+addition whose true result exceeds that value sets the accumulator's own
+sticky overflow bit; a result that lands exactly on it does not. After a clear or a core reset the count,
 sums, maximum and overflow bits are 0 and the minimum is ``0xFFFFF``. The units
 accumulate over all segments until they are cleared.
 

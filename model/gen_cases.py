@@ -1,0 +1,282 @@
+import argparse
+import math
+import os
+import sys
+from dataclasses import dataclass
+from typing import Callable
+
+from model.pme_model import (
+    L10, L50, L90, OVERSHOOT, SAMPLES_PER_SEGMENT,
+    SegmentResult, measure_segment, readout_words, samples_to_beats,
+)
+
+DEFAULT_FOLDER = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases", "edge")
+MAX_CROSSINGS_PER_BEAT = 6
+
+
+@dataclass
+class Case:
+    name: str
+    hyst: int
+    summary: str
+    samples: list[int]
+    check: Callable[[SegmentResult], bool]
+
+
+# WAVEFORMS
+
+def clamp(code: float) -> int:
+    return max(0, min(4095, int(round(code))))
+
+
+def triangle(low: int, high: int, slope: float, start: int = 0) -> list[int]:
+    span = high - low
+    period = 2 * span / slope
+    samples = []
+    for n in range(SAMPLES_PER_SEGMENT):
+        phase = ((n + start) % period) * slope
+        samples.append(clamp(low + (phase if phase <= span else 2 * span - phase)))
+    return samples
+
+
+def sine(offset: float, amplitude: float, period: float, phase: float = 0.0, dither: int = 0) -> list[int]:
+    noise = Noise(1 + int(offset) + int(amplitude))
+    return [clamp(offset + amplitude * math.sin(2 * math.pi * n / period + phase) + noise.next(dither))
+            for n in range(SAMPLES_PER_SEGMENT)]
+
+
+class Noise:
+    # Own linear congruential generator, so that the files do not depend on the library's random module.
+    def __init__(self, seed: int) -> None:
+        self.state = seed & 0xFFFFFFFF
+
+    def next(self, spread: int) -> int:
+        self.state = (1664525 * self.state + 1013904223) & 0xFFFFFFFF
+        return (self.state >> 16) % (2 * spread + 1) - spread if spread else 0
+
+
+def with_noise(samples: list[int], spread: int, seed: int) -> list[int]:
+    noise = Noise(seed)
+    return [clamp(code + noise.next(spread)) for code in samples]
+
+
+def repeat(pattern: list[int]) -> list[int]:
+    return (pattern * (SAMPLES_PER_SEGMENT // len(pattern) + 1))[:SAMPLES_PER_SEGMENT]
+
+
+def square(low: int, high: int, width: int) -> list[int]:
+    return repeat([low] * width + [high] * width)
+
+
+def edges(low: int, high: int, rising: list[list[int]], falling: list[list[int]], plateau: int) -> list[int]:
+    samples = []
+    index = 0
+    while len(samples) < SAMPLES_PER_SEGMENT:
+        samples += [low] * plateau + rising[index % len(rising)]
+        samples += [high] * plateau + falling[index % len(falling)]
+        index += 1
+    return samples[:SAMPLES_PER_SEGMENT]
+
+
+# CHECKS THAT A CASE HOLDS WHAT IT CLAIMS
+
+def fractions(result: SegmentResult, level: int, rising: bool) -> set[int]:
+    return {c.fraction for c in result.crossings if c.level == level and c.rising == rising}
+
+
+def turns_late(result: SegmentResult) -> bool:
+    return any(c.turn > c.index + 1 for c in result.crossings)
+
+
+def lands_on_levels(result: SegmentResult) -> bool:
+    targets = result.levels.by_index()
+    on_level = [c for c in result.crossings if 16 * c.a == targets[c.level]]
+    return {(c.level, c.rising) for c in on_level} == {(i, r) for i in (L10, L50, L90) for r in (True, False)}
+
+
+def reaches(value: int, directions: tuple[bool, ...] = (True, False)) -> Callable[[SegmentResult], bool]:
+    def check(result: SegmentResult) -> bool:
+        return all(value in fractions(result, i, r) for i in (L10, L50, L90) for r in directions)
+    return check
+
+
+def unwrapped_sums(result: SegmentResult) -> bool:
+    band = 16 * result.hyst
+    levels = result.levels.by_index()
+    return (any(level + band > 65535 for level in levels)
+            and any(level - band < 0 for level in levels)
+            and len(result.crossings) > 0)
+
+
+def dr1_pair(result: SegmentResult) -> bool:
+    return any(c.level == L50 and (c.a, c.b, c.fraction) == (1978, 2078, 179) and c.turn == c.index + 2
+               for c in result.crossings) and result.levels.l50 == 32768
+
+
+def has_overshoot(result: SegmentResult) -> bool:
+    return any(unit == OVERSHOOT and value > 0 for unit, value in result.measurements)
+
+
+def measures_all(result: SegmentResult) -> bool:
+    return {unit for unit, _ in result.measurements} == set(range(6))
+
+
+def no_crossings(result: SegmentResult) -> bool:
+    return result.crossings == []
+
+
+# SEGMENTS
+
+def cases() -> list[Case]:
+    # square wave between bins 20 and 220: L10, L50 and L90 are 16 * (648, 1928, 3208)
+    low, high = 328, 3528
+    on_level_rising = [[648], [1928], [3208], [648, 1928, 3208]]
+    on_level_falling = [[3208], [1928], [648], [3208, 1928, 648]]
+    near_rising = [[649], [1929], [3209]]
+    near_falling = [[3207], [1927], [647]]
+    dr1_ramp_up = [78 + 100 * k for k in range(40)]
+
+    return [
+        Case("slow_triangle", 64, "triangle of 5 codes a sample, below the hysteresis",
+             triangle(500, 3500, 5, start=300), lambda r: turns_late(r) and measures_all(r)),
+        Case("slow_trapezoid", 100, "trapezoid with ramps of 5 codes a sample, below the hysteresis",
+             edges(500, 3500, [[500 + 5 * k for k in range(1, 600)]], [[3500 - 5 * k for k in range(1, 600)]], 120),
+             lambda r: turns_late(r) and measures_all(r)),
+        Case("unit_ramp", 16, "ramp of one code a sample, tied modes, every level hit exactly",
+             [1000 + n for n in range(SAMPLES_PER_SEGMENT)], lambda r: turns_late(r) and reaches(0, (True,))(r)),
+        Case("falling_ramp", 32, "falling ramp of 1.75 codes a sample",
+             [clamp(3600 - 1.75 * n) for n in range(SAMPLES_PER_SEGMENT)], turns_late),
+        Case("noisy_triangle", 8, "triangle of 3 codes a sample with noise of 2 codes",
+             with_noise(triangle(700, 3300, 3), 2, 7), turns_late),
+        Case("sine_full", 16, "sine, offset 2048, amplitude 2000, period 64.7",
+             sine(2048, 2000, 64.7), measures_all),
+        Case("sine_low", 8, "sine, offset 1700, amplitude 600, period 200.3",
+             sine(1700, 600, 200.3, 0.4), measures_all),
+        Case("sine_upper_half", 32, "sine in the upper half alone (base bin 0), offset 3000, amplitude 900, period 23.3",
+             sine(3000, 900, 23.3, 1.1), lambda r: r.levels.base == 128 and len(r.crossings) > 0),
+        Case("sine_small", 4, "sine, offset 2048, amplitude 40, period 150",
+             sine(2048, 40, 150, 2.0), measures_all),
+        Case("sine_bottom", 16, "sine clipped at code 0, offset 1500, amplitude 1600, period 97",
+             sine(1500, 1600, 97, 0.7), measures_all),
+        Case("sine_top", 24, "sine clipped at code 4095, offset 2600, amplitude 1600, period 41",
+             sine(2600, 1600, 41, 2.9), measures_all),
+        Case("zero_hyst_dither", 0, "H = 0, sine of period 300 with noise of one code",
+             sine(2048, 1500, 300, 0.2, dither=1), lambda r: len(r.crossings) > 6 * 2048 // 300),
+        Case("zero_hyst_sine", 0, "H = 0, clean sine, offset 1500, amplitude 1000, period 77.7",
+             sine(1500, 1000, 77.7, 0.5), measures_all),
+        Case("hyst_above_amplitude", 200, "H = 200 above a sine of amplitude 100",
+             sine(2048, 100, 90, 0.3), no_crossings),
+        Case("hyst_beyond_range", 3000, "H = 3000 on a full swing, L + 16H above 65535 and L - 16H below 0",
+             square(8, 4088, 64), unwrapped_sums),
+        Case("hyst_max", 4095, "H = 4095, no state can turn",
+             square(8, 4088, 32), no_crossings),
+        Case("on_level_steps", 16, "steps of one sample landing exactly on L10, L50 and L90",
+             edges(low, high, on_level_rising, on_level_falling, 28), lands_on_levels),
+        Case("fraction_255", 16, "one sample just past each level, f = 255 rising and falling",
+             edges(low, high, near_rising, near_falling, 28), reaches(255)),
+        Case("dr1_ramp", 64, "ramp in steps of 100 codes through 1978, 2078, 2178 with H = 64",
+             edges(8, 4088, [dr1_ramp_up], [dr1_ramp_up[::-1]], 150), dr1_pair),
+        Case("flat_low", 16, "constant code 2000, empty upper half",
+             [2000] * SAMPLES_PER_SEGMENT, no_crossings),
+        Case("flat_high", 16, "constant code 3000, empty lower half",
+             [3000] * SAMPLES_PER_SEGMENT, no_crossings),
+        Case("square_16", 16, "square wave of period 16 between codes 1000 and 3000",
+             square(1000, 3000, 8), measures_all),
+        Case("ringing_step", 16, "steps with ringing after each edge",
+             edges(800, 3200, [[3600, 2950, 3380, 3090]], [[400, 1050, 620, 910]], 60),
+             lambda r: has_overshoot(r) and measures_all(r)),
+    ]
+
+
+# FILES
+
+def crossings_per_beat(result: SegmentResult) -> int:
+    counts = [0] * (SAMPLES_PER_SEGMENT // 8)
+    for crossing in result.crossings:
+        counts[crossing.turn // 8] += 1
+    return max(counts)
+
+
+def render() -> dict[str, str]:
+    samples_lines, config_lines, expect_lines = [], [], []
+    rows = []
+    for number, case in enumerate(cases()):
+        assert len(case.samples) == SAMPLES_PER_SEGMENT, case.name
+        result = measure_segment(case.samples, case.hyst)
+        if not case.check(result):
+            raise AssertionError(f"segment {number} ({case.name}) does not hold what it claims")
+        busiest = crossings_per_beat(result)
+        if busiest > MAX_CROSSINGS_PER_BEAT:
+            raise AssertionError(f"segment {number} ({case.name}) has {busiest} crossings in one beat")
+
+        samples_lines += [f"{beat:032x}" for beat in samples_to_beats(case.samples)]
+        config_lines.append(f"{0x8000 | case.hyst:04x}")
+        expect_lines += [f"{word:016x}" for word in result.record() + readout_words(result.statistics())]
+        rows.append((number, case.name, case.hyst, len(result.crossings), case.summary))
+    config_lines.append("0000")
+
+    return {
+        "samples.hex": "\n".join(samples_lines) + "\n",
+        "config.hex": "\n".join(config_lines) + "\n",
+        "expect.hex": "\n".join(expect_lines) + "\n",
+        "README.rst": readme(rows),
+    }
+
+
+def readme(rows: list[tuple[int, str, int, int, str]]) -> str:
+    widths = [7, max(len(r[1]) for r in rows), 4, 9, max(len(r[4]) for r in rows)]
+    rule = " ".join("=" * w for w in widths)
+    header = ("segment", "name", "H", "crossings", "waveform")
+    lines = [
+        "Crossing and interpolation edge cases",
+        "=====================================",
+        "",
+        "Every file in this folder is generated by ``model/gen_cases.py`` from the",
+        "reference model and must not be edited by hand. To regenerate them, run",
+        "``python3 -m model.gen_cases`` from the repository root, and",
+        "``python3 -m model.gen_cases --check`` to compare them with the model.",
+        "",
+        "``samples.hex`` holds 256 beats a segment (lane 0 in bits 15:0),",
+        "``config.hex`` one word a segment (bit 15 set, hysteresis in bits 11:0) and a",
+        "closing ``0000``, and ``expect.hex`` 33 words a segment: the three record words",
+        "with the sequence number and reread cycles at 0, then the 30 readout words of",
+        "the statistics of that segment alone. No beat holds more than six crossings.",
+        "",
+        rule,
+        " ".join(h.ljust(w) for h, w in zip(header, widths)).rstrip(),
+        rule,
+    ]
+    for row in rows:
+        lines.append(" ".join(str(v).ljust(w) for v, w in zip(row, widths)).rstrip())
+    lines.append(rule)
+    return "\n".join(lines) + "\n"
+
+
+def main(argv: list[str] | None = None) -> int:
+    parser = argparse.ArgumentParser(prog="python3 -m model.gen_cases",
+                                     description="Write the edge-case segments and their expected words.")
+    parser.add_argument("--out", default=DEFAULT_FOLDER, help="target folder (default tests/cases/edge)")
+    parser.add_argument("--check", action="store_true", help="compare the folder with the model and write nothing")
+    args = parser.parse_args(argv)
+
+    files = render()
+    if args.check:
+        stale = []
+        for name, text in files.items():
+            path = os.path.join(args.out, name)
+            if not os.path.exists(path) or open(path).read() != text:
+                stale.append(name)
+        for name in stale:
+            print(f"gen_cases: {os.path.join(args.out, name)} differs from the model", file=sys.stderr)
+        return 1 if stale else 0
+
+    os.makedirs(args.out, exist_ok=True)
+    for name, text in files.items():
+        with open(os.path.join(args.out, name), "w") as handle:
+            handle.write(text)
+    print(f"gen_cases: {len(files['config.hex'].split()) - 1} segments written to {args.out}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
