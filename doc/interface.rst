@@ -174,8 +174,9 @@ Schedule and overrun. A segment is written into one of two segment buffers
 and reread once its levels are known, at up to one beat a cycle. The reread
 of a segment must end before the marker of the segment after next is
 accepted, because that segment is written into the same buffer. If it has not
-ended, it stops there, the crossings not yet measured are lost, and the
-record carries ``OVERRUN``. No crossing is lost in any other way. At 352-cycle
+ended by then, it stops one cycle after that acceptance, before the new
+segment's first beat reaches the buffer. The crossings not yet measured are
+lost and the record carries ``OVERRUN``. No crossing is lost in any other way. At 352-cycle
 spacing a segment with at most 1,024 crossings (a 12-sample period) never
 overruns with the delivered ``N_INTERP``.
 
@@ -208,9 +209,10 @@ word bits     content
 1    47:32    L50 (0 in a dropped record)
 1    31:16    L90 (0 in a dropped record)
 1    15:0     hysteresis in force, in codes, in bits 11:0
-2    63:48    crossings counted in the segment
+2    63:48    crossings counted in the segment (0 in a dropped record)
 2    47:32    reread cycles: cycles from the marker's acceptance to the end
-              of the reread (0 in a dropped record)
+              of the reread, or to the cycle at which it stopped at its
+              deadline (0 in a dropped record)
 2    31:0     0
 ==== ======== =============================================================
 

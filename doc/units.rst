@@ -33,8 +33,9 @@ Crossing descriptor (``desc``, 72 bits), in the queue and the interpolators::
     desc[55:40]  the level L (12.4)
     desc[71:56]  overshoot max(0, P - T) for an L90 falling crossing, else 0
 
-For an end token, ``desc[15:0]`` holds the segment's crossing count and
-``desc[16]`` is 1 when the reread stopped at its deadline. Every other bit is 0.
+For an end token, ``desc[71:56]`` holds the segment's crossing count and
+``desc[16]`` is 1 when the reread stopped at its deadline. Every other bit but
+the kind is 0.
 
 Interpolated crossing (``xing``, 56 bits), out of ``pme_interp``::
 
@@ -128,14 +129,17 @@ Units
 
 ``pme_interp``
     in: ``in_valid``, ``in_desc[71:0]``; out: ``out_valid``,
-    ``out_xing[55:0]``, a fixed number of cycles later (``LATENCY``
+    ``out_xing[55:0]``, a fixed 9 cycles later (``LATENCY``, a local
     parameter), one a cycle, never stalled.
 
 ``pme_assemble`` (``N_INTERP``)
-    in: ``N_INTERP`` interpolator outputs a cycle, in order from index 0.
+    in: ``xing_valid[N_INTERP-1:0]`` and ``xing[N_INTERP]``, the interpolator
+    outputs of a cycle, in order from index 0.
     out: ``space`` (the queue may issue), ``meas_valid[5:0]``,
     ``meas_value[6][19:0]``, at most one a unit a cycle; ``end_valid`` (pulse),
-    ``end_count[15:0]``, ``end_overrun``.
+    ``end_count[15:0]``, ``end_overrun``. The queue issues only groups in which
+    no two crossings can feed one unit, so the assembler takes every group
+    whole and needs no buffer.
 
 ``pme_stats`` (six instances; parameters ``VALUE_W`` = 20, ``COUNT_W`` = 48,
 ``SUM_W`` = 64, ``SQ_W`` = 96)
@@ -149,9 +153,12 @@ Units
     registers hold until the next ``snap_valid``.
 
 ``pme_command``
-    in: ``cmd_valid`` (pulse from the configuration crossing),
-    ``cmd[1:0]``, ``readout_busy``; out: ``cmd_taken`` (pulse),
-    ``stats_clear``, ``stats_snap`` (pulses), ``readout_start``.
+    in: ``cmd_valid`` (pulse from the command crossing), ``cmd[1:0]``,
+    ``readout_busy``, ``banks_ready``; out: ``cmd_taken`` (pulse),
+    ``stats_clear``, ``stats_snap`` (pulses), ``readout_start``,
+    ``core_ready``. Commands cross in a handshake of their own, apart from
+    ``HYST``, so that a readout waiting on a stalled stream never holds up the
+    configuration.
 
 ``pme_readout``
     in: ``readout_start``, the six units' snapshot outputs;
