@@ -1,0 +1,21 @@
+THREADS ?= 8
+
+# COMMANDS
+PNR = laypnr -no_init -no_splash -threads $(THREADS) -exit
+SYNTH = gatesyn
+SIM = poppy sim
+EQUIV = eqcheck
+
+# STEPS
+# $(call SYNTHESIZE,folder,constraints,sources)
+SYNTHESIZE = $(SYNTH) --run-record $(1)/run.json tools/synth.tcl $(1) $(THREADS) $(2) $(3) > $(1)/synth.log 2>&1 \
+	|| { tail -20 $(1)/synth.log; exit 1; }; $(call CHECK_LOG,$(1)/synth.log)
+
+# $(call PROVE,netlist,stages,folder,sources)
+PROVE = SYNTH="$(SYNTH)" EQUIV="$(EQUIV)" tools/equiv.sh $(1) $(2) $(3) $(THREADS) $(4)
+
+# $(call SIMULATE,top,sources)
+SIMULATE = $(SIM) --threads 1 --build-threads $(THREADS) --top $(1) $(2)
+
+# $(call CHECK_LOG,logs)
+CHECK_LOG = tools/check_log $(1)
