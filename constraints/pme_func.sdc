@@ -1,0 +1,17 @@
+# CLOCKS
+create_clock -name clk_core -period 941 [get_ports clk_core]
+create_clock -name clk_ring -period 20000 [get_ports clk_ring]
+
+# MODE
+# Scan enable is held off in functional use, so the scan muxes and the clock gates' test pins pass no data.
+set_case_analysis 0 [get_ports scan_en]
+# Test mode is held off in functional use, so the resets pass through their synchronizers.
+set_case_analysis 0 [get_ports test_mode]
+
+source [file join [file dirname [info script]] pme_common.sdc]
+
+# RESETS
+# The reset pins are asynchronous and reach only the first stage of their own synchronizer. One core period bounds the wire to it.
+set_max_delay 941 -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}]
+# The synchronizer resolves whatever edge arrives, so no hold check applies to the reset pins.
+set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
