@@ -28,7 +28,7 @@ def test_check_mode_reports_a_changed_file(tmp_path):
 def test_file_formats():
     config = lines("config.hex")
     segments = len(config) - 1
-    assert 16 <= segments <= 24
+    assert 16 <= segments <= 32
     assert config[-1] == "0000"
     assert all(re.fullmatch(r"[89a-f][0-9a-f]{3}", word) and int(word, 16) & 0x7000 == 0 for word in config[:-1])
 

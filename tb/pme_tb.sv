@@ -1573,6 +1573,24 @@ module pme_tb;
     join
     wait_records(3000);
     readout_exact("readout after the ring reset");
+
+    // TEST MODE
+    // With test_mode at 1 both resets follow their pins, so with the pins high
+    // the core must measure and the ring must answer as in functional use.
+    @(negedge clk_core);
+    test_mode = 1;
+    begin
+      pme_ref_segment segment;
+      segment = new();
+      marker_sine(segment, 14);
+      send_segment(segment, 96, 0);
+    end
+    wait_records(3000);
+    reg_read(ADDR_STATUS, value);
+    expect_value(value, 32'h1, "STATUS in test mode");
+    readout_exact("readout in test mode");
+    @(negedge clk_core);
+    test_mode = 0;
     end_run(0);
   endtask
 
