@@ -1,0 +1,79 @@
+# PLATFORM
+set site_name asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_R
+
+# OUTLINE
+set core_utilization 0.52
+set core_aspect 1.6
+set die_margin 2.16                       ;# pin ring, four row pairs
+set hold_buffer_master BUFx2_ASAP7_75t_R
+set hold_buffers_per_macro_input 5
+set clock_buffer_master BUFx12f_ASAP7_75t_R
+set clock_sinks_per_buffer 16
+
+# MACROS
+set bank_master fakeregfile_64x64
+set bank_count 8
+set bank_offset_south 8.0
+set bank_offset_west 0.0
+set bank_pair_gap 12.0                    ;# merge loops of both lanes and their hold buffers
+set bank_pair_spacing 2.0
+set buffer_master fakeram_256x128
+set buffer_count 2
+set buffer_channel 20.0
+set buffer_offset_south 28.0
+set buffer_offset_east 0.0
+set macro_halo 2.16                       ;# eight rows, forty sites
+set macro_grid_x 0.432                    ;# site and M5 track pitch in step
+set macro_grid_y 2.16                     ;# rows and M4 tracks in step
+set mouth_depth 6.0
+
+# TAPS
+set tap_distance 25.0
+set tap_reach 30.0
+
+# PINS
+set pin_layer M5
+set pin_track_pitch 0.048
+set pin_track_offset 0.012
+set pin_min_spacing 0.192
+set north_pin_pitch 0.768
+
+# POWER GRID
+set rail_width 0.018
+set rail_pitch 0.54
+set m5_strap_width 0.12
+set m5_strap_pitch 5.4
+set m6_strap_width 0.288
+set m6_strap_pitch 5.4
+set m7_strap_width 0.544
+set m7_strap_pitch 10.8
+set macro_strap_width 0.12
+set macro_strap_pitch 2.4
+set macro_grid_halo 1.0                    ;# core straps reach the rails at the row halo edge
+set m6_m7_cut_pitch 0.08                  ;# V6 cuts at the default 34 nm break the 45 nm spacing rule
+
+# ROUTING
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_layer M4
+
+# PLACEMENT
+set place_density 0.60
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ*}
+set setup_slack_margin 0.0
+
+# SCAN
+set scan_flop_pattern {^DFFHQNx([0-9])_ASAP7_75t_(R|L|SL)$}
+set scan_twin_format {SDFHx%s_ASAP7_75t_%s}
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_core_clock clk_core
+set scan_core_chains 7
+set scan_ring_clock clk_ring
+set scan_band_height 8.64
+set sync_first_stage meta                  ;# first-stage register of pme_sync
+
+# LIMITS
+set slvt_share_max 0.25

@@ -1,0 +1,527 @@
+import argparse
+import bisect
+import json
+import os
+import re
+import sys
+
+import odb
+
+# TARGETS
+UTILIZATION = 0.52
+# The outline is sized with room for the hold buffers and the clock tree (about 2.5 points),
+# which come after placement, and repair moves the figure by about a point either way.
+UTILIZATION_TOLERANCE = 0.03
+ASPECT = 1.6
+# Whole rows and sites move the aspect ratio by well under half a percent.
+ASPECT_TOLERANCE = 0.01
+HALO_RANGE = (1.5, 3.0)
+BANK_GAP = (12.0, 0.5)
+BANK_PAIR_SPACING = (2.0, 0.5)
+BANK_SOUTH = (8.0, 1.2)
+BANK_SPAN = (121.0, 2.0)
+BUFFER_CHANNEL = (20.0, 0.5)
+BUFFER_SOUTH = (28.0, 1.2)
+TOP_LAYER = 7
+SLVT_SHARE = 0.25
+TAP_REACH = 30.0
+CORE_CHAINS = 7
+SCAN_ENABLE_FANOUT = 64
+
+SOUTH_PINS = (
+    ["sample_valid", "sample_first"]
+    + [f"sample_data[{bit}]" for bit in range(128)]
+    + ["result_valid", "result_last"]
+    + [f"result_data[{bit}]" for bit in range(64)]
+    + ["result_ready", "readout_valid", "readout_last"]
+    + [f"readout_data[{bit}]" for bit in range(64)]
+    + ["readout_ready"]
+)
+NORTH_PINS = (
+    ["clk_ring", "rst_ring_n", "ring_in_valid"]
+    + [f"ring_in_data[{bit}]" for bit in range(48)]
+    + ["ring_out_valid"]
+    + [f"ring_out_data[{bit}]" for bit in range(48)]
+    + ["clk_core", "rst_core_n", "scan_en", "test_mode"]
+    + [f"scan_in[{bit}]" for bit in range(8)]
+    + [f"scan_out[{bit}]" for bit in range(8)]
+)
+
+PASS_THROUGH = re.compile(r"^(BUF|INV|HB|CKINV)")
+FLOP = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC)")
+
+
+class Report:
+    def __init__(self):
+        self.failed = 0
+        self.items = 0
+
+    def item(self, ok, name, text):
+        self.items += 1
+        if not ok:
+            self.failed += 1
+        print(f"{'PASS' if ok else 'FAIL'} {name}: {text}")
+
+
+def read_settings(path):
+    settings = {}
+    line_pattern = re.compile(r"^set\s+(\w+)\s+(\{[^}]*\}|\S+)\s*(;#.*)?$")
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            line = line.strip()
+            if not line or line.startswith("#"):
+                continue
+            match = line_pattern.match(line)
+            if not match:
+                raise SystemExit(f"{path}:{number}: cannot read '{line}'")
+            value = match.group(2)
+            settings[match.group(1)] = value[1:-1] if value.startswith("{") else value
+    return settings
+
+
+def natural_key(name):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def overlap(a, b):
+    return a.xMin() < b.xMax() and b.xMin() < a.xMax() and a.yMin() < b.yMax() and b.yMin() < a.yMax()
+
+
+def within(value, target):
+    centre, tolerance = target
+    return abs(value - centre) <= tolerance
+
+
+class Layout:
+    def __init__(self, def_path, settings):
+        lef_dir = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
+        self.db = odb.dbDatabase.create()
+        lefs = ["asap7_tech_1x_201209.lef"] + [f"asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("R", "L", "SL")]
+        lefs += [settings["bank_master"] + ".lef", settings["buffer_master"] + ".lef"]
+        for lef in lefs:
+            odb.read_lef(self.db, os.path.join(lef_dir, lef))
+        chip = odb.read_def(self.db.getTech(), def_path)
+        if chip is None:
+            raise SystemExit(f"cannot read {def_path}")
+        self.block = chip.getBlock()
+        self.dbu = self.block.getDbUnitsPerMicron()
+        self.insts = list(self.block.getInsts())
+        self.macros = [inst for inst in self.insts if inst.getMaster().isBlock()]
+        self.cells = [inst for inst in self.insts if not inst.getMaster().isBlock()]
+        self.taps = [inst for inst in self.cells if inst.getMaster().getType() == "CORE_WELLTAP"]
+        self.flops = [inst for inst in self.cells if FLOP.match(inst.getMaster().getName())]
+        self.sources = {}
+
+    def um(self, value):
+        return value / self.dbu
+
+    def macros_of(self, master):
+        found = [inst for inst in self.macros if inst.getMaster().getName() == master]
+        return sorted(found, key=lambda inst: natural_key(plain(inst.getName())))
+
+    def pin_box(self, name):
+        term = self.block.findBTerm(name)
+        if term is None:
+            return None
+        boxes = [box for pin in term.getBPins() for box in pin.getBoxes()]
+        return boxes[0] if boxes else None
+
+    def reach(self, net, seen=None):
+        """Input pins and ports that a net reaches, looking through buffers and inverters."""
+        seen = seen if seen is not None else set()
+        if net is None or net.getName() in seen:
+            return [], []
+        seen.add(net.getName())
+        loads = []
+        ports = [term.getName() for term in net.getBTerms()]
+        for pin in net.getITerms():
+            if not pin.isInputSignal():
+                continue
+            inst = pin.getInst()
+            if PASS_THROUGH.match(inst.getMaster().getName()):
+                for out in inst.getITerms():
+                    if out.isOutputSignal():
+                        more_loads, more_ports = self.reach(out.getNet(), seen)
+                        loads += more_loads
+                        ports += more_ports
+            else:
+                loads.append(pin)
+        return loads, ports
+
+    def loads_through(self, net):
+        return self.reach(net)[0]
+
+    def source_of(self, net):
+        """Port that drives a net, looking back through buffers, inverters and clock gates."""
+        if net is None:
+            return None
+        name = net.getName()
+        if name not in self.sources:
+            self.sources[name] = None
+            driver = net.getFirstOutput()
+            if driver is None:
+                terms = list(net.getBTerms())
+                self.sources[name] = terms[0].getName() if terms else None
+            else:
+                inst = driver.getInst()
+                master = inst.getMaster().getName()
+                if master.startswith("ICG"):
+                    self.sources[name] = self.source_of(inst.findITerm("CLK").getNet())
+                elif PASS_THROUGH.match(master):
+                    self.sources[name] = self.source_of(next(pin for pin in inst.getITerms() if pin.isInputSignal()).getNet())
+        return self.sources[name]
+
+
+def check_settings(report, settings):
+    report.item(float(settings["core_utilization"]) == UTILIZATION, "settings utilization",
+                f"{settings['core_utilization']} against {UTILIZATION}")
+    report.item(float(settings["core_aspect"]) == ASPECT, "settings aspect", f"{settings['core_aspect']} against {ASPECT}")
+    halo = float(settings["macro_halo"])
+    report.item(HALO_RANGE[0] <= halo <= HALO_RANGE[1], "settings halo", f"{halo} um, within {HALO_RANGE[0]} to {HALO_RANGE[1]}")
+    report.item(float(settings["tap_reach"]) <= TAP_REACH, "settings tap reach", f"{settings['tap_reach']} um, at most {TAP_REACH}")
+    layers = {key: settings[key] for key in ("min_routing_layer", "max_routing_layer", "min_clock_layer")}
+    levels = [int(value[1:]) for value in layers.values() if re.fullmatch(r"M\d", value)]
+    ok = len(levels) == len(layers) and max(levels) <= TOP_LAYER and settings["max_routing_layer"] == f"M{TOP_LAYER}"
+    report.item(ok, "settings routing layers", ", ".join(f"{key} {value}" for key, value in layers.items()))
+    report.item(int(settings["scan_core_chains"]) == CORE_CHAINS, "settings core chains", settings["scan_core_chains"])
+    report.item(float(settings["slvt_share_max"]) <= SLVT_SHARE, "settings SLVT cap", settings["slvt_share_max"])
+
+
+def check_outline(report, layout):
+    core = layout.block.getCoreArea()
+    width = layout.um(core.dx())
+    height = layout.um(core.dy())
+    area = width * height
+    used = sum(layout.um(inst.getMaster().getWidth()) * layout.um(inst.getMaster().getHeight()) for inst in layout.insts)
+    share = used / area
+    report.item(abs(share - UTILIZATION) <= UTILIZATION_TOLERANCE, "utilization",
+                f"{100 * share:.1f}% of a {width:.2f} x {height:.2f} um core (target {100 * UTILIZATION:.0f}% "
+                f"+/- {100 * UTILIZATION_TOLERANCE:.0f} points)")
+    aspect = width / height
+    report.item(abs(aspect / ASPECT - 1) <= ASPECT_TOLERANCE, "aspect", f"{aspect:.4f} (target {ASPECT} +/- 1%)")
+    unplaced = [inst.getName() for inst in layout.insts if not inst.isPlaced()]
+    report.item(not unplaced, "placed", f"{len(unplaced)} instances unplaced {unplaced[:3]}")
+
+
+def check_macros(report, layout, settings):
+    halo = float(settings["macro_halo"]) * layout.dbu
+    core = layout.block.getCoreArea()
+    boxes = [(inst, inst.getBBox()) for inst in layout.macros]
+
+    inside = all(core.xMin() <= box.xMin() and box.xMax() <= core.xMax() and core.yMin() <= box.yMin()
+                 and box.yMax() <= core.yMax() for inst, box in boxes)
+    report.item(inside, "macros inside the core", f"{len(boxes)} macros")
+
+    overlaps = [(plain(a.getName()), plain(b.getName())) for index, (a, box_a) in enumerate(boxes)
+                for b, box_b in boxes[index + 1:] if overlap(box_a, box_b)]
+    report.item(not overlaps, "macros apart", f"{len(overlaps)} overlapping pairs {overlaps[:2]}")
+
+    intruders = []
+    for inst in layout.cells:
+        cell = inst.getBBox()
+        for macro, box in boxes:
+            if (cell.xMax() > box.xMin() - halo + 1 and cell.xMin() < box.xMax() + halo - 1
+                    and cell.yMax() > box.yMin() - halo + 1 and cell.yMin() < box.yMax() + halo - 1):
+                intruders.append(f"{plain(inst.getName())} in {plain(macro.getName())}")
+                break
+    report.item(not intruders, "macro keep-outs", f"{len(intruders)} cells within {settings['macro_halo']} um of a macro "
+                f"{intruders[:3]}")
+
+    track_faults = []
+    tech = layout.db.getTech()
+    for inst in layout.macros:
+        tracks = {}
+        for pin in inst.getITerms():
+            if pin.getMTerm().getSigType() in ("POWER", "GROUND"):
+                continue
+            for mpin in pin.getMTerm().getMPins():
+                for geometry in mpin.getGeometry():
+                    layer = geometry.getTechLayer()
+                    grid = layout.block.findTrackGrid(layer) if layer is not None else None
+                    if grid is None or layer.getDirection() != "HORIZONTAL":
+                        continue
+                    local = (geometry.yMin() + geometry.yMax()) // 2
+                    placed = inst.getBBox()
+                    flipped = inst.getOrient() in ("MX", "R180")
+                    centre = placed.yMax() - local if flipped else placed.yMin() + local
+                    if centre not in tracks.setdefault(layer.getName(), set(grid.getGridY())):
+                        track_faults.append(f"{plain(inst.getName())}/{pin.getMTerm().getName()}")
+    report.item(not track_faults, "macro pins on tracks", f"{len(track_faults)} pins off their layer's tracks "
+                f"{track_faults[:3]}")
+
+    grid = layout.db.getTech().getManufacturingGrid()
+    off_grid = [plain(inst.getName()) for inst, box in boxes if box.xMin() % grid or box.yMin() % grid]
+    report.item(not off_grid, "macros on the manufacturing grid", f"{len(off_grid)} off {off_grid[:3]}")
+
+    banks = layout.macros_of(settings["bank_master"])
+    buffers = layout.macros_of(settings["buffer_master"])
+    print(f"     banks by lane: {', '.join(plain(inst.getName()) for inst in banks)}")
+    print(f"     segment buffers A, B: {', '.join(plain(inst.getName()) for inst in buffers)}")
+    report.item(len(banks) == 8 and len(buffers) == 2, "macro count", f"{len(banks)} banks, {len(buffers)} segment buffers")
+    if len(banks) != 8 or len(buffers) != 2:
+        return banks, buffers
+
+    def pins_east(inst):
+        box = inst.getBBox()
+        xs = [pin.getBBox().xMin() for pin in inst.getITerms() if pin.isInputSignal() or pin.isOutputSignal()]
+        return sum(xs) / len(xs) > (box.xMin() + box.xMax()) / 2
+
+    faults = []
+    for lane, inst in enumerate(banks):
+        wanted = ("MY", True) if lane % 2 == 0 else ("R0", False)
+        if (inst.getOrient(), pins_east(inst)) != wanted:
+            faults.append(f"lane {lane} {inst.getOrient()}")
+    for inst, wanted in zip(buffers, (("MY", True), ("R0", False))):
+        if (inst.getOrient(), pins_east(inst)) != wanted:
+            faults.append(f"{plain(inst.getName())} {inst.getOrient()}")
+    report.item(not faults, "macro orientation", "even banks and buffer A mirrored with pins east, odd banks and "
+                f"buffer B as drawn with pins west; {len(faults)} wrong {faults}")
+
+    xs = [layout.um(inst.getBBox().xMin()) for inst in banks]
+    order = all(a < b for a, b in zip(xs, xs[1:]))
+    gaps = [layout.um(banks[lane + 1].getBBox().xMin() - banks[lane].getBBox().xMax()) for lane in range(7)]
+    facing = gaps[0::2]
+    between = gaps[1::2]
+    south = [layout.um(inst.getBBox().yMin() - core.yMin()) for inst in banks]
+    span = layout.um(banks[-1].getBBox().xMax() - core.xMin())
+    ok = (order and all(within(gap, BANK_GAP) for gap in facing) and all(within(gap, BANK_PAIR_SPACING) for gap in between)
+          and all(within(y, BANK_SOUTH) for y in south) and within(span, BANK_SPAN))
+    report.item(ok, "bank row", f"lane order {'west to east' if order else 'broken'}, facing gaps "
+                f"{', '.join(f'{gap:.2f}' for gap in facing)} um, pair spacing {', '.join(f'{gap:.2f}' for gap in between)} um, "
+                f"{min(south):.2f} um above the core edge, span {span:.1f} um")
+
+    channel = layout.um(buffers[1].getBBox().xMin() - buffers[0].getBBox().xMax())
+    raised = [layout.um(inst.getBBox().yMin() - core.yMin()) for inst in buffers]
+    ok = within(channel, BUFFER_CHANNEL) and all(within(y, BUFFER_SOUTH) for y in raised) and xs[-1] < layout.um(
+        buffers[0].getBBox().xMin())
+    report.item(ok, "segment buffers", f"channel {channel:.2f} um, raised {raised[0]:.2f} um, east of the banks")
+    return banks, buffers
+
+
+def check_pins(report, layout, banks):
+    die = layout.block.getDieArea()
+    names = {term.getName() for term in layout.block.getBTerms() if term.getSigType() not in ("POWER", "GROUND")}
+    expected = set(SOUTH_PINS) | set(NORTH_PINS)
+    report.item(names == expected, "pin set", f"{len(SOUTH_PINS)} south and {len(NORTH_PINS)} north expected, "
+                f"{len(names)} ports, missing {sorted(expected - names)[:3]}, unexpected {sorted(names - expected)[:3]}")
+    for side, pins, edge in (("south", SOUTH_PINS, die.yMin()), ("north", NORTH_PINS, die.yMax())):
+        boxes = [layout.pin_box(name) for name in pins]
+        missing = [name for name, box in zip(pins, boxes) if box is None]
+        if missing:
+            report.item(False, f"{side} pins", f"{len(missing)} unplaced {missing[:3]}")
+            continue
+        off_edge = [name for name, box in zip(pins, boxes) if (box.yMin() if side == "south" else box.yMax()) != edge]
+        xs = [(box.xMin() + box.xMax()) / 2 for box in boxes]
+        disorder = [pins[index + 1] for index in range(len(pins) - 1) if xs[index + 1] <= xs[index]]
+        high = [name for name, box in zip(pins, boxes) if box.getTechLayer().getRoutingLevel() > TOP_LAYER]
+        report.item(not off_edge and not disorder and not high, f"{side} pins",
+                    f"{len(pins)} in order west to east; {len(off_edge)} off the edge {off_edge[:3]}, "
+                    f"{len(disorder)} out of order {disorder[:3]}, {len(high)} above M{TOP_LAYER}")
+
+    if len(banks) != 8:
+        return
+    strays = []
+    for lane, bank in enumerate(banks):
+        partner = banks[lane ^ 1]
+        middle = (max(bank.getBBox().xMin(), partner.getBBox().xMin()) + min(bank.getBBox().xMax(), partner.getBBox().xMax())) / 2
+        low, high = (bank.getBBox().xMin(), middle) if lane % 2 == 0 else (middle, bank.getBBox().xMax())
+        for bit in range(16 * lane, 16 * lane + 16):
+            box = layout.pin_box(f"sample_data[{bit}]")
+            if box is None or not low <= (box.xMin() + box.xMax()) / 2 <= high:
+                strays.append(f"sample_data[{bit}]")
+    report.item(not strays, "sample pins under their banks", f"{len(strays)} outside their lane's span {strays[:3]}")
+
+
+def check_chains(report, layout, chains_path, settings):
+    with open(chains_path) as handle:
+        chains = json.load(handle)["chains"]
+    report.item(len(chains) == CORE_CHAINS + 1, "chain count", f"{len(chains)} chains")
+
+    flops_by_name = {plain(inst.getName()): inst for inst in layout.flops}
+    non_scan = [name for name, inst in flops_by_name.items() if not inst.getMaster().getName().startswith("SDFH")]
+    report.item(not non_scan, "scan flops", f"{len(flops_by_name)} flops, {len(non_scan)} without scan {non_scan[:3]}")
+
+    listed = [name for chain in chains for name in chain["flops"]]
+    duplicates = len(listed) - len(set(listed))
+    missing = sorted(set(flops_by_name) - set(listed))
+    unknown = sorted(set(listed) - set(flops_by_name))
+    report.item(not duplicates and not missing and not unknown, "every flop on one chain",
+                f"{len(listed)} listed, {duplicates} twice, {len(missing)} on no chain {missing[:3]}, "
+                f"{len(unknown)} not in the layout {unknown[:3]}")
+
+    traced_ok = True
+    for chain in chains:
+        traced = []
+        net = layout.block.findBTerm(chain["scan_in"]).getNet()
+        ends = False
+        for step in range(len(flops_by_name) + 1):
+            loads, ports = layout.reach(net)
+            scan_inputs = [pin for pin in loads if pin.getMTerm().getName() == "SI"]
+            if len(scan_inputs) != 1:
+                ends = not scan_inputs and chain["scan_out"] in ports
+                break
+            inst = scan_inputs[0].getInst()
+            traced.append(plain(inst.getName()))
+            net = inst.findITerm("QN").getNet()
+        ok = ends and traced == chain["flops"]
+        traced_ok = traced_ok and ok
+        if not ok:
+            print(f"     chain {chain['index']}: traced {len(traced)} flops, listed {len(chain['flops'])}, "
+                  f"reaches {chain['scan_out']}: {ends}")
+    report.item(traced_ok, "chains traced", "each chain runs from its scan input through the listed flops to its scan output")
+
+    domains_ok = True
+    lengths = []
+    for chain in chains:
+        wanted = settings["scan_core_clock"] if chain["index"] < CORE_CHAINS else settings["scan_ring_clock"]
+        clocks = {layout.source_of(flops_by_name[name].findITerm("CLK").getNet()) for name in chain["flops"]
+                  if name in flops_by_name}
+        if clocks != {wanted} or chain["clock"] != wanted:
+            domains_ok = False
+            print(f"     chain {chain['index']}: clocks {sorted(map(str, clocks))}, wanted {wanted}")
+        if chain["index"] < CORE_CHAINS:
+            lengths.append(len(chain["flops"]))
+    report.item(domains_ok, "chain domains", f"chains 0 to {CORE_CHAINS - 1} on {settings['scan_core_clock']}, "
+                f"chain {CORE_CHAINS} on {settings['scan_ring_clock']}")
+    report.item(bool(lengths) and max(lengths) - min(lengths) <= 2, "chain balance",
+                f"{settings['scan_core_clock']} chains of {min(lengths, default=0)} to {max(lengths, default=0)} flops")
+
+    enables = {layout.source_of(inst.findITerm("SE").getNet()) for inst in layout.flops if inst.findITerm("SE")}
+    fanouts = []
+    pending = [layout.block.findBTerm(settings["scan_enable_port"]).getNet()]
+    while pending:
+        net = pending.pop()
+        loads = [pin for pin in net.getITerms() if pin.isInputSignal()]
+        fanouts.append(len(loads))
+        for pin in loads:
+            if PASS_THROUGH.match(pin.getInst().getMaster().getName()):
+                pending += [out.getNet() for out in pin.getInst().getITerms() if out.isOutputSignal() and out.getNet()]
+    report.item(enables == {settings["scan_enable_port"]} and max(fanouts) <= SCAN_ENABLE_FANOUT, "scan enable",
+                f"scan enables come from {sorted(map(str, enables))}, through {len(fanouts)} nets of at most "
+                f"{max(fanouts)} loads (at most {SCAN_ENABLE_FANOUT})")
+
+    pattern = re.compile(r"\." + settings["sync_first_stage"] + r"(\[\d+\])?(\$.*)?$")
+    first_stages = [name for name in flops_by_name if pattern.search(name)]
+    position = {name: (chain["index"], index) for chain in chains for index, name in enumerate(chain["flops"])}
+    faults = []
+    for name in first_stages:
+        seconds = [pin.getInst() for pin in layout.loads_through(flops_by_name[name].findITerm("QN").getNet())
+                   if pin.getMTerm().getName() == "D"]
+        if name not in position:
+            continue
+        chain_index, index = position[name]
+        flops = chains[chain_index]["flops"]
+        if index == len(flops) - 1:
+            faults.append(f"{name} ends chain {chain_index}")
+        elif len(seconds) != 1 or flops[index + 1] != plain(seconds[0].getName()):
+            faults.append(f"{name} is followed by {flops[index + 1]}")
+    structural = set(name for chain in chains for name in chain.get("first_stages", []))
+    unfound = sorted(set(first_stages) - structural)
+    report.item(bool(first_stages) and not faults and not unfound, "synchronizer first stages",
+                f"{len(first_stages)} found by name, each directly ahead of its second stage and none at a chain's end; "
+                f"{len(faults)} faults {faults[:3]}, {len(unfound)} not found by the stitch {unfound[:3]}")
+
+
+def check_layers(report, layout):
+    high = set()
+    for term in layout.block.getBTerms():
+        for pin in term.getBPins():
+            for box in pin.getBoxes():
+                if box.getTechLayer().getRoutingLevel() > TOP_LAYER:
+                    high.add(f"pin {term.getName()} on {box.getTechLayer().getName()}")
+    for net in layout.block.getNets():
+        for swire in net.getSWires():
+            for box in swire.getWires():
+                if box.isVia():
+                    via = box.getTechVia() or box.getBlockVia()
+                    layer = via.getTopLayer()
+                else:
+                    layer = box.getTechLayer()
+                if layer.getRoutingLevel() > TOP_LAYER:
+                    high.add(f"{net.getName()} on {layer.getName()}")
+    report.item(not high, "layers", f"no supply shape or pin above M{TOP_LAYER}; {len(high)} found {sorted(high)[:3]}")
+
+
+def check_slvt(report, layout):
+    counted = [inst for inst in layout.cells if inst.getMaster().getType() == "CORE"]
+    slvt = [inst for inst in counted if inst.getMaster().getName().endswith("_SL")]
+    share = len(slvt) / max(1, len(counted))
+    report.item(share <= SLVT_SHARE, "SLVT share", f"{100 * share:.1f}% of {len(counted)} cells (at most {100 * SLVT_SHARE:.0f}%)")
+
+
+def check_taps(report, layout):
+    reach = TAP_REACH * layout.dbu
+    pieces = {}
+    for row in layout.block.getRows():
+        box = row.getBBox()
+        pieces.setdefault(box.yMin(), []).append([box.xMin(), box.xMax(), []])
+    for row_pieces in pieces.values():
+        row_pieces.sort()
+    height = next(iter(layout.block.getRows())).getSite().getHeight()
+
+    def piece_at(y, x):
+        row_pieces = pieces.get(y, [])
+        index = bisect.bisect_right([piece[0] for piece in row_pieces], x) - 1
+        if index >= 0 and row_pieces[index][0] <= x <= row_pieces[index][1]:
+            return row_pieces[index]
+        return None
+
+    for tap in layout.taps:
+        box = tap.getBBox()
+        piece = piece_at(box.yMin(), (box.xMin() + box.xMax()) // 2)
+        if piece is not None:
+            piece[2].append((box.xMin() + box.xMax()) // 2)
+    for row_pieces in pieces.values():
+        for piece in row_pieces:
+            piece[2].sort()
+
+    def tapped(piece, x):
+        if piece is None or not piece[2]:
+            return False
+        index = bisect.bisect_left(piece[2], x)
+        near = [piece[2][i] for i in (index - 1, index) if 0 <= i < len(piece[2])]
+        return any(abs(tap - x) <= reach and piece[0] <= min(tap, x) and max(tap, x) <= piece[1] for tap in near)
+
+    far = []
+    for inst in layout.cells:
+        if inst.getMaster().getType() == "CORE_WELLTAP":
+            continue
+        box = inst.getBBox()
+        x = (box.xMin() + box.xMax()) // 2
+        own = piece_at(box.yMin(), x)
+        below = piece_at(box.yMin() - height, x)
+        above = piece_at(box.yMin() + height, x)
+        if not ((tapped(own, x) or tapped(below, x)) and (tapped(own, x) or tapped(above, x))):
+            far.append(plain(inst.getName()))
+    report.item(not far, "taps", f"{len(layout.taps)} taps; {len(far)} cells beyond {TAP_REACH:.0f} um of a tap "
+                f"along a well {far[:3]}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--chains", required=True)
+    parser.add_argument("--settings", required=True)
+    args = parser.parse_args()
+
+    settings = read_settings(args.settings)
+    layout = Layout(args.def_path, settings)
+    report = Report()
+    check_settings(report, settings)
+    check_outline(report, layout)
+    banks, buffers = check_macros(report, layout, settings)
+    check_pins(report, layout, banks)
+    check_chains(report, layout, args.chains, settings)
+    check_layers(report, layout)
+    check_slvt(report, layout)
+    check_taps(report, layout)
+    print(f"floorplan check: {report.items} items, {report.failed} failed")
+    sys.exit(1 if report.failed else 0)
+
+
+if __name__ == "__main__":
+    main()
