@@ -306,7 +306,9 @@ addr register          access content
 ==== ================= ====== =============================================
 
 The four counters are 32 bits, kept in ``clk_core``, cleared by a core reset,
-and copied to the ring at least every 16 ``clk_ring`` cycles. A ring reset
+and copied to the ring at least every 16 ``clk_ring`` cycles. From 12
+``clk_ring`` cycles after ``rst_core_n`` rises the copies show the cleared
+counters. A ring reset
 sets the copies to 0 until the next copy arrives.
 
 Commands. One command is in flight at a time. A write to ``CMD`` answers busy

@@ -186,6 +186,8 @@ def cases() -> list[Case]:
              square(2027, 2050, 8), lambda r: r.levels.l10 == 32435 and len(r.crossings) > 0),
         Case("clear_threshold_hyst", 2, "H = 2, valleys 3/16 of a code under L10 - 16H",
              square(2025, 2050, 8), lambda r: r.levels.l10 == 32435 and len(r.crossings) > 0),
+        Case("clear_threshold_l90", 0, "H = 0, dips from the top 6/16 of a code under L90 (bins 127 and 128)",
+             repeat([2040] * 6 + [2060] * 4 + [2054] * 2 + [2060] * 4), lambda r: r.levels.l90 == 32870 and len(r.crossings) > 0),
         Case("ringing_step", 16, "steps with ringing after each edge",
              edges(800, 3200, [[3600, 2950, 3380, 3090]], [[400, 1050, 620, 910]], 60),
              lambda r: has_overshoot(r) and measures_all(r)),

@@ -1518,6 +1518,16 @@ module pme_tb;
     if (!entries.exists(0) || entries[0].accept_edge != rise + 72 || !entries[0].complete)
       fail("marker at edge 72 after the core reset gave no complete record");
     readout_exact("readout after the core reset");
+
+    // the ring shows the cleared counters 12 ring cycles after a core reset
+    core_reset_pulse(8);
+    begin
+      longint ring_rise;
+      ring_rise = ring_edge;
+      while (ring_edge < ring_rise + 12) @(negedge clk_ring);
+    end
+    reg_read(ADDR_SEGMENTS, value);
+    expect_value(value, 0, "SEGMENTS 12 ring cycles after a core reset");
     drive_idle(300);
     end_run(0);
   endtask
