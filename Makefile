@@ -1,0 +1,103 @@
+DESIGN := pme
+BUILD := build/$(DESIGN)
+STAMPS := $(BUILD)/stamps
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FUNC_SDC := constraints/pme_func.sdc
+SHIFT_SDC := constraints/pme_shift.sdc
+SDC_FILES := $(sort $(wildcard constraints/*.sdc))
+
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/pme.v
+FINAL_DIR := $(BUILD)/final
+
+.DEFAULT_GOAL := ci
+.DELETE_ON_ERROR:
+.PHONY: ci bench synth equiv early check test-model test-units signoff FORCE
+
+include tools/tools.mk
+include flow/flow.mk
+
+SIGNOFF := signoff run signoff/pme.toml -j $(THREADS)
+
+# The last netlist through placement is proved against the RTL, or the synthesized one until placement exists.
+EQUIV_NETLIST := $(or $(PLACED_NETLIST),$(SYNTH_NETLIST))
+EQUIV_DIR := $(BUILD)/equiv
+
+# A variable that flow/flow.mk must define before a target can run.
+need = @test -n '$($(1))' || { echo '$(1) is not defined (flow/flow.mk)'; exit 1; }
+
+# CONTINUOUS INTEGRATION
+# Steps run in this order and the first failure ends the run.
+CI_STEPS := test-model test-units bench synth check loop-report early equiv
+
+ci:
+	@passed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "=== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); \
+	    else \
+	        echo "ci: $$step failed"; \
+	        echo "$$passed passed, 1 failed"; \
+	        exit 1; \
+	    fi; \
+	done; \
+	echo "$$passed passed, 0 failed"
+
+# MODEL AND UNIT TESTS
+test-model:
+	python3 -m pytest -q model
+
+UNIT_FILES := $(RTL_FILES) $(sort $(wildcard tests/unit/sim_model_*.sv)) tests/unit/pme_stats_tb.sv
+UNIT_LOG := $(BUILD)/units/pme_stats_tb.log
+
+test-units:
+	mkdir -p $(dir $(UNIT_LOG))
+	$(call SIMULATE,pme_stats_tb,$(UNIT_FILES)) > $(UNIT_LOG) 2>&1 || { cat $(UNIT_LOG); exit 1; }
+	cat $(UNIT_LOG)
+	grep -qx 'BENCH PASS' $(UNIT_LOG)
+	! grep -q 'BENCH FAIL' $(UNIT_LOG)
+
+# BENCH
+bench:
+	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/bench
+
+# STAMPS
+# A stamp changes only when the content of its files does, so a stage is redone on an edit, never on a date.
+$(STAMPS)/synth: FORCE
+	@scripts/restamp $@ design.json $(RTL_FILES) $(SDC_FILES) tools/synth.tcl
+
+$(STAMPS)/equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST) FORCE
+	@scripts/restamp $@ $(EQUIV_NETLIST) $(RTL_FILES) tools/equiv.sh tools/equiv.yaml tools/remove_ports.py
+
+FORCE:
+
+# SYNTHESIS
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(STAMPS)/synth
+	rm -rf $(SYNTH_DIR)
+	mkdir -p $(SYNTH_DIR)
+	$(call SYNTHESIZE,$(SYNTH_DIR),$(FUNC_SDC),$(RTL_FILES))
+	cat $(SYNTH_DIR)/summary.txt
+
+# EQUIVALENCE
+equiv: $(EQUIV_DIR)/proved
+
+$(EQUIV_DIR)/proved: $(STAMPS)/equiv
+	$(call PROVE,$(EQUIV_NETLIST),$(SYNTH_DIR)/stages,$(EQUIV_DIR),$(RTL_FILES))
+	touch $@
+
+# PLACEMENT CHECKS
+early: place
+	$(call need,PLACED_DEF)
+	$(SIGNOFF) --early $(PLACED_DEF) --out build/signoff/early
+
+check: place
+	$(call need,PLACE_CHECK)
+	$(PLACE_CHECK)
+
+# SIGN-OFF
+signoff: $(SYNTH_NETLIST) $(FINAL_DIR)/pme.def $(FINAL_DIR)/pme.gds
+	$(SIGNOFF)
