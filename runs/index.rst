@@ -1,0 +1,15 @@
+Runs
+====
+
+One row a run that decided something. Timing is setup at SS with 5% OCV and
+30 ps uncertainty, by ideal clocks before the tree. Hold, DRC and routed
+overflow are blank until the flow reaches those stages. Area is standard
+cells without taps, macros apart (4,586.5 um2 for the ten).
+
+.. csv-table::
+   :file: runs.csv
+   :header-rows: 1
+
+Synthesis figures are the synthesizer's own estimate of the layout. The
+overflow of run 3 is the placer's final figure; a global route estimate of
+the same database ended with no overflow.
