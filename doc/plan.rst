@@ -144,8 +144,9 @@ Interpolator count
 
 Each signal period brings six crossings (three levels, two edges). The reread
 window of a segment is about 358 cycles (345 to 703), and each interpolator
-finishes one crossing a cycle. ``N_INTERP`` is planned at 4 and will be set
-between 3 and 6 after trial synthesis. The accepted range is 2 to 6, but two
+finishes one crossing a cycle. ``N_INTERP`` was planned at 4 and is set to 3
+after trial synthesis, the count within 3 to 6 that comes nearest the planned
+50,000 cells (``runs/sizing.rst``). The accepted range is 2 to 6, but two
 interpolators overrun on legal traffic.
 
 ========== ============================ ===================================
@@ -168,7 +169,9 @@ give 24 (three levels on eight pairs), and noise at zero hysteresis gives up to
 eight on one level. The detector holds such a beat and passes its crossings to
 the queue six a cycle while the reread stalls. Crossings are then lost only
 at the deadline. The assembler takes crossings in time order and stalls for a
-cycle rather than give one statistics unit two measurements in a cycle.
+cycle rather than give one statistics unit two measurements in a cycle. In
+the RTL the queue issues only groups in which no two crossings can feed one
+unit, so the stall happens there and the assembler needs no buffer.
 
 Hard loops
 ----------
@@ -592,23 +595,18 @@ on any overrun flag.
 Hand-off views
 --------------
 
-The Makefile builds GDS, LEF, Liberty, the final netlist, SPEF and the
-constraints from the routed database. The integration notes list them.
+The Makefile is to build GDS, LEF, Liberty, the final netlist, SPEF and the
+constraints from the routed database. The flow reaches placement today, so
+none of these views is built yet. The integration notes list them.
 
 Status
 ------
 
-RTL not frozen. The following points stand open against the interface
-specification and the unit ports:
-
-* The interface promises no overrun at 352-cycle spacing for beats of up to
-  six crossings each. Six in each beat gives 1,536 crossings, which needs
-  ``N_INTERP`` of 5 or more (four finish about 1,432 in the window).
-* In the crossing descriptor, the end token's count in ``desc[15:0]``
-  overlaps the kind field ``desc[1:0]``.
-* The hysteresis that the core holds between a core reset and the next
-  configuration transfer is not stated.
-* Whether a dropped record may carry more than one of ``GAP``, ``SHORT`` and
-  ``NOT_READY`` is not stated.
-* The bit order along the edge is fixed only for ``sample_data``. The pin plan
-  puts bit 0 of ``result_data`` and ``readout_data`` west as well.
+RTL not frozen. The whole RTL is in at full size with ``N_INTERP = 3``, passes
+every bench run and has been placed (``runs/first_placement.rst``). The points
+that the first reading of the interface left open are settled in
+``doc/interface.rst``: the overrun promise covers segments of up to 1,024
+crossings, a record carries one drop flag with ``GAP`` first, the core holds a
+hysteresis of 16 after its reset until the next transfer, bit 0 of every
+south bus lies furthest west, and the end token's count sits clear of the
+kind field.
