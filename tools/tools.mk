@@ -17,5 +17,9 @@ PROVE = SYNTH="$(SYNTH)" EQUIV="$(EQUIV)" tools/equiv.sh $(1) $(2) $(3) $(THREAD
 # $(call SIMULATE,top,sources)
 SIMULATE = $(SIM) --threads 1 --build-threads $(THREADS) --top $(1) $(2)
 
+# $(call SIMULATE_NETLIST,top,file list)
+# Netlists run on the kit's cell models without their timing, in four states from X.
+SIMULATE_NETLIST = $(SIM) --threads 1 --build-threads $(THREADS) -nospecify --timescale 1ns/1ps --top $(1) -f $(2)
+
 # $(call CHECK_LOG,logs)
 CHECK_LOG = tools/check_log $(1)
