@@ -29,7 +29,7 @@ need = @test -n '$($(1))' || { echo '$(1) is not defined (flow/flow.mk)'; exit 1
 
 # CONTINUOUS INTEGRATION
 # Steps run in this order and the first failure ends the run.
-CI_STEPS := test-model test-units bench synth check loop-report early equiv
+CI_STEPS := test-model test-units bench synth check loop-report scan-sim xcheck early equiv
 
 ci:
 	@passed=0; \
@@ -61,7 +61,7 @@ test-units:
 
 # BENCH
 bench:
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/bench
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/bench
 
 # STAMPS
 # A stamp changes only when the content of its files does, so a stage is redone on an edit, never on a date.
@@ -101,3 +101,35 @@ check: place
 # SIGN-OFF
 signoff: $(SYNTH_NETLIST) $(FINAL_DIR)/pme.def $(FINAL_DIR)/pme.gds
 	$(SIGNOFF)
+
+# NETLIST SIMULATION
+# NETLIST and CHAINS name another netlist and its chain file, such as the routed ones.
+NETLIST := $(PLACED_NETLIST)
+CHAINS := $(SCAN_CHAINS)
+NETSIM_DIR := $(BUILD)/netsim
+CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SCAN_SIM_DIR := $(NETSIM_DIR)/scan
+XCHECK_DIR := $(NETSIM_DIR)/xcheck
+
+# $(call NETLIST_FILES,folder,benches)
+NETLIST_FILES = python3 scripts/netlist_files.py --netlist $(NETLIST) --cells $(CELL_MODELS) \
+	--macros rtl/macros --out $(1) --bench $(2)
+
+.PHONY: scan-sim xcheck
+
+scan-sim: $(NETLIST) $(CHAINS)
+	rm -rf $(SCAN_SIM_DIR)
+	python3 scripts/scan_bench.py --netlist $(NETLIST) --chains $(CHAINS) --out $(SCAN_SIM_DIR)/pme_scan_tb.sv
+	$(call NETLIST_FILES,$(SCAN_SIM_DIR),$(SCAN_SIM_DIR)/pme_scan_tb.sv)
+	$(call SIMULATE_NETLIST,pme_scan_tb,$(SCAN_SIM_DIR)/files.f) > $(SCAN_SIM_DIR)/sim.log 2>&1 \
+		|| { tail -30 $(SCAN_SIM_DIR)/sim.log; exit 1; }
+	cat $(SCAN_SIM_DIR)/sim.log
+	grep -qx 'SCAN PASS' $(SCAN_SIM_DIR)/sim.log
+
+xcheck: $(NETLIST)
+	rm -rf $(XCHECK_DIR)
+	$(call NETLIST_FILES,$(XCHECK_DIR),tests/netlist/pme_xcheck_tb.sv)
+	$(call SIMULATE_NETLIST,pme_xcheck_tb,$(XCHECK_DIR)/files.f) > $(XCHECK_DIR)/sim.log 2>&1 \
+		|| { tail -30 $(XCHECK_DIR)/sim.log; exit 1; }
+	cat $(XCHECK_DIR)/sim.log
+	grep -qx 'XCHECK PASS' $(XCHECK_DIR)/sim.log
