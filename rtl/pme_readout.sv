@@ -109,8 +109,15 @@ module pme_readout (
   );
 
   always_ff @(posedge out_clk) begin
-    readout_last <= skid_valid ? skid_last : in_last;
     readout_data <= skid_valid ? skid_data : in_data;
+  end
+
+  // The last flag is a control output, so it leaves reset known.
+  always_ff @(posedge clk) begin
+    if (rst)
+      readout_last <= 1'b0;
+    else if (out_load && (skid_valid || push))
+      readout_last <= skid_valid ? skid_last : in_last;
   end
 
   pme_clock_gate u_skid_gate (

@@ -240,8 +240,15 @@ module pme_result (
   );
 
   always_ff @(posedge out_clk) begin
-    result_last <= skid_valid ? skid_last : in_last;
     result_data <= skid_valid ? skid_data : in_data;
+  end
+
+  // The last flag is a control output, so it leaves reset known.
+  always_ff @(posedge clk) begin
+    if (rst)
+      result_last <= 1'b0;
+    else if (out_load && (skid_valid || push))
+      result_last <= skid_valid ? skid_last : in_last;
   end
 
   pme_clock_gate u_skid_gate (
