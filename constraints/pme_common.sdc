@@ -36,13 +36,13 @@ set stream_outputs [get_ports {result_valid result_last result_data[*] readout_v
 set_output_delay {*}$core_outside -max 470 $stream_outputs
 set_output_delay {*}$core_outside -min 0 $stream_outputs
 
-# Register ring
+# Register ring, with the budget of the mode
 set ring_inputs [get_ports {ring_in_valid ring_in_data[*]}]
-set_input_delay {*}$ring_outside -max 8000 $ring_inputs
+set_input_delay {*}$ring_outside -max $ring_budget $ring_inputs
 set_input_delay {*}$ring_outside -min 0 $ring_inputs
 
 set ring_outputs [get_ports {ring_out_valid ring_out_data[*]}]
-set_output_delay {*}$ring_outside -max 8000 $ring_outputs
+set_output_delay {*}$ring_outside -max $ring_budget $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
 # Scan chains, 0 to 6 on clk_core and 7 on clk_ring

@@ -8,6 +8,8 @@ set_case_analysis 0 [get_ports scan_en]
 # Test mode is held off in functional use, so the resets pass through their synchronizers.
 set_case_analysis 0 [get_ports test_mode]
 
+# The ring's neighbours take 8 ns of each 20 ns cycle on either side.
+set ring_budget 8000
 source [file join [file dirname [info script]] pme_common.sdc]
 
 # RESETS

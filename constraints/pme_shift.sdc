@@ -6,6 +6,10 @@ create_clock -name clk_ring -period 10000 [get_ports clk_ring]
 # Test mode is held on for the whole scan test, so the reset pins drive the registers directly. Scan enable stays a timed input to check the switch between shift and capture.
 set_case_analysis 1 [get_ports test_mode]
 
+# The tester drives the ring ports like the test controls, within 2 ns of the 10 ns cycle. In test
+# mode the ring reset pin reaches ring_out_valid through logic alone, so 8 ns on both sides would
+# leave that path nothing.
+set ring_budget 2000
 source [file join [file dirname [info script]] pme_common.sdc]
 
 # TEST CONTROLS
@@ -15,3 +19,9 @@ set_input_delay {*}$ring_outside -max 2000 -add_delay [get_ports scan_en]
 set_input_delay {*}$ring_outside -min 0 -add_delay [get_ports scan_en]
 set_input_delay {*}$ring_outside -max 2000 [get_ports rst_ring_n]
 set_input_delay {*}$ring_outside -min 0 [get_ports rst_ring_n]
+
+# scan_en is timed against both clocks, and each of its two delays bounds the registers of its own
+# clock. The crossing bound between the clocks is meant for registers, not for this port.
+set_false_path -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_ring]
+# Same for the delay counted against clk_ring.
+set_false_path -from [get_clocks clk_ring] -through [get_ports scan_en] -to [get_clocks clk_core]

@@ -42,8 +42,8 @@ output_ns = [0.0, 0.470]
 [[timing.port]]
 name = "ring_*"
 modes = ["shift"]
-input_ns = [0.0, 8.0]
-output_ns = [0.0, 8.0]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
 
 [[timing.port]]
 name = "rst_*"
@@ -113,5 +113,5 @@ reason = "Request and acknowledge of the three bundles, and the core's ready fla
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.u_config_tx.data", "u_regs.u_config_tx.live", "u_regs.u_command_tx.data", "u_regs.u_command_tx.live", "u_status_tx.data", "u_status_tx.live"]
+from = ["u_regs.u_config_tx.data", "u_regs.u_command_tx.data", "u_status_tx.data"]
 reason = "Bundle data is held still while its request is up and is captured behind a clock gate that the synchronized request opens."
