@@ -7,19 +7,44 @@ PLACED_ODB := $(LAYOUT_DIR)/3_place.odb
 PLACED_DEF := $(LAYOUT_DIR)/3_place.def
 PLACED_NETLIST := $(LAYOUT_DIR)/3_place.v
 SCAN_CHAINS := $(LAYOUT_DIR)/scan_chains.json
+CTS_ODB := $(LAYOUT_DIR)/4_cts.odb
+CTS_DEF := $(LAYOUT_DIR)/4_cts.def
+ROUTED_ODB := $(LAYOUT_DIR)/5_route.odb
+ROUTED_DEF := $(LAYOUT_DIR)/5_route.def
+ECO_ODB := $(LAYOUT_DIR)/6_eco.odb
+ECO_DEF := $(LAYOUT_DIR)/6_eco.def
+FINAL_ODB := $(FINAL_DIR)/pme.odb
+FINAL_DEF := $(FINAL_DIR)/pme.def
+FINAL_NETLIST := $(FINAL_DIR)/pme.v
+FINAL_GDS := $(FINAL_DIR)/pme.gds
 
 LAYOUT_ENV := RESULTS_DIR=$(LAYOUT_DIR) REPORTS_DIR=$(LAYOUT_REPORTS) \
-	SYNTH_NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(FUNC_SDC)
+	SYNTH_NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(FUNC_SDC) SHIFT_SDC_FILE=$(SHIFT_SDC) THREADS=$(THREADS) FINAL_DIR=$(FINAL_DIR)
 
 FLOORPLAN_SCRIPTS := flow/settings.tcl flow/load.tcl flow/floorplan.tcl flow/taps.tcl \
 	flow/pdn.tcl flow/pins.tcl flow/scan_swap.tcl
 PLACE_SCRIPTS := flow/settings.tcl flow/load.tcl flow/place.tcl flow/scan_stitch.tcl
+CTS_SCRIPTS := flow/settings.tcl flow/load.tcl flow/stage.tcl flow/cts.tcl
+ROUTE_SCRIPTS := flow/settings.tcl flow/load.tcl flow/stage.tcl flow/route.tcl
+ECO_SCRIPTS := flow/settings.tcl flow/load.tcl flow/stage.tcl flow/eco.tcl
+FINAL_SCRIPTS := flow/settings.tcl flow/load.tcl flow/final.tcl
+
+# GDS MERGE
+# The kit's layer map is used in place. Its LEF paths count from the DEF's folder, so the
+# stream takes a run-time copy with full paths. The SRAM views have no GDS in the kit and
+# stay empty cells.
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+STREAM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+STREAM_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+STREAM_EMPTY := ^(fakeregfile_64x64|fakeram_256x128)$$
 
 PLACE_CHECK = openroad -python -exit scripts/check_floorplan.py --def $(PLACED_DEF) \
 	--chains $(SCAN_CHAINS) --settings flow/settings.tcl
 LOOP_REPORT = scripts/loop_report --def $(PLACED_DEF) --sdc $(FUNC_SDC) --out $(LAYOUT_REPORTS)/loop.rpt
 
-.PHONY: floorplan place loop-report picture
+.PHONY: floorplan place cts route eco final loop-report picture
 
 # $(call RUN_LAYOUT,script,log)
 RUN_LAYOUT = mkdir -p $(LAYOUT_DIR) $(LAYOUT_REPORTS) $(LAYOUT_LOGS); \
@@ -44,6 +69,54 @@ $(STAMPS)/place: $(FLOORPLAN_ODB) FORCE
 $(PLACED_ODB) $(PLACED_DEF) $(PLACED_NETLIST) $(SCAN_CHAINS) &: $(STAMPS)/place
 	$(call RUN_LAYOUT,flow/place.tcl,3_place.log)
 	cat $(LAYOUT_REPORTS)/3_place.rpt
+
+# CLOCK TREE
+cts: $(CTS_ODB)
+
+$(STAMPS)/cts: $(PLACED_ODB) FORCE
+	@scripts/restamp $@ $(PLACED_ODB) $(SDC_FILES) $(CTS_SCRIPTS)
+
+$(CTS_ODB) $(CTS_DEF) &: $(STAMPS)/cts
+	$(call RUN_LAYOUT,flow/cts.tcl,4_cts.log)
+	cat $(LAYOUT_REPORTS)/4_cts.rpt
+
+# ROUTING
+route: $(ROUTED_ODB)
+
+$(STAMPS)/route: $(CTS_ODB) FORCE
+	@scripts/restamp $@ $(CTS_ODB) $(SDC_FILES) $(ROUTE_SCRIPTS)
+
+$(ROUTED_ODB) $(ROUTED_DEF) &: $(STAMPS)/route
+	$(call RUN_LAYOUT,flow/route.tcl,5_route.log)
+	cat $(LAYOUT_REPORTS)/5_1_global.rpt $(LAYOUT_REPORTS)/5_route.rpt
+
+# ECO
+eco: $(ECO_ODB)
+
+$(STAMPS)/eco: $(ROUTED_ODB) FORCE
+	@scripts/restamp $@ $(ROUTED_ODB) $(SDC_FILES) $(ECO_SCRIPTS)
+
+$(ECO_ODB) $(ECO_DEF) &: $(STAMPS)/eco
+	$(call RUN_LAYOUT,flow/eco.tcl,6_eco.log)
+	cat $(LAYOUT_REPORTS)/6_eco.rpt
+
+# FINAL LAYOUT
+final: $(FINAL_GDS)
+
+$(STAMPS)/final: $(ECO_ODB) FORCE
+	@scripts/restamp $@ $(ECO_ODB) $(FINAL_SCRIPTS)
+
+$(FINAL_ODB) $(FINAL_DEF) $(FINAL_NETLIST) &: $(STAMPS)/final
+	$(call RUN_LAYOUT,flow/final.tcl,7_final.log)
+
+$(FINAL_GDS): $(FINAL_DEF)
+	sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(STREAM_LEFS),<lef-files>$(lef)</lef-files>)|' \
+		$(PLATFORM_DIR)/KLayout/asap7.lyt > $(FINAL_DIR)/pme.lyt
+	GDS_ALLOW_EMPTY='$(STREAM_EMPTY)' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(FINAL_DEF) \
+		-rd in_files="$(STREAM_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(FINAL_DIR)/pme.lyt \
+		-rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(LAYOUT_LOGS)/7_stream.log 2>&1 \
+		|| { tail -30 $(LAYOUT_LOGS)/7_stream.log; exit 1; }
+	grep -E 'WARNING|ERROR' $(LAYOUT_LOGS)/7_stream.log || true
 
 # REPORTS
 loop-report: $(PLACED_DEF)

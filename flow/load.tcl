@@ -14,17 +14,36 @@ foreach vt {R L SL} {
 read_lef $platform_dir/lef/$bank_master.lef
 read_lef $platform_dir/lef/$buffer_master.lef
 
-# SLOW CORNER
+# CORNERS
+# Placement times the slow corner alone. The stages from the clock tree on set timing_corners to
+# {slow fast} before sourcing this file, and the SRAMs bring their typical view to both.
 # The cell libraries go first because the first one read sets the time unit (ps).
-foreach vt {RVT LVT SLVT} {
-  read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-  read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
-  read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+if {![info exists timing_corners]} {
+  set timing_corners slow
 }
-read_liberty $platform_dir/lib/NLDM/$bank_master.lib
-read_liberty $platform_dir/lib/NLDM/$buffer_master.lib
+if {[llength $timing_corners] > 1} {
+  define_corners {*}$timing_corners
+}
+set liberty_files [dict create]
+foreach corner $timing_corners {
+  set process [dict get {slow SS fast FF} $corner]
+  foreach vt {RVT LVT SLVT} {
+    dict lappend liberty_files $corner \
+      $platform_dir/lib/NLDM/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz \
+      $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz \
+      $platform_dir/lib/NLDM/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz \
+      $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib \
+      $platform_dir/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
+  }
+  dict lappend liberty_files $corner $platform_dir/lib/NLDM/$bank_master.lib $platform_dir/lib/NLDM/$buffer_master.lib
+  foreach file [dict get $liberty_files $corner] {
+    if {[llength $timing_corners] > 1} {
+      read_liberty -corner $corner $file
+    } else {
+      read_liberty $file
+    }
+  }
+}
 
 set results_dir $::env(RESULTS_DIR)
 set reports_dir $::env(REPORTS_DIR)

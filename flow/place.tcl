@@ -21,8 +21,15 @@ global_placement -incremental -timing_driven -density $place_density
 write_db $results_dir/3_2_scan.odb
 
 # REPAIR
+# The func constraints hold scan_en and test_mode by case analysis, which keeps both ports
+# from port buffering and design repair. They are released for these two steps, because the
+# shift mode times scan_en at every scan enable pin.
 estimate_parasitics -placement
-repair_design
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_max_fanout $max_fanout [current_design]
+buffer_ports -inputs -outputs
+repair_design -slew_margin $design_repair_margin -cap_margin $design_repair_margin
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 # Pins and logic stay as synthesized, so that the equivalence proof of this netlist stays
 # short. The slack at placement leaves room for it.
 repair_timing -setup -setup_margin $setup_slack_margin -skip_pin_swap

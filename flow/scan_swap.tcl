@@ -32,4 +32,6 @@ foreach inst $flops {
   }
   [$inst findITerm SE] connect $scan_enable
 }
+# The new instances come without supply connections.
+global_connect
 puts "scan flops swapped: [llength $flops]"

@@ -57,11 +57,24 @@ set m6_m7_cut_pitch 0.08                  ;# V6 cuts at the default 34 nm break 
 set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_layer M4
+set routing_layer_adjustment 0.25
 
 # PLACEMENT
 set place_density 0.60
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ*}
 set setup_slack_margin 0.0
+set design_repair_margin 10                ;# percent kept from slew and capacitance limits
+set max_fanout 64                          ;# loads of a repaired net, the scan enable tree among them
+
+# CLOCK TREE
+set clock_wire_layer M5
+set clock_max_skew 30                      ;# ps, port registers must stay within 30 ps of the mean
+set clock_max_slew 55                      ;# ps at SS, under the 60 ps limit at typical
+set hold_slack_margin 15
+set macro_clock_buffer_master BUFx4f_ASAP7_75t_R
+
+# FILL
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # SCAN
 set scan_flop_pattern {^DFFHQNx([0-9])_ASAP7_75t_(R|L|SL)$}

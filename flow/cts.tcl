@@ -1,0 +1,165 @@
+set timing_corners {slow fast}
+source [file join [file dirname [info script]] load.tcl]
+source $flow_dir/stage.tcl
+
+read_db $results_dir/3_place.odb
+read_sdc -mode func $::env(SDC_FILE)
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+set start [clock seconds]
+set cells_before [standard_cell_count]
+
+# SRAM CLOCK PINS
+# The tree builder would balance the macro clock pins as sinks of their own and clock the
+# SRAMs far ahead of their logic. Their pins are taken off the clock net here and fed from
+# the register tree afterwards.
+set macro_clock_pins {}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name==$bank_master || ref_name==$buffer_master" *]] {
+  if {[get_property $pin direction] eq "input" && [get_property $pin is_clock]} {
+    set iterm [sta::sta_to_db_pin $pin]
+    lappend macro_clock_pins [list $iterm [$iterm getNet]]
+    $iterm disconnect
+  }
+}
+puts "macro clock pins taken off their nets: [llength $macro_clock_pins]"
+
+# CLOCK TREE
+clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew
+write_db $results_dir/4_1_tree.odb
+
+# MACRO CLOCK PINS
+# Each macro gets a clock buffer of its own, fed from the net two levels above the nearest
+# leaf, because the buffer's delay into the 25 fF pins and its wire already take about one
+# level. Only buffered, upright branches without a clock gate are taken.
+proc upright_leaf_drivers {root} {
+  set drivers {}
+  set front [list [list $root 0]]
+  while {[llength $front] > 0} {
+    set next {}
+    foreach item $front {
+      lassign $item net inverted
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {![string match BUF* $master] && ![string match INV* $master]} {
+          if {[string match *DFF* $master] || [string match SDF* $master]} {
+            set register_net($net) $inverted
+          }
+          continue
+        }
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [list [$output getNet] [expr {$inverted ^ [string match INV* $master]}]]
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  foreach {net inverted} [array get register_net] {
+    set driver [$net getFirstOutput]
+    if {$inverted || $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    lappend drivers [$driver getInst]
+  }
+  return $drivers
+}
+
+proc input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+set pins_by_macro [dict create]
+foreach item $macro_clock_pins {
+  lassign $item iterm root
+  dict lappend pins_by_macro [[$iterm getInst] getName] $item
+}
+set macro_buffer [[ord::get_db] findMaster $macro_clock_buffer_master]
+set drivers_by_root [dict create]
+dict for {name items} $pins_by_macro {
+  lassign [lindex $items 0] iterm root
+  if {![dict exists $drivers_by_root $root]} {
+    dict set drivers_by_root $root [upright_leaf_drivers $root]
+  }
+  lassign [$iterm getAvgXY] - pin_x pin_y
+  set best NULL
+  foreach driver [dict get $drivers_by_root $root] {
+    lassign [$driver getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "NULL" || $distance < $best_distance} {
+      set best $driver
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} {
+    error "no upright leaf buffer of [$root getName] for $name"
+  }
+  set feed [input_net $best]
+  set upper [$feed getFirstOutput]
+  if {$upper ne "NULL" && [string match BUF* [[[$upper getInst] getMaster] getName]]} {
+    set feed [input_net [$upper getInst]]
+  }
+  set buffer [odb::dbInst_create $block $macro_buffer "macro_clkbuf_[$iterm getId]"]
+  set net [odb::dbNet_create $block "[$buffer getName]_net"]
+  $net setSigType CLOCK
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  foreach pin [$buffer getITerms] {
+    if {[$pin isInputSignal]} {
+      $pin connect $feed
+    } elseif {[$pin isOutputSignal]} {
+      $pin connect $net
+    }
+  }
+  foreach item $items {
+    [lindex $item 0] connect $net
+  }
+  puts [format "%s: %d clock pins on %s, fed from %s (leaf buffer %.1f um away)" $name [llength $items] \
+    [$buffer getName] [$feed getName] [expr {$best_distance / 1000.0}]]
+}
+detailed_placement
+
+# PORT BUDGETS
+# The port delays now take the register nearest the mean clock arrival as reference.
+set ::clock_tree_built 1
+read_sdc -mode func $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_stage $reports_dir/4_cts_tree.rpt "after the tree, before repair" $start $cells_before
+
+# REPAIR
+repair_design -slew_margin $design_repair_margin -cap_margin $design_repair_margin
+repair_timing -setup -setup_margin $setup_slack_margin -skip_pin_swap
+repair_timing -hold -hold_margin $hold_slack_margin -skip_pin_swap
+repair_shift_hold {estimate_parasitics -placement}
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# REPORTS
+report_stage $reports_dir/4_cts.rpt "after repair" $start $cells_before
+foreach corner $timing_corners {
+  report_clock_skew -corner $corner -digits 1 > $reports_dir/4_cts_skew_$corner.rpt
+  report_clock_latency -corner $corner -digits 1 >> $reports_dir/4_cts_skew_$corner.rpt
+}
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 \
+  > $reports_dir/4_cts_paths.rpt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 \
+  > $reports_dir/4_cts_hold_paths.rpt
+
+write_db $results_dir/4_cts.odb
+write_def $results_dir/4_cts.def

@@ -1,0 +1,48 @@
+set timing_scenes $timing_corners
+
+proc standard_cell_count {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && [$master getType] ni {CORE_WELLTAP CORE_SPACER}} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Runtime, cells and slack in each scene, to the log and to a file.
+proc report_stage {file title start cells_before} {
+  global timing_scenes
+  set cells [standard_cell_count]
+  set lines [list $title \
+    [format "runtime %d s" [expr {[clock seconds] - $start}]] \
+    [format "cells %d (%+d in this stage)" $cells [expr {$cells - $cells_before}]]]
+  foreach scene $timing_scenes {
+    lappend lines [format "%s: setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps, TNS %.1f ps" $scene \
+      [worst_slack -max -corner $scene] [total_negative_slack -max -corner $scene] \
+      [worst_slack -min -corner $scene] [total_negative_slack -min -corner $scene]]
+  }
+  set channel [open $file w]
+  foreach line $lines {
+    puts $line
+    puts $channel $line
+  }
+  close $channel
+}
+
+# SHIFT MODE HOLD
+# The func mode holds scan_en at 0 and takes the reset pins off hold, so the scan enable pins
+# and the reset bypass are hold checked only in the shift mode. Its scenes join the session
+# for a last hold repair. Setup in the shift mode is its own check and may be broken by it,
+# so no setup repair may follow in the same session.
+proc repair_shift_hold {parasitics} {
+  global timing_corners timing_scenes liberty_files hold_slack_margin
+  read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+  foreach corner $timing_corners {
+    define_scene shift_$corner -mode shift -liberty [dict get $liberty_files $corner]
+    lappend timing_scenes shift_$corner
+  }
+  {*}$parasitics
+  repair_timing -hold -hold_margin $hold_slack_margin -skip_pin_swap -allow_setup_violations
+}
