@@ -99,8 +99,19 @@ check: place
 	$(PLACE_CHECK)
 
 # SIGN-OFF
-signoff: $(SYNTH_NETLIST) $(FINAL_DIR)/pme.def $(FINAL_DIR)/pme.gds
-	$(SIGNOFF)
+# The whole run and the project's own checks of the final layout. Every step runs, and the target
+# fails at the end if any of them did.
+SIGNOFF_OUT := build/signoff/pme
+
+signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST)
+	@failed=""; \
+	$(SIGNOFF) --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory scan-sim xcheck NETLIST=$(FINAL_NETLIST) || failed="$$failed netlist-simulation"; \
+	scripts/loop_report --def $(FINAL_DEF) --sdc $(FUNC_SDC) --spef $(LAYOUT_DIR)/6_eco.spef \
+	    --out $(FINAL_DIR)/loop.rpt || failed="$$failed loop-report"; \
+	openroad -python -exit scripts/check_floorplan.py --def $(FINAL_DEF) --chains $(SCAN_CHAINS) \
+	    --settings flow/settings.tcl || failed="$$failed floorplan-check"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
 # NETLIST SIMULATION
 # NETLIST and CHAINS name another netlist and its chain file, such as the routed ones.

@@ -196,7 +196,9 @@ def check_outline(report, layout):
     width = layout.um(core.dx())
     height = layout.um(core.dy())
     area = width * height
-    used = sum(layout.um(inst.getMaster().getWidth()) * layout.um(inst.getMaster().getHeight()) for inst in layout.insts)
+    # Fill and decap cells only close the rows, so a routed layout counts as a placed one.
+    used = sum(layout.um(inst.getMaster().getWidth()) * layout.um(inst.getMaster().getHeight())
+               for inst in layout.insts if not re.match(r"(FILLER|DECAP)", inst.getMaster().getName()))
     share = used / area
     report.item(abs(share - UTILIZATION) <= UTILIZATION_TOLERANCE, "utilization",
                 f"{100 * share:.1f}% of a {width:.2f} x {height:.2f} um core (target {100 * UTILIZATION:.0f}% "

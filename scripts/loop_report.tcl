@@ -116,7 +116,8 @@ set cells 0
 set slvt 0
 foreach cell [get_cells *] {
   set master [get_property $cell ref_name]
-  if {$master eq $bank_master || $master eq $buffer_master || [string match TAPCELL* $master]} {
+  # Macros, taps, fill and decap cells hold no logic, so the share counts the placed cells alone.
+  if {$master eq $bank_master || $master eq $buffer_master || [regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
     continue
   }
   incr cells
