@@ -595,16 +595,25 @@ on any overrun flag.
 Hand-off views
 --------------
 
-The Makefile is to build GDS, LEF, Liberty, the final netlist, SPEF and the
-constraints from the routed database. The flow reaches placement today, so
-none of these views is built yet. The integration notes list them.
+The Makefile builds the GDS, the final netlist and DEF from the routed
+database (``make final``), and the constraints are committed by mode. LEF,
+Liberty and SPEF views for integration are not built yet. The integration
+notes list them.
 
 Status
 ------
 
-RTL not frozen. The whole RTL is in at full size with ``N_INTERP = 3``, passes
-every bench run and has been placed (``runs/first_placement.rst``). The points
-that the first reading of the interface left open are settled in
+The RTL is frozen at commit 4124e9b. The whole RTL is in at full size with
+``N_INTERP = 3`` and passes every bench run. After freeze an RTL change
+needs a reason from a report, a review or a failing test, written in its
+commit. The block is routed to a filled GDS and has had its first whole
+sign-off run (``runs/first_signoff.rst``). At freeze the placed cells take
+9,490.7 um2 and the macros 4,681.6 um2. The outline that 52% utilization
+at 1.6:1 gives, with the flow's allowance for hold buffers and the tree, is
+a core of 207.79 x 129.87 um and a die of 212.11 x 134.19 um (28,463 um2),
+and the routed block reads 52.9%.
+
+The points that the first reading of the interface left open are settled in
 ``doc/interface.rst``: the overrun promise covers segments of up to 1,024
 crossings, a record carries one drop flag with ``GAP`` first, the core holds a
 hysteresis of 16 after its reset until the next transfer, bit 0 of every

@@ -116,3 +116,7 @@ full sign-off runs. The SRAM views are typical only, so every path that
 touches a macro is an estimate. The worst setup paths lie in ``u_cross``
 (``s2_rise`` to ``segment_count``, ``s2_code`` to ``s3_peak``), away from
 the banks.
+
+Both were constraint faults. The ring ports now take 2 ns in shift like the
+other test controls, and the paths from ``scan_en`` to the other clock's
+registers keep a bound of half the shift cycle (``runs/first_signoff.rst``).

@@ -2,3 +2,4 @@ run,stage reached,RTL commit,WNS ps,TNS ps,hold ps,overflow,DRC,area um2,cells,r
 1,"synthesis, N_INTERP = 4",before 49606fe,"-7,255","-156,183",,,,"8,456.5","58,820",first_synthesis.rst
 2,"synthesis, N_INTERP = 3 to 6",49606fe,-34 (at 3),,,,,"7,561.7 (at 3)","52,048 (at 3)",sizing.rst
 3,global and detailed placement,49606fe,+15.4,0,,0.0985,,"8,674.0","55,370",first_placement.rst
+4,"routed, filled, GDS; first sign-off",4124e9b,+44.0,0,+7.0 (FF),0,0,"9,490.7","63,793",first_route.rst and first_signoff.rst
