@@ -2,21 +2,22 @@ Integration notes
 =================
 
 The parametric measurement engine (``pme``) is delivered as one flat ASAP7
-hard macro, one instance per input channel. Its core is planned at about
-186 x 117 um and will be fixed from the measured cells at RTL freeze. All
+hard macro, one instance per input channel. Its die is 212.11 x 134.19 um
+with a core of 207.79 x 129.87 um, fixed from the measured cells at RTL
+freeze. All
 wide interfaces are on the south edge, facing the acquisition fabric, and
 the ring, clocks and scan are on the north edge. The supplies are M7 straps,
 and the block uses nothing above M7.
 
 The behaviour at the ports is specified in "Interface of the parametric
 measurement engine" (``doc/interface.rst``). These notes cover what the chip
-needs to place, clock, power and test the block. Figures marked planned are
-not yet measured on a routed block.
+needs to place, clock, power and test the block. Figures come from the first
+whole sign-off run of the routed block unless marked planned.
 
 Pins
 ----
 
-Pins on both edges are planned on M5.
+Pins on both edges are on M5.
 
 South edge, 264 pins, west to east in the order that the acquisition fabric's
 hardened tile fixes:
@@ -180,11 +181,11 @@ Scan
 The block has eight scan chains, with every flop on a chain.
 
 ======== ============ ==================== ==========================
-Chain    Clock        Pins                 Length (planned)
+Chain    Clock        Pins                 Length
 ======== ============ ==================== ==========================
-0 to 6   ``clk_core`` ``scan_in[6:0]``,     About 1,100 flops each
+0 to 6   ``clk_core`` ``scan_in[6:0]``,     1,684 flops each
                       ``scan_out[6:0]``
-7        ``clk_ring`` ``scan_in[7]``,       A few hundred flops
+7        ``clk_ring`` ``scan_in[7]``,       225 flops
                       ``scan_out[7]``
 ======== ============ ==================== ==========================
 
@@ -195,7 +196,7 @@ Chain    Clock        Pins                 Length (planned)
 * No chain crosses a clock domain, and the chains need no lockup latch at
   the block boundary.
 
-The final chain lengths are reported with the netlist.
+The chain order is written with the layout (``scan_chains.json``).
 
 Power
 -----
@@ -215,18 +216,21 @@ Macro power       1.5 mW for each of the 8 banks and 4 mW for each of the 2
 
 The block's 2% is measured from its M7 pins. Static drops add through the
 hierarchy, so the drop of the chip grid on M8 and M9 down to those pins comes
-on top and must fit in the chip's budget beside the block's share. The
-workload's power is not measured yet, and the M7 strap pitch will be stated in
-the LEF view.
+on top and must fit in the chip's budget beside the block's share. On the
+workload run the block draws 88.0 mW, of which 72.8 mW is the macro power
+above, and its own drop from the M7 pins is 1.41% (9.9 mV). Both rest on the
+SRAMs' stated power, so they are estimates.
 
 Hand-off views
 --------------
 
-``make views`` builds the hand-off views from the routed database into
-``build/views/``. None of them is committed.
+``make final`` builds the GDS, the final netlist and the DEF from the routed
+database into ``build/pme/final/``, and the constraints are committed by mode.
+The LEF, Liberty and SPEF views are planned and not built yet. None of the
+built views is committed.
 
 =========== =========================== ================================================
-View        File (planned)              Content
+View        File                        Content
 =========== =========================== ================================================
 GDS         ``pme.gds``                 Layout merged with the macros and cells
 LEF         ``pme.lef``                 Abstract with signal pins on M5, supply pins on

@@ -53,3 +53,6 @@ The project's own checks on the same layout, run by hand as ``make signoff`` run
 - merge loop report with the extracted parasitics: every lane positive, the
   least +185.7 ps (lane 6); SLVT 9.2% of the 63,793 cells;
 - floorplan and scan check of the final DEF: 34 of 34.
+
+The routed layout, with its fill, is in ``doc/routed.png``; it was drawn by
+``scripts/placed_picture.tcl`` from the final DEF.
