@@ -225,9 +225,11 @@ Hand-off views
 --------------
 
 ``make final`` builds the GDS, the final netlist and the DEF from the routed
-database into ``build/pme/final/``, and the constraints are committed by mode.
-The LEF, Liberty and SPEF views are planned and not built yet. None of the
-built views is committed.
+database into ``build/pme/final/``, and ``make views`` the LEF abstract, one
+Liberty model a corner (each written in a session of its own, from the func
+constraints without their driving cell), the netlist and the extracted
+parasitics into ``build/pme/views/``. The constraints are committed by mode.
+None of the built views is committed.
 
 =========== =========================== ================================================
 View        File                        Content
@@ -235,8 +237,8 @@ View        File                        Content
 GDS         ``pme.gds``                 Layout merged with the macros and cells
 LEF         ``pme.lef``                 Abstract with signal pins on M5, supply pins on
                                         M7 and obstructions up to M7
-Liberty     ``pme_ss.lib``,             Timing model of the routed block at SS (setup)
-            ``pme_ff.lib``              and FF (hold)
+Liberty     ``pme_slow.lib``,           Timing model of the routed block at SS (setup)
+            ``pme_fast.lib``            and FF (hold)
 Netlist     ``pme.v``                   Final routed netlist with scan
 SPEF        ``pme.spef``                Extracted parasitics of the routed block
 SDC         ``pme_func.sdc``,           Constraints of the two modes

@@ -596,9 +596,9 @@ Hand-off views
 --------------
 
 The Makefile builds the GDS, the final netlist and DEF from the routed
-database (``make final``), and the constraints are committed by mode. LEF,
-Liberty and SPEF views for integration are not built yet. The integration
-notes list them.
+database (``make final``), and the LEF, Liberty, netlist and SPEF views for
+integration (``make views``). The constraints are committed by mode. The
+integration notes list them.
 
 Status
 ------

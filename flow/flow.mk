@@ -118,6 +118,25 @@ $(FINAL_GDS): $(FINAL_DEF)
 		|| { tail -30 $(LAYOUT_LOGS)/7_stream.log; exit 1; }
 	grep -E 'WARNING|ERROR' $(LAYOUT_LOGS)/7_stream.log || true
 
+# HAND-OFF VIEWS
+# One session a corner: the Liberty of each corner, and from the slow one the LEF abstract, the
+# netlist and the parasitics.
+VIEWS_DIR := $(BUILD)/views
+VIEW_SCRIPTS := flow/settings.tcl flow/load.tcl flow/views.tcl
+
+.PHONY: views
+
+views: $(VIEWS_DIR)/pme_slow.lib $(VIEWS_DIR)/pme_fast.lib
+
+$(STAMPS)/views: $(ECO_ODB) FORCE
+	@scripts/restamp $@ $(ECO_ODB) $(SDC_FILES) $(VIEW_SCRIPTS)
+
+$(VIEWS_DIR)/pme_%.lib: $(STAMPS)/views
+	mkdir -p $(VIEWS_DIR) $(LAYOUT_LOGS)
+	VIEW_CORNER=$* VIEWS_DIR=$(VIEWS_DIR) $(LAYOUT_ENV) $(PNR) flow/views.tcl > $(LAYOUT_LOGS)/8_views_$*.log 2>&1 \
+		|| { tail -30 $(LAYOUT_LOGS)/8_views_$*.log; exit 1; }
+	$(call CHECK_LOG,$(LAYOUT_LOGS)/8_views_$*.log)
+
 # REPORTS
 loop-report: $(PLACED_DEF)
 	$(LOOP_REPORT)
