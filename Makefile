@@ -103,7 +103,7 @@ check: place
 # fails at the end if any of them did.
 SIGNOFF_OUT := build/signoff/pme
 
-signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST)
+signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) views
 	@failed=""; \
 	$(SIGNOFF) --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory scan-sim xcheck NETLIST=$(FINAL_NETLIST) || failed="$$failed netlist-simulation"; \
