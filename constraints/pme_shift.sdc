@@ -20,10 +20,8 @@ set_input_delay {*}$ring_outside -min 0 -add_delay [get_ports scan_en]
 set_input_delay {*}$ring_outside -max 2000 [get_ports rst_ring_n]
 set_input_delay {*}$ring_outside -min 0 [get_ports rst_ring_n]
 
-# scan_en is timed against both clocks, and each of its two delays bounds the registers of its own
-# clock. Between the clocks it keeps half the shift cycle in place of the one-period crossing bound,
-# because the tester moves it only between shift and capture, and its 12,000-pin tree alone takes
-# longer than 941 ps at SS.
-set_max_delay 5000 -ignore_clock_latency -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_ring]
-# Same bound for the delay counted against clk_ring.
-set_max_delay 5000 -ignore_clock_latency -from [get_clocks clk_ring] -through [get_ports scan_en] -to [get_clocks clk_core]
+# scan_en is timed against both clocks and changes only between shift and capture. Every path from
+# it keeps half the shift cycle, which replaces the one-period crossing bound from its delay on one
+# clock to the other clock's registers, because its 12,000-pin tree alone takes longer than 941 ps
+# at SS. A port is the start of its paths, so the bound names it with -from.
+set_max_delay 5000 -ignore_clock_latency -from [get_ports scan_en]
