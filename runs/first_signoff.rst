@@ -56,3 +56,30 @@ The project's own checks on the same layout, run by hand as ``make signoff`` run
 
 The routed layout, with its fill, is in ``doc/routed.png``; it was drawn by
 ``scripts/placed_picture.tcl`` from the final DEF.
+
+Clean checkout
+--------------
+
+``make signoff`` on a fresh clone of commit 794740e, with the constraints of
+commit a4e6ff3, rebuilt the block from RTL to GDS and its views with the same
+figures to the last digit (the flow repeats exactly at a pinned thread
+count), and ran the whole sign-off with ``--record`` and the own checks in
+46 minutes. 27 checks passed and one failed:
+
+::
+
+  FAIL  exceptions   2 of 3 items passed
+          fail paths: 2 of 11 exceptions match no path in any mode:
+          set_max_delay at constraints/pme_shift.sdc:27, set_max_delay at constraints/pme_shift.sdc:29
+  PASS  constrained  19 of 19 items passed
+  SIGNOFF FAIL pme (not signed off): 27 passed; failed: exceptions
+
+The bounds named ``scan_en`` with ``-through``, but a port starts its paths
+and is never a point they pass through. One ``set_max_delay -from`` the port
+replaced them (commit 3c3cc0d). With it the early run on the placed DEF
+passes exceptions, constrained and sdc, and an ``--only`` run of the rebuilt
+layout passes crossings, slack and the rest listed in the table of runs. The
+own checks of that clean run all passed: scan shift, reset check, merge loop
+report (least +185.7 ps, SLVT 9.2%) and floorplan check (34 of 34). A whole
+run on the current commit has not been made yet, so the block is not signed
+off.

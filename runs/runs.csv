@@ -3,3 +3,4 @@ run,stage reached,RTL commit,WNS ps,TNS ps,hold ps,overflow,DRC,area um2,cells,r
 2,"synthesis, N_INTERP = 3 to 6",49606fe,-34 (at 3),,,,,"7,561.7 (at 3)","52,048 (at 3)",sizing.rst
 3,global and detailed placement,49606fe,+15.4,0,,0.0985,,"8,674.0","55,370",first_placement.rst
 4,"routed, filled, GDS; first sign-off",4124e9b,+44.0,0,+7.0 (FF),0,0,"9,490.7","63,793",first_route.rst and first_signoff.rst
+5,"make signoff on a clean checkout, whole run",4124e9b,+44.0,0,+7.0 (FF),0,0,"9,490.7","63,793",first_signoff.rst
