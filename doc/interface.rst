@@ -76,11 +76,19 @@ wrapping) and exactly one result record. A segment is *dropped* when
   (flag ``GAP``); any beat counts, also one that belongs to no segment, and
   after a core reset the count starts full;
 * a marker arrives before its segment has received 256 beats; the segment so
-  cut is dropped (flag ``SHORT``) and the new marker is then judged on its own;
-* its marker arrives while the histogram banks are still being cleared, after
-  a core reset or after a ``SHORT`` segment (flag ``NOT_READY``). The clear
-  after a ``SHORT`` segment ends at most 72 cycles after the marker that cut
-  it.
+  cut is dropped (flag ``SHORT``);
+* its marker arrives while the core is not ready (flag ``NOT_READY``), which
+  is while the histogram banks are being cleared after a core reset or after
+  a ``SHORT`` segment, and after a core reset until the configuration has
+  arrived from the ring (see Resets).
+
+The marker that cuts a segment finds the banks holding the cut segment's
+counts, so it is dropped too, with ``GAP`` if it came too soon after the last
+beat and with ``NOT_READY`` otherwise. The clear after a ``SHORT`` segment
+starts once the cut segment's last count has reached its bank and ends at most
+72 cycles after the marker that cut it. A segment is measured only when its
+marker finds the banks cleared, so no count of an earlier segment enters its
+histogram.
 
 A record carries at most one of these flags. A marker that fails both the gap
 rule and the ready rule is flagged ``GAP``. The beats of a dropped segment are
@@ -119,8 +127,10 @@ otherwise, and reports no crossing. At every later sample ``s``:
 The sums are taken without wrapping (18-bit and signed), so ``L + 16*H`` above
 65,535 never lets a state rise, and ``L - 16*H`` below 0 never lets it fall.
 
-The state decides that a crossing happened; the latest *straddling pair* up
-to and including that sample decides where. A pair is two consecutive samples
+Both comparisons are strict, so a sample equal to ``L + 16*H`` or
+``L - 16*H`` turns no state, and at ``H = 0`` neither does a sample equal to
+``L``. The state decides that a crossing happened; the latest *straddling
+pair* up to and including that sample decides where. A pair is two consecutive samples
 ``a`` (sample ``j``) and ``b`` (sample ``j+1``) of the segment. A rising pair
 has ``16*a <= L < 16*b`` and a falling pair ``16*a >= L > 16*b``. A crossing's
 time is ``256*j + f`` in 1/256 of a sample, where::
@@ -128,7 +138,8 @@ time is ``256*j + f`` in 1/256 of a sample, where::
     rising:   f = floor(256 * (L - 16*a) / (16*b - 16*a))
     falling:  f = floor(256 * (16*a - L) / (16*a - 16*b))
 
-so ``f`` lies in 0 to 255. Such a pair always exists within the segment when
+so ``f`` lies in 0 to 255. A sample equal to ``L`` begins a pair and never
+ends one, and its crossing then lies on that sample (``f = 0``). Such a pair always exists within the segment when
 a state turns. Crossings are taken in the order of the samples at which the
 states turned. Within one sample, rising crossings come in the order L10, L50,
 L90 and falling crossings in the order L90, L50, L10 (one sample never turns
@@ -182,8 +193,9 @@ overruns with the delivered ``N_INTERP``.
 
 Configuration. The hysteresis in force for a segment is the value that the
 core held when the segment's marker was accepted, and the record states it.
-After a core reset the core holds 16 until the next transfer across the
-crossing. A
+After a core reset the core accepts no marker until the configuration has
+crossed from the ring, so no segment is measured with the core's reset value
+in place of the ring's. A
 ``HYST`` write reaches the core within 12 ``clk_ring`` cycles of its response
 leaving the ring, so every segment whose marker comes later uses it.
 
@@ -229,10 +241,16 @@ flag name          set when
 4    ``LOST``      one or more records were lost before this one
 ==== ============= =========================================================
 
-The result buffer holds four records. A record that finds no room for all
-three words is lost whole, counted in ``LOST_RECORDS`` and flagged ``LOST`` in
-the next record written. Backpressure is free otherwise: the stream may stall
-for any time.
+The result buffer holds four records. Room for all three words of a record
+is reserved when the record is written, and a record that finds no room is
+lost whole, counted in ``LOST_RECORDS`` and flagged ``LOST`` in the next
+record written. The output stream therefore never carries part of a record.
+Neither the reread nor the sample port waits for the result buffer, so a
+stall on ``result_ready`` never causes a drop or an ``OVERRUN``. Records can
+also be lost with ``result_ready`` held at 1, when markers come faster than
+one in three cycles (``sample_first`` held at 1 gives a dropped segment at
+every beat). Backpressure is free otherwise: the stream may stall for any
+time.
 
 Readout stream
 --------------
@@ -300,7 +318,7 @@ addr register          access content
 0x03 ``STATUS``        R,W1C  bit 0 core ready, bit 1 command pending,
                               bit 2 aborted (sticky; writing 1 clears it)
 0x04 ``SEGMENTS``      R      records written to the result buffer
-0x05 ``DROPS``         R      dropped segments
+0x05 ``DROPS``         R      dropped segments, with those whose record was lost
 0x06 ``OVERRUNS``      R      records with ``OVERRUN``
 0x07 ``LOST_RECORDS``  R      records lost to a full result buffer
 ==== ================= ====== =============================================
@@ -313,8 +331,8 @@ sets the copies to 0 until the next copy arrives.
 
 Commands. One command is in flight at a time. A write to ``CMD`` answers busy
 and executes nothing while a command is pending or while the ring's
-synchronized copy of the core's ready flag is 0 (core in reset or clearing its
-banks). Otherwise it answers executed and the command becomes pending. The
+synchronized copy of the core's ready flag is 0 (core in reset, clearing its
+banks after the reset or waiting for its configuration). Otherwise it answers executed and the command becomes pending. The
 core executes a pending command exactly once. ``START_READOUT`` waits until
 the readout stream has sent the previous snapshot's last word. A
 ``CLEAR_STATS`` clears all six units at one cycle; measurements that reach
@@ -335,11 +353,15 @@ edge of the clock after the reset pin rose.
 ``result_valid`` and ``readout_valid`` are 0, and they stay 0 until the reset
 has ended. A core reset clears the pipelines, the statistics, the counters,
 the sequence number and both output buffers, then clears the eight histogram
-banks. Sample port: beats at edges 1 to 3 are ignored, markers at edges 4 to
-71 are dropped with ``NOT_READY``, and a marker at edge 72 is the first that
-is accepted. The ring keeps running and keeps its registers; the core takes
-the configuration again from the next transfer across the crossing, which
-comes within 16 ``clk_ring`` cycles.
+banks. The ring keeps running and keeps its registers, and the core takes the
+configuration again from the next transfer across the crossing. Sample port:
+beats at edges 1 to 3 are ignored, and markers from edge 4 on are dropped with
+``NOT_READY`` until the banks are clear and the configuration has arrived.
+The banks are clear from edge 72. The configuration arrives within 16
+``clk_ring`` cycles after ``rst_core_n`` rises, provided that the ring is out
+of reset. The first accepted marker therefore comes at edge 72 or later, and
+from edge 72 on a marker 16 ``clk_ring`` cycles or more after the rise is
+accepted if it meets the gap rule.
 
 ``clk_ring`` alone. By the third rising edge after ``rst_ring_n`` falls,
 ``ring_out_valid`` is 0, and it stays 0 until the reset has ended. The ring
@@ -362,6 +384,9 @@ Where requests meet
 * Configuration write against marker: a segment uses the old or the new
   hysteresis, as the crossing's timing falls; the record says which. After
   the 12-cycle bound above it is the new one.
+* Core reset against configuration: markers are dropped with ``NOT_READY``
+  until the configuration has crossed after the reset, so every segment
+  accepted after a core reset uses the ring's hysteresis.
 * Result backpressure against a new record: a record that does not fit is
   lost whole, counted and flagged in the next record.
 * Ring frame against ring reset: frames during the reset and at edges 1 to 3
