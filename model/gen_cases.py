@@ -113,6 +113,45 @@ def dr1_pair(result: SegmentResult) -> bool:
                for c in result.crossings) and result.levels.l50 == 32768
 
 
+def whole_code_levels(result: SegmentResult) -> bool:
+    return all(level % 16 == 0 for level in result.levels.by_index())
+
+
+def touches(result: SegmentResult, level: int, above: bool) -> bool:
+    target = result.levels.by_index()[level]
+    samples = [16 * code for code in result.samples]
+    side = (lambda value: value > target) if above else (lambda value: value < target)
+    return any(samples[n] == target and side(samples[n - 1]) and side(samples[n + 1])
+               for n in range(1, len(samples) - 1))
+
+
+def on_level_zero_hyst(result: SegmentResult) -> bool:
+    targets = result.levels.by_index()
+    on_level = [c for c in result.crossings if 16 * c.a == targets[c.level]]
+    return (result.hyst == 0
+            and whole_code_levels(result)
+            and lands_on_levels(result)
+            and all(c.fraction == 0 and c.turn == c.index + 1 for c in on_level)
+            and all(0 <= c.fraction <= 255 for c in result.crossings)
+            and all(touches(result, i, above) for i in (L10, L50, L90) for above in (True, False)))
+
+
+def on_threshold(result: SegmentResult) -> bool:
+    band = 16 * result.hyst
+    targets = result.levels.by_index()
+    samples = [16 * code for code in result.samples]
+
+    def held_then_turned(c) -> bool:
+        sign = 1 if c.rising else -1
+        threshold = targets[c.level] + sign * band
+        return samples[c.turn - 1] == threshold and samples[c.turn] == threshold + sign * 16
+
+    return (result.hyst > 0
+            and whole_code_levels(result)
+            and {(c.level, c.rising) for c in result.crossings if held_then_turned(c)}
+            == {(i, r) for i in (L10, L50, L90) for r in (True, False)})
+
+
 def has_overshoot(result: SegmentResult) -> bool:
     return any(unit == OVERSHOOT and value > 0 for unit, value in result.measurements)
 
@@ -135,6 +174,24 @@ def cases() -> list[Case]:
     near_rising = [[649], [1929], [3209]]
     near_falling = [[3207], [1927], [647]]
     dr1_ramp_up = [78 + 100 * k for k in range(40)]
+
+    # touch each level, fall back, then cross it from a sample that lies on it
+    zero_hyst_rising = [[648, 328, 640, 648, 656],
+                        [1200, 1928, 1200, 1928, 1936],
+                        [2600, 3208, 2600, 3208, 3216],
+                        [640, 648, 656, 1920, 1928, 1936, 3200, 3208, 3216]]
+    zero_hyst_falling = [[3208, 3528, 3216, 3208, 3200],
+                         [2600, 1928, 2600, 1928, 1920],
+                         [1200, 648, 1200, 648, 640],
+                         [3216, 3208, 3200, 1936, 1928, 1920, 656, 648, 640]]
+
+    # H = 4: reach L + 16H or L - 16H, fall back, reach it twice, then go one code beyond
+    threshold_rising = [[652, 328, 646, 652, 652, 653],
+                        [1200, 1932, 1200, 1926, 1932, 1932, 1933],
+                        [2600, 3212, 2600, 3206, 3212, 3212, 3213]]
+    threshold_falling = [[3204, 3528, 3210, 3204, 3204, 3203],
+                         [2600, 1924, 2600, 1930, 1924, 1924, 1923],
+                         [1200, 644, 1200, 650, 644, 644, 643]]
 
     return [
         Case("slow_triangle", 64, "triangle of 5 codes a sample, below the hysteresis",
@@ -191,6 +248,10 @@ def cases() -> list[Case]:
         Case("ringing_step", 16, "steps with ringing after each edge",
              edges(800, 3200, [[3600, 2950, 3380, 3090]], [[400, 1050, 620, 910]], 60),
              lambda r: has_overshoot(r) and measures_all(r)),
+        Case("on_level_zero_hyst", 0, "H = 0, steps through samples equal to L10, L50 and L90, and touches of each",
+             edges(low, high, zero_hyst_rising, zero_hyst_falling, 28), on_level_zero_hyst),
+        Case("on_threshold", 4, "H = 4, samples equal to L + 16H and L - 16H, then one code beyond",
+             edges(low, high, threshold_rising, threshold_falling, 28), on_threshold),
     ]
 
 

@@ -356,12 +356,17 @@ class Segment:
 
 
 def frame_stream(cycles: Iterable[tuple[int, int, int]], hyst: int | Sequence[int] = 16,
-                 cut_clear_cycles: int = CUT_CLEAR_CYCLES) -> list[Segment]:
-    """Apply the marker rules to (valid, first, data) per clk_core cycle, the first entry being edge 1 after a core reset."""
+                 cut_clear_cycles: int = CUT_CLEAR_CYCLES,
+                 configured_edge: int = FIRST_READY_EDGE) -> list[Segment]:
+    """Apply the marker rules to (valid, first, data) per clk_core cycle, the first entry being edge 1 after a core reset.
+
+    configured_edge is the first edge at which the configuration that crossed after the reset is in force.
+    The crossing's timing lies outside the model, so the caller gives it.
+    """
     segments: list[Segment] = []
     current: Segment | None = None
     idle = None                      # None stands for the full count after reset
-    clearing_until = FIRST_READY_EDGE
+    clearing_until = max(FIRST_READY_EDGE, configured_edge)
     sequence = 0
 
     for edge, (valid, first, data) in enumerate(cycles, start=1):

@@ -1,7 +1,8 @@
 import os
 import re
 
-from model.gen_cases import DEFAULT_FOLDER, main, render
+from model.gen_cases import DEFAULT_FOLDER, cases, main, on_level_zero_hyst, on_threshold, render
+from model.pme_model import measure_segment
 
 
 def lines(name):
@@ -54,3 +55,15 @@ def test_square_wave_segment_words():
     assert words[0:3] == [0x0000_0000_BB80_3E80, 0x4B00_7D00_AF00_0010, 0x02FD_0000_0000_0000]
     assert words[3:8] == [128, 128 * 205, 128 * 205 * 205, 0, 205 << 20 | 205]
     assert words[8:13] == [1 << 60 | 127, 127 * 205, 127 * 205 * 205, 0, 205 << 20 | 205]
+
+
+def test_level_and_threshold_cases_fail_their_checks_at_another_hysteresis():
+    by_name = {case.name: case for case in cases()}
+    zero = by_name["on_level_zero_hyst"]
+    threshold = by_name["on_threshold"]
+    assert on_level_zero_hyst(measure_segment(zero.samples, 0))
+    assert not on_level_zero_hyst(measure_segment(zero.samples, 1))
+    assert not on_level_zero_hyst(measure_segment(by_name["on_level_steps"].samples, 0))
+    assert on_threshold(measure_segment(threshold.samples, 4))
+    assert not on_threshold(measure_segment(threshold.samples, 3))
+    assert not on_threshold(measure_segment(threshold.samples, 5))

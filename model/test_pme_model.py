@@ -12,6 +12,10 @@ from model.pme_model import (
 # B = 128, T = 65408, A = 65280, L10 = 128 + 6528, L50 = 128 + 32640, L90 = 128 + 58752
 FULL_SWING = Levels(top=65408, base=128, l10=6656, l50=32768, l90=58880)
 
+# Levels of a square wave between bins 20 and 220, all whole codes (648, 1928, 3208).
+# B = 5248, T = 56448, A = 51200
+STEPS = Levels(top=56448, base=5248, l10=10368, l50=30848, l90=51328)
+
 # Levels of a square wave between codes 1000 (bin 62) and 3000 (bin 187).
 # B = 16000, T = 48000, A = 32000
 SQUARE = Levels(top=48000, base=16000, l10=19200, l50=32000, l90=44800)
@@ -167,6 +171,61 @@ def test_zero_hysteresis_noise():
         (NEGATIVE_WIDTH, 768 - 384),
         (POSITIVE_WIDTH, 1152 - 768),
     ]
+
+
+def test_levels_are_whole_codes_when_the_bins_differ_by_a_multiple_of_five():
+    assert levels_from_bins(20, 220) == STEPS
+    assert all(level % 16 == 0 for level in STEPS.by_index())
+    assert levels_from_bins(126, 128).l10 % 16 != 0
+    for base_bin in range(128):
+        for top_bin in range(128, 256):
+            whole = all(level % 16 == 0 for level in levels_from_bins(base_bin, top_bin).by_index())
+            assert whole == ((top_bin - base_bin) % 5 == 0)
+
+
+@pytest.mark.parametrize("level, code", [(L10, 648), (L50, 1928), (L90, 3208)])
+def test_zero_hysteresis_sample_on_the_level(level, code):
+    assert crossing_summary(find_crossings([code - 8, code, code + 8, code, code - 8], STEPS, 0)) == [
+        (level, True, 2, 256),
+        (level, False, 4, 768),
+    ]
+    assert crossing_summary(find_crossings([code - 8, code, code - 8, code, code + 8], STEPS, 0)) == [
+        (level, True, 4, 768),
+    ]
+    assert crossing_summary(find_crossings([code + 8, code, code + 8, code, code - 8], STEPS, 0)) == [
+        (level, False, 4, 768),
+    ]
+    assert find_crossings([code - 8, code, code - 8], STEPS, 0) == []
+    assert find_crossings([code + 8, code, code + 8], STEPS, 0) == []
+
+
+def test_zero_hysteresis_steps_through_every_level():
+    rising = [640, 648, 656, 1920, 1928, 1936, 3200, 3208, 3216]
+    assert crossing_summary(find_crossings(rising, STEPS, 0)) == [
+        (L10, True, 2, 256),
+        (L50, True, 5, 1024),
+        (L90, True, 8, 1792),
+    ]
+    assert crossing_summary(find_crossings(rising[::-1], STEPS, 0)) == [
+        (L90, False, 2, 256),
+        (L50, False, 5, 1024),
+        (L10, False, 8, 1792),
+    ]
+
+
+@pytest.mark.parametrize("level, code", [(L10, 648), (L50, 1928), (L90, 3208)])
+def test_sample_on_the_hysteresis_threshold(level, code):
+    assert crossing_summary(find_crossings([code - 2, code + 4, code + 4, code + 5], STEPS, 4)) == [
+        (level, True, 3, 85),
+    ]
+    assert crossing_summary(find_crossings([code + 2, code - 4, code - 4, code - 5], STEPS, 4)) == [
+        (level, False, 3, 85),
+    ]
+    assert crossing_summary(find_crossings([code - 2, code + 4, code - 2, code + 4, code + 5], STEPS, 4)) == [
+        (level, True, 4, 512 + 85),
+    ]
+    assert find_crossings([code - 2, code + 4, code - 2, code + 4], STEPS, 4) == []
+    assert find_crossings([code + 2, code - 4, code + 2, code - 4], STEPS, 4) == []
 
 
 # FULL-SWING ALTERNATION, 24 CROSSINGS A BEAT
@@ -362,6 +421,15 @@ def outcome(segments):
 
 def test_first_marker_accepted_at_edge_72():
     assert outcome(frame_stream(idle(71) + burst(256))) == [(0, 72, 0, True)]
+
+
+@pytest.mark.parametrize("edge", [72, 100, 149])
+def test_marker_not_ready_until_configured(edge):
+    assert outcome(frame_stream(idle(edge - 1) + burst(256), configured_edge=150)) == [(0, edge, FLAG_NOT_READY, False)]
+
+
+def test_first_marker_accepted_once_configured():
+    assert outcome(frame_stream(idle(149) + burst(256), configured_edge=150)) == [(0, 150, 0, True)]
 
 
 @pytest.mark.parametrize("edge", [4, 5, 40, 70, 71])

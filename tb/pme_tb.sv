@@ -83,11 +83,15 @@ module pme_tb;
     int drop_flag;
     int hyst_a;
     int hyst_b;
+    bit ring_hyst_only;   // accepted after a core reset, so only the ring's value
+    int ring_hyst;
     bit allow_overrun;
     longint accept_edge;
+    longint end_edge;     // edge at which a dropped segment ends
     pme_ref_segment segment;
     int beats;
     bit received;
+    bit lost;
     bit complete;
     bit overrun;
     int crossings;
@@ -119,6 +123,7 @@ module pme_tb;
   int readout_generation [$];      // clear_generation of every executed START_READOUT
   int records_received;
   int drops_received;
+  int drops_lost;                  // dropped segments whose record was lost
   int overruns_received;
   int last_complete_seq;
   bit allow_lost;
@@ -130,6 +135,8 @@ module pme_tb;
   bit core_in_reset;
   longint core_rise_edge;
   longint ready_edge;
+  bit config_wait;                 // after a core reset, until the configuration must have crossed
+  int config_epoch;
 
   // hysteresis that a marker accepted now may use
   int hyst_ring;
@@ -163,6 +170,7 @@ module pme_tb;
     readouts_requested = 0;
     records_received = 0;
     drops_received = 0;
+    drops_lost = 0;
     overruns_received = 0;
     last_complete_seq = -1;
     allow_lost = 0;
@@ -174,6 +182,8 @@ module pme_tb;
     core_in_reset = 1;
     core_rise_edge = 0;
     ready_edge = 0;
+    config_wait = 1;
+    config_epoch = 0;
     hyst_ring = HYST_RESET;
     hyst_allowed_a = HYST_RESET;
     hyst_allowed_b = HYST_RESET;
@@ -201,6 +211,9 @@ module pme_tb;
     entry.accept_edge = edge_number;
     entry.hyst_a = hyst_allowed_a;
     entry.hyst_b = hyst_allowed_b;
+    entry.ring_hyst_only = config_wait;
+    entry.ring_hyst = hyst_ring;
+    entry.end_edge = edge_number;
     entry.allow_overrun = allow_overrun;
     entries[entry.seq] = entry;
     return entry;
@@ -214,6 +227,9 @@ module pme_tb;
 
   // Marker rules for the beat taken at edge_number. The banks are taken to be
   // clear 72 edges after a cut segment, the figure given for a core reset.
+  // After a core reset a marker from edge 72 on may still find the core
+  // waiting for its configuration, so it may be dropped NOT_READY until the
+  // 16 ring cycles have passed.
   function automatic void frame_beat(longint edge_number, bit valid, bit first, bit [127:0] data);
     if (core_in_reset || edge_number <= core_rise_edge + 3) return;
     if (!valid) begin
@@ -226,6 +242,7 @@ module pme_tb;
       cut = 0;
       if (open_entry != null && open_entry.beats < SEGMENT_BEATS) begin
         drop_entry(open_entry, FLAG_SHORT);
+        open_entry.end_edge = edge_number;
         cut = 1;
         ready_edge = edge_number + 72;
       end
@@ -236,6 +253,10 @@ module pme_tb;
       else begin
         entry.may_complete = 1;
         open_entry = entry;
+        if (config_wait) begin
+          entry.may_drop = 1;
+          entry.drop_flag = FLAG_NOT_READY;
+        end
       end
     end
     if (open_entry != null && open_entry.beats < SEGMENT_BEATS) begin
@@ -356,6 +377,9 @@ module pme_tb;
                      entry.hyst_a, entry.hyst_b));
       return;
     end
+    if (entry.ring_hyst_only && hyst != entry.ring_hyst)
+      fail($sformatf("record %0d, marker at edge %0d after the core reset, states hysteresis %0d, the ring holds %0d",
+                     seq, entry.accept_edge - core_rise_edge, hyst, entry.ring_hyst));
     entry.segment.measure(hyst);
     if (seq <= last_complete_seq) fail($sformatf("record %0d arrived after record %0d", seq, last_complete_seq));
     last_complete_seq = seq;
@@ -634,8 +658,20 @@ module pme_tb;
     readout_generation.delete();
     records_received = 0;
     drops_received = 0;
+    drops_lost = 0;
     overruns_received = 0;
     last_complete_seq = -1;
+  endtask
+
+  // The 17th ring edge after the rise is the first that lies 16 whole ring
+  // cycles after it.
+  task automatic end_config_wait(int epoch, longint settle_edge);
+    fork
+      begin
+        while (ring_edge < settle_edge) @(negedge clk_ring);
+        if (epoch == config_epoch) config_wait = 0;
+      end
+    join_none
   endtask
 
   task automatic core_reset_rise();
@@ -644,7 +680,10 @@ module pme_tb;
     core_in_reset = 0;
     idle_count = 1000000;
     ready_edge = core_rise_edge + 72;
-    // the core holds 16 until the ring's value crosses over, within 16 ring cycles
+    config_wait = 1;
+    config_epoch++;
+    end_config_wait(config_epoch, ring_edge + 17);
+    // a dropped record may state 16 until the ring's value has crossed
     hyst_allowed_a = HYST_RESET;
     hyst_allowed_b = hyst_ring;
     settle_hyst(hyst_ring, ring_edge + 17);
@@ -659,6 +698,8 @@ module pme_tb;
     rst_core_n = 0;
     core_monitor_on = 0;
     core_in_reset = 1;
+    config_wait = 1;
+    config_epoch++;
     open_entry = null;
     hyst_allowed_a = HYST_RESET;
     hyst_allowed_b = hyst_ring;
@@ -696,6 +737,7 @@ module pme_tb;
     core_reset_rise();
     repeat (80) @(negedge clk_core);
     repeat (4) @(negedge clk_ring);
+    while (config_wait) @(negedge clk_core);
   endtask
 
   // DRAIN AND CHECK
@@ -765,12 +807,14 @@ module pme_tb;
   endtask
 
   // the counters reach the ring within 16 ring cycles
-  task automatic check_counters(int lost);
+  task automatic check_counters(int lost, string label = "");
+    string prefix;
+    prefix = (label == "") ? "" : {label, ": "};
     repeat (20) @(negedge clk_ring);
-    check_counter(ADDR_SEGMENTS, "SEGMENTS", records_received);
-    check_counter(ADDR_DROPS, "DROPS", drops_received);
-    check_counter(ADDR_OVERRUNS, "OVERRUNS", overruns_received);
-    check_counter(ADDR_LOST_RECORDS, "LOST_RECORDS", lost);
+    check_counter(ADDR_SEGMENTS, {prefix, "SEGMENTS"}, records_received);
+    check_counter(ADDR_DROPS, {prefix, "DROPS"}, drops_received + drops_lost);
+    check_counter(ADDR_OVERRUNS, {prefix, "OVERRUNS"}, overruns_received);
+    check_counter(ADDR_LOST_RECORDS, {prefix, "LOST_RECORDS"}, lost);
   endtask
 
   // A complete reread must end before the marker two segments later is accepted.
@@ -1058,6 +1102,102 @@ module pme_tb;
   endtask
 
   // RUN 5: FRAMING
+  // 1,000 samples on each of two bins and three on every edge between them
+  function automatic pme_ref_segment two_bin_wave(int low_bin, int high_bin);
+    pme_ref_segment segment;
+    int low;
+    int high;
+    segment = new();
+    low = 16 * low_bin + 8;
+    high = 16 * high_bin + 8;
+    foreach (segment.sample[n]) begin
+      int position;
+      int low_run;
+      position = n % 128;
+      low_run = (n < 1024) ? 63 : 62;
+      if (position < low_run) segment.sample[n] = 12'(low);
+      else if (position == low_run) segment.sample[n] = 12'(low + (high - low) * 55 / 100);
+      else if (position < 126) segment.sample[n] = 12'(high);
+      else if (position == 126) segment.sample[n] = 12'(low + (high - low) * 80 / 100);
+      else segment.sample[n] = 12'(low + (high - low) * 30 / 100);
+    end
+    return segment;
+  endfunction
+
+  // Bins 0 to 3 hold one sample fewer than the base bin 5, so a single stale
+  // count in the lowest bank word moves the base level.
+  function automatic pme_ref_segment near_tie_wave();
+    pme_ref_segment segment;
+    int low [5] = '{8, 24, 40, 56, 88};
+    segment = new();
+    foreach (segment.sample[n]) begin
+      int position;
+      position = n % 64;
+      segment.sample[n] = (position < 60) ? 12'(low[position % 5]) : 12'd2888;
+    end
+    for (int k = 0; k < 4; k++) segment.sample[k] = 12'd168;
+    return segment;
+  endfunction
+
+  // 200 beats in bins 0 to 3, every lane moving through the four bins
+  function automatic pme_ref_segment lowest_word_wave();
+    pme_ref_segment segment;
+    segment = new();
+    foreach (segment.sample[n]) segment.sample[n] = 12'(16 * ((n / 8 + n % 8) % 4) + (5 * n) % 16);
+    return segment;
+  endfunction
+
+  task automatic read_drops(output int value);
+    bit [31:0] word;
+    repeat (20) @(negedge clk_ring);
+    reg_read(ADDR_DROPS, word);
+    value = int'(word);
+  endtask
+
+  function automatic void expect_drop(int seq, int flag, string label);
+    if (!entries.exists(seq) || !entries[seq].received)
+      fail($sformatf("%s: no record for sequence number %0d", label, seq));
+    else if (entries[seq].words[0][47:32] != 16'(1 << flag))
+      fail($sformatf("%s: record %0d has flags %05b, expected %05b", label, seq, entries[seq].words[0][36:32],
+                     5'(1 << flag)));
+  endfunction
+
+  function automatic void expect_levels(int seq, int base_bin, int top_bin, string label);
+    if (!entries.exists(seq) || !entries[seq].complete) begin
+      fail($sformatf("%s: no complete record for sequence number %0d", label, seq));
+      return;
+    end
+    if (entries[seq].words[0][15:0] != 16'(256 * base_bin + 128) || entries[seq].words[0][31:16] != 16'(256 * top_bin + 128))
+      fail($sformatf("%s: record %0d gives B = %0d and T = %0d, expected %0d and %0d", label, seq,
+                     entries[seq].words[0][15:0], entries[seq].words[0][31:16], 256 * base_bin + 128, 256 * top_bin + 128));
+  endfunction
+
+  // A segment P cut after 200 beats, the marker Q that cuts it, and a clean
+  // segment R that must hold no count of P
+  task automatic cut_and_measure(pme_ref_segment cut, pme_ref_segment after, int idle_before_cut, int cutter_beats,
+                                 int cutter_flag, int base_bin, int top_bin, string label);
+    int seq;
+    int drops_before;
+    int drops_after;
+    after.measure(HYST_RESET);
+    if (after.base_bin != base_bin || after.top_bin != top_bin)
+      fail($sformatf("bench: %s: the clean segment has bins %0d and %0d", label, after.base_bin, after.top_bin));
+    read_drops(drops_before);
+
+    seq = next_seq;
+    send_partial(cut, 200, idle_before_cut);
+    send_partial(after, cutter_beats, 96);
+    send_segment(after, 96, 0);
+    wait_records(3000);
+
+    expect_drop(seq, FLAG_SHORT, {label, ", cut segment"});
+    expect_drop(seq + 1, cutter_flag, {label, ", cutting marker"});
+    expect_levels(seq + 2, base_bin, top_bin, {label, ", next segment"});
+    read_drops(drops_after);
+    if (drops_after - drops_before != 2)
+      fail($sformatf("%s: DROPS rose by %0d, expected 2", label, drops_after - drops_before));
+  endtask
+
   task automatic run_framing();
     pme_ref_segment wave [14];
     foreach (wave[k]) begin
@@ -1082,12 +1222,136 @@ module pme_tb;
     send_segment(wave[12], 96, 20);
     send_segment(wave[13], 200, 0);
     wait_records(3000);
+
+    // P in bin 40 and Q after 150 idle cycles, so Q meets the gap rule but finds the banks dirty
+    begin
+      pme_ref_segment interrupted;
+      interrupted = new();
+      foreach (interrupted.sample[n]) interrupted.sample[n] = 12'(640 + (7 * n) % 16);
+      cut_and_measure(interrupted, two_bin_wave(20, 200), 150, 256, FLAG_NOT_READY, 20, 200, "interrupted segment");
+    end
+
+    // P in the lowest bank word and Q in the next cycle, while the last counts of P are in flight
+    cut_and_measure(lowest_word_wave(), near_tie_wave(), 0, 1, FLAG_GAP, 5, 180, "cut with counts in flight");
+
     $display("framing: %0d records, %0d dropped", records_received, drops_received);
     readout_exact("framing readout");
     end_run(0);
   endtask
 
   // RUN 6: BACKPRESSURE
+  // Records leave in the order in which their segments end. A dropped segment
+  // ends at its marker or at the marker that cuts it, a complete one when its
+  // reread ends. A lost complete record is placed at the earliest end that its
+  // reread allows, 256 beats and then 256 reread cycles after its marker.
+  function automatic longint segment_end(record_entry entry);
+    if (entry.complete) return entry.accept_edge + longint'(entry.reread);
+    if (!entry.may_complete) return entry.end_edge;
+    return entry.accept_edge + 511;
+  endfunction
+
+  // Arrival order, LOST flags and losses of the records from sequence number
+  // first on. Lost records are counted, and lost complete segments join the
+  // measurement stream.
+  function automatic void check_lost_records(int first, bit from_empty, string label, inout int lost);
+    int order [$];
+    int expected [$];
+    int arrived [$];
+    bit pending;
+
+    // end order, ties in sequence order
+    for (int s = first; s < next_seq; s++) begin
+      int position;
+      position = order.size();
+      while (position > 0 && segment_end(entries[order[position - 1]]) > segment_end(entries[s])) position--;
+      order.insert(position, s);
+    end
+    foreach (order[i]) if (entries[order[i]].received) expected.push_back(order[i]);
+    foreach (arrival_order[i]) if (arrival_order[i] >= first) arrived.push_back(arrival_order[i]);
+    foreach (arrived[i])
+      if (arrived[i] != expected[i]) begin
+        fail($sformatf("%s: record %0d arrived in place of record %0d", label, arrived[i], expected[i]));
+        break;
+      end
+
+    // The buffer was empty, so the first four records written must fit.
+    if (from_empty)
+      for (int i = 0; i < 4 && i < order.size(); i++)
+        if (!entries[order[i]].received)
+          fail($sformatf("%s: record %0d lost although the buffer holds four", label, order[i]));
+
+    pending = 0;
+    foreach (order[i]) begin
+      record_entry entry;
+      entry = entries[order[i]];
+      if (entry.received) begin
+        if (entry.lost_flag != pending)
+          fail($sformatf("%s: record %0d has LOST %0b, expected %0b", label, entry.seq, entry.lost_flag, pending));
+        pending = 0;
+      end else begin
+        pending = 1;
+        lost++;
+        entry.lost = 1;
+        entry.received = 1;
+        if (entry.may_complete) begin
+          entry.segment.measure(entry.hyst_a);
+          foreach (entry.segment.measurements[m]) stream.push_back(entry.segment.measurements[m]);
+        end else begin
+          drops_lost++;
+        end
+      end
+    end
+  endfunction
+
+  // A clean segment, then sample_first held at 1 for a number of beats while
+  // its reread runs, then clean segments at the marker spacing. With stall
+  // set, result_ready stays 0 from the burst until the next segment is half
+  // captured.
+  task automatic marker_burst(int markers, bit stall, string label, inout int lost);
+    int first;
+    int lost_before;
+    int drops_predicted;
+    int waited;
+    wait_records(6000);
+    clear_exact();
+    first = next_seq;
+    lost_before = lost;
+    send_segment(mixed_wave(0), 96, 0);
+    if (stall) result_hold = 1;
+    repeat (markers) drive_beat(1, 1, {rng.next(), rng.next(), rng.next(), rng.next()});
+    drive_idle(352 - markers);
+    fork
+      for (int k = 0; k < 3; k++) send_segment(mixed_wave(k), 96, 0);
+      if (stall) begin
+        repeat (128) @(negedge clk_core);
+        result_hold = 0;
+      end
+    join
+    waited = 0;
+    while (!entries[next_seq - 1].received && waited < 3000) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    drive_idle(100);
+    if (record_count != 0) fail($sformatf("%s: the stream stopped %0d words into a record", label, record_count));
+
+    drops_predicted = 0;
+    for (int s = first; s < next_seq; s++) if (!entries[s].may_complete) drops_predicted++;
+    if (drops_predicted != markers)
+      fail($sformatf("bench: %s: %0d of %0d markers framed as dropped", label, drops_predicted, markers));
+
+    check_lost_records(first, 1, label, lost);
+    $display("%s: %0d records lost", label, lost - lost_before);
+    if (lost == lost_before) fail($sformatf("%s: %0d markers on consecutive beats lost no record", label, markers));
+    if (stall && !entries[first].lost)
+      fail($sformatf("%s: the record of complete segment %0d found room in a full buffer", label, first));
+    for (int s = first; s < next_seq; s++)
+      if (entries[s].may_complete && !entries[s].complete && !entries[s].lost)
+        fail($sformatf("%s: segment %0d gave no complete record", label, s));
+    readout_exact(label);
+    check_counters(lost, label);
+  endtask
+
   task automatic run_backpressure();
     int first_stalled;
     int previous;
@@ -1138,6 +1402,9 @@ module pme_tb;
     $display("backpressure: %0d records lost in the long stall", lost);
     if (lost == 0) fail("the long result stall lost no record");
     readout_exact("readout after lost records");
+
+    for (int stall = 0; stall < 2; stall++)
+      marker_burst(40, stall[0], stall[0] ? "marker burst under a stall" : "marker burst", lost);
     end_run(lost);
   endtask
 
@@ -1422,6 +1689,19 @@ module pme_tb;
     segment.set_sine(1800.0, 1400.0, 70.0 + 9.1 * k, real'(k), 4, rng);
   endtask
 
+  // Square wave between bins 20 and 220 (L50 at code 1928) with one-sample
+  // runts to 28 codes past L50 on both plateaus. They turn the L50 state at
+  // H = 16 but not at H = 40.
+  function automatic void runt_wave(pme_ref_segment segment);
+    foreach (segment.sample[n]) begin
+      case (n % 64)
+        16: segment.sample[n] = 12'd1956;
+        48: segment.sample[n] = 12'd1900;
+        default: segment.sample[n] = (n % 64 < 32) ? 12'd328 : 12'd3528;
+      endcase
+    end
+  endfunction
+
   task automatic run_core_reset();
     pme_ref_segment wave [8];
     int status;
@@ -1497,7 +1777,7 @@ module pme_tb;
     send_segment(wave[2], 96, 0);
     wait_records(3000);
 
-    // marker at edge 72 accepted and measured, after a reset during a capture
+    // marker at edge 72 measured or NOT_READY, after a reset during a capture
     fork
       send_partial(wave[3], 150, 1);
       begin
@@ -1515,8 +1795,11 @@ module pme_tb;
       end
     join
     wait_records(3000);
-    if (!entries.exists(0) || entries[0].accept_edge != rise + 72 || !entries[0].complete)
-      fail("marker at edge 72 after the core reset gave no complete record");
+    if (!entries.exists(0) || entries[0].accept_edge != rise + 72 || !entries[0].received)
+      fail("marker at edge 72 after the core reset gave no record");
+    for (int s = 1; s < 4; s++)
+      if (!entries.exists(s) || !entries[s].complete)
+        fail($sformatf("segment %0d after the core reset, past the configuration bound, gave no complete record", s));
     readout_exact("readout after the core reset");
 
     // the ring shows the cleared counters 12 ring cycles after a core reset
@@ -1529,6 +1812,54 @@ module pme_tb;
     reg_read(ADDR_SEGMENTS, value);
     expect_value(value, 0, "SEGMENTS 12 ring cycles after a core reset");
     drive_idle(300);
+
+    // SHORT RESETS WITH HYST 40
+    // Pulses at shifting phases against the ring clock, so that some land
+    // while a configuration transfer is in flight. A segment measured with
+    // the reset value 16 counts other crossings on the runts of this wave.
+    begin
+      pme_ref_segment runts;
+      int taken;
+      int taken_ring;
+      runts = new();
+      runt_wave(runts);
+      runts.measure(40);
+      begin
+        int crossings_40;
+        crossings_40 = runts.crossings;
+        runts.measure(HYST_RESET);
+        if (runts.crossings == crossings_40) fail("bench: the runt wave counts as many crossings at H = 16 as at H = 40");
+      end
+      check_legal_load(runts, "runt wave");
+      set_hyst(40);
+      taken = 0;
+      taken_ring = 0;
+      for (int pulse = 0; pulse < 10; pulse++) begin
+        @(negedge clk_ring);
+        repeat (11 * pulse) @(negedge clk_core);
+        core_reset_pulse(4 + pulse % 4);
+        rise = core_rise_edge;
+        idle_until(rise + 72);
+        repeat (2) send_segment(runts, 96, 0);
+        wait_records(3000);
+        if (!entries.exists(0) || entries[0].accept_edge != rise + 72 || !entries[0].received) begin
+          fail($sformatf("core reset %0d with HYST 40: marker at edge 72 gave no record", pulse));
+        end else if (entries[0].complete) begin
+          taken++;
+          if (entries[0].stated_hyst == 40) taken_ring++;
+          else fail($sformatf("core reset %0d with HYST 40: segment at edge 72 measured with hysteresis %0d",
+                              pulse, entries[0].stated_hyst));
+        end
+        if (!entries.exists(1) || entries[1].accept_edge != rise + 72 + 352 || !entries[1].complete)
+          fail($sformatf("core reset %0d with HYST 40: marker at edge %0d, past the configuration bound, gave no complete record",
+                         pulse, 72 + 352));
+        else if (entries[1].stated_hyst != 40)
+          fail($sformatf("core reset %0d with HYST 40: segment at edge %0d measured with hysteresis %0d",
+                         pulse, 72 + 352, entries[1].stated_hyst));
+      end
+      $display("core resets with HYST 40: %0d of 10 markers at edge 72 measured, %0d of them with 40", taken, taken_ring);
+    end
+    readout_exact("readout after the short core resets");
     end_run(0);
   endtask
 
@@ -1627,24 +1958,71 @@ module pme_tb;
   end
 
   // RUN DISPATCH
+  // Every run starts from a process of its own, because Verilator builds a
+  // process as one function and a single one for all runs takes minutes to
+  // compile.
+  bit powered = 1'b0;
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    power_on();
     case (test_name)
-      "workload": run_workload();
-      "flat": run_flat();
-      "edge": run_edge();
-      "overload": run_overload();
-      "framing": run_framing();
-      "backpressure": run_backpressure();
-      "ring": run_ring();
-      "stats": run_stats();
-      "core_reset": run_core_reset();
-      "ring_reset": run_ring_reset();
+      "workload", "flat", "edge", "overload", "framing", "backpressure", "ring", "stats", "core_reset", "ring_reset": ;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_bench();
       end
     endcase
+    power_on();
+    powered = 1;
+  end
+
+  initial begin
+    wait (powered);
+    if (test_name == "workload") run_workload();
+  end
+
+  initial begin
+    wait (powered);
+    if (test_name == "flat") run_flat();
+  end
+
+  initial begin
+    wait (powered);
+    if (test_name == "edge") run_edge();
+  end
+
+  initial begin
+    wait (powered);
+    if (test_name == "overload") run_overload();
+  end
+
+  initial begin
+    wait (powered);
+    if (test_name == "framing") run_framing();
+  end
+
+  initial begin
+    wait (powered);
+    if (test_name == "backpressure") run_backpressure();
+  end
+
+  initial begin
+    wait (powered);
+    if (test_name == "ring") run_ring();
+  end
+
+  initial begin
+    wait (powered);
+    if (test_name == "stats") run_stats();
+  end
+
+  initial begin
+    wait (powered);
+    if (test_name == "core_reset") run_core_reset();
+  end
+
+  initial begin
+    wait (powered);
+    if (test_name == "ring_reset") run_ring_reset();
   end
 endmodule
