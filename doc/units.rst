@@ -63,8 +63,10 @@ Units
 
 ``pme_capture``
     in: ``sample_valid``, ``sample_first``, ``sample_data[127:0]`` (pins),
-    ``banks_ready`` (from ``pme_level``), ``cfg_hyst[11:0]`` (core copy of
-    ``HYST``).
+    ``banks_ready`` (from ``pme_level``), ``cfg_valid`` (pulse, a new
+    ``HYST`` has crossed), ``cfg_hyst[11:0]`` (core copy of ``HYST``).
+    out: ``seg_ready``, 1 once the banks are clear and a configuration has
+    crossed since the reset; a marker is accepted only while it is 1.
     out to lanes and buffers: ``beat_valid``, ``beat_data[127:0]``,
     ``beat_index[7:0]``, ``beat_buffer``; every beat of an accepted segment,
     once, in order.
@@ -154,7 +156,7 @@ Units
 
 ``pme_command``
     in: ``cmd_valid`` (pulse from the command crossing), ``cmd[1:0]``,
-    ``readout_busy``, ``banks_ready``; out: ``cmd_taken`` (pulse),
+    ``readout_busy``, ``seg_ready``; out: ``cmd_taken`` (pulse),
     ``stats_clear``, ``stats_snap`` (pulses), ``readout_start``,
     ``core_ready``. Commands cross in a handshake of their own, apart from
     ``HYST``, so that a readout waiting on a stalled stream never holds up the

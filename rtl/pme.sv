@@ -62,14 +62,13 @@ module pme #(
   logic         status_req;
   logic [127:0] status_data;
   logic         status_ack;
+  logic         cfg_valid;
   logic [11:0]  cfg_hyst;
   logic         cmd_valid;
   logic [1:0]   cmd;
   logic         cmd_ring_ready;
   logic         cmd_taken;
 
-  // The core copy of HYST needs no update pulse.
-  /* verilator lint_off PINCONNECTEMPTY */
   pme_bundle_rx #(
     .WIDTH       (12),
     .RESET_VALUE (12'd16)
@@ -81,10 +80,9 @@ module pme #(
     .data    (config_data),
     .accept  (1'b1),
     .ack     (config_ack),
-    .valid   (),
+    .valid   (cfg_valid),
     .out     (cfg_hyst)
   );
-  /* verilator lint_on PINCONNECTEMPTY */
 
   pme_bundle_rx #(
     .WIDTH (3)
@@ -102,6 +100,7 @@ module pme #(
 
   // CAPTURE
   logic         banks_ready;
+  logic         seg_ready;
   logic         beat_valid;
   logic [127:0] beat_data;
   logic [7:0]   beat_index;
@@ -123,7 +122,9 @@ module pme #(
     .sample_first (sample_first),
     .sample_data  (sample_data),
     .banks_ready  (banks_ready),
+    .cfg_valid    (cfg_valid),
     .cfg_hyst     (cfg_hyst),
+    .seg_ready    (seg_ready),
     .beat_valid   (beat_valid),
     .beat_data    (beat_data),
     .beat_index   (beat_index),
@@ -347,7 +348,7 @@ module pme #(
     .cmd            (cmd),
     .cmd_ring_ready (cmd_ring_ready),
     .readout_busy   (readout_busy),
-    .banks_ready    (banks_ready),
+    .seg_ready      (seg_ready),
     .cmd_taken      (cmd_taken),
     .stats_clear    (stats_clear),
     .stats_snap     (stats_snap),

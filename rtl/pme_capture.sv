@@ -9,7 +9,9 @@ module pme_capture (
   input  logic [127:0] sample_data,  // bits 15:12 of each lane are ignored
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic         banks_ready,
+  input  logic         cfg_valid,
   input  logic [11:0]  cfg_hyst,
+  output logic         seg_ready,
   output logic         beat_valid,
   output logic [127:0] beat_data,
   output logic [7:0]   beat_index,
@@ -55,6 +57,20 @@ module pme_capture (
       in_codes[12*lane +: 12] <= sample_data[16*lane +: 12];
   end
 
+  // READY FLAG
+  // After a reset no marker is taken before the ring's configuration has
+  // crossed, since the core's reset value may differ from the ring's.
+  logic configured;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      configured <= 1'b0;
+    else if (cfg_valid)
+      configured <= 1'b1;
+  end
+
+  assign seg_ready = banks_ready && configured;
+
   // FRAMING
   logic        active;
   logic [7:0]  beat_count;
@@ -73,7 +89,7 @@ module pme_capture (
   assign marker = in_valid && in_first;
   assign gap_ok = idle_cycles == GAP_CYCLES;
   assign cut = marker && active;
-  assign accept = marker && !active && gap_ok && banks_ready;
+  assign accept = marker && !active && gap_ok && seg_ready;
   assign take = accept || (in_valid && !in_first && active);
   assign marker_drop = marker && !accept;
 

@@ -6,7 +6,7 @@ module pme_command (
   input  logic [1:0] cmd,           // held from cmd_valid until the next one
   input  logic       cmd_ring_ready, // the ring saw the core ready when it sent cmd
   input  logic       readout_busy,
-  input  logic       banks_ready,
+  input  logic       seg_ready,
   output logic       cmd_taken,
   output logic       stats_clear,
   output logic       stats_snap,
@@ -59,7 +59,7 @@ module pme_command (
       core_ready <= 1'b0;
     end else begin
       ring_saw_reset <= ring_saw_reset || (cmd_valid && !cmd_ring_ready);
-      cleared <= cleared || banks_ready;
+      cleared <= cleared || seg_ready;
       core_ready <= cleared && ring_saw_reset;
     end
   end
