@@ -144,3 +144,59 @@ change of the architecture gets the same review.
        buffers, and the loop report covers the whole cycle.
      - Per-lane merge loop report at placement and at sign-off, all eight
        lanes positive
+
+Second reading
+--------------
+
+A second reading of the plan against the requirements, after the first full
+pass, worked four more cases through it. Each got a directed test on the
+design as it stood. One found a fault in the RTL, and three found rules that
+the plan left unstated although the design already kept them. The
+interface specification now states all four.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 40 31 22
+
+   * - Id
+     - Case
+     - Outcome
+     - Covered by
+   * - DR-12
+     - A segment stops after 200 beats in one bin, and the marker of the next
+       comes 150 idle cycles later. If the banks are cleared only after a
+       full segment or a reset, the next segment is accepted on top of the
+       stale counts and reports a wrong base level with no flag.
+     - Already handled. The marker that cuts a segment is dropped with it,
+       and the clear starts after the cut segment's last merge write. The
+       specification now says so.
+     - ``framing`` run, the review's case and a cut in the cycle after the
+       last beat, with the next segment's levels checked
+   * - DR-13
+     - With samples exactly on a level, a pair rule of ``a < L <= b`` gives
+       a fraction of 256, and ``a < L < b`` finds no pair at all. The plan
+       named neither rule.
+     - Already handled. The specification, model and detector use
+       ``a <= L < b`` (falling ``a >= L > b``) and strict hysteresis
+       thresholds.
+     - Golden edge cases with samples on each level at zero hysteresis and
+       on ``L + 16*H`` and ``L - 16*H``
+   * - DR-14
+     - A core reset while the configuration handshake is in flight. The
+       banks are clear after 72 cycles but the ring's configuration arrives
+       about 120 ns later, so a segment accepted in between ran with the
+       core's reset hysteresis, and the statistics took its measurements.
+     - Fixed. After a core reset the sample port drops markers with
+       ``NOT_READY`` until a configuration has crossed, and the release
+       latency in the specification includes that wait.
+     - ``core_reset`` run, resets at several phases of the ring clock with a
+       programmed hysteresis of 40
+   * - DR-15
+     - With ``result_ready`` low, or with ``sample_first`` stuck at 1, records
+       arrive faster than three words can leave. The plan did not say which
+       record is lost or how the loss is reported.
+     - Already handled. Room for a whole record is reserved, a record without
+       room is lost whole, counted in ``LOST_RECORDS`` and flagged ``LOST`` in
+       the next record, and the reread never waits for the result buffer.
+     - ``backpressure`` run, a held ``result_ready`` and ``sample_first`` held
+       at 1 with ``result_ready`` high and low

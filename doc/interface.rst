@@ -184,7 +184,8 @@ accumulate over all segments until they are cleared.
 Schedule and overrun. A segment is written into one of two segment buffers
 and reread once its levels are known, at up to one beat a cycle. The reread
 of a segment must end before the marker of the segment after next is
-accepted, because that segment is written into the same buffer. If it has not
+accepted, because that segment is written into the same buffer. Every
+accepted marker counts here, also one whose segment is later cut short. If it has not
 ended by then, it stops one cycle after that acceptance, before the new
 segment's first beat reaches the buffer. The crossings not yet measured are
 lost and the record carries ``OVERRUN``. No crossing is lost in any other way. At 352-cycle
@@ -208,7 +209,8 @@ third. A word is transferred on a rising ``clk_core`` edge with
 word stays unchanged until it is transferred. Records leave in the order in
 which segments end. A complete segment ends when its reread ends; a dropped
 segment ends when it is dropped, which can be before the record of the
-segment in front of it.
+segment in front of it. A segment cut short and the marker that cut it end at
+the same edge, and their records leave in sequence order.
 
 ==== ======== =============================================================
 word bits     content
@@ -220,7 +222,8 @@ word bits     content
 1    63:48    L10 (0 in a dropped record)
 1    47:32    L50 (0 in a dropped record)
 1    31:16    L90 (0 in a dropped record)
-1    15:0     hysteresis in force, in codes, in bits 11:0
+1    15:0     hysteresis in force, in codes, in bits 11:0 (in a dropped
+              record, the core's value when the drop was found)
 2    63:48    crossings counted in the segment (0 in a dropped record)
 2    47:32    reread cycles: cycles from the marker's acceptance to the end
               of the reread, or to the cycle at which it stopped at its
@@ -319,7 +322,7 @@ addr register          access content
                               bit 2 aborted (sticky; writing 1 clears it)
 0x04 ``SEGMENTS``      R      records written to the result buffer
 0x05 ``DROPS``         R      dropped segments, with those whose record was lost
-0x06 ``OVERRUNS``      R      records with ``OVERRUN``
+0x06 ``OVERRUNS``      R      rereads stopped at their deadline, with those whose record was lost
 0x07 ``LOST_RECORDS``  R      records lost to a full result buffer
 ==== ================= ====== =============================================
 
@@ -357,11 +360,11 @@ banks. The ring keeps running and keeps its registers, and the core takes the
 configuration again from the next transfer across the crossing. Sample port:
 beats at edges 1 to 3 are ignored, and markers from edge 4 on are dropped with
 ``NOT_READY`` until the banks are clear and the configuration has arrived.
-The banks are clear from edge 72. The configuration arrives within 16
-``clk_ring`` cycles after ``rst_core_n`` rises, provided that the ring is out
-of reset. The first accepted marker therefore comes at edge 72 or later, and
-from edge 72 on a marker 16 ``clk_ring`` cycles or more after the rise is
-accepted if it meets the gap rule.
+The banks are clear from edge 72. The configuration has arrived by the 17th
+rising edge of ``clk_ring`` after ``rst_core_n`` rises, provided that the ring
+is out of reset. The first accepted marker therefore comes at edge 72 or
+later, and a marker from edge 72 on that also comes after that ``clk_ring``
+edge is accepted if it meets the gap rule.
 
 ``clk_ring`` alone. By the third rising edge after ``rst_ring_n`` falls,
 ``ring_out_valid`` is 0, and it stays 0 until the reset has ended. The ring

@@ -338,7 +338,9 @@ a command write with busy while a command is pending or while its synchronized
 copy of the core ready flag is low. A pending command that a core reset
 withdraws sets ``STATUS.aborted``. After a core reset the core acknowledges a
 handshake already in flight without acting on it, so a command is executed at
-most once and never lost without a trace.
+most once and never lost without a trace. The sample port stays closed after
+a core reset until the configuration bundle has delivered the ring's values,
+because the core's reset value of ``HYST`` may differ from the ring's.
 
 Timing constraints
 ------------------
@@ -606,7 +608,9 @@ Status
 The RTL is frozen at commit 4124e9b. The whole RTL is in at full size with
 ``N_INTERP = 3`` and passes every bench run. After freeze an RTL change
 needs a reason from a report, a review or a failing test, written in its
-commit. The block is routed to a filled GDS and has had its first whole
+commit. One change has followed, for DR-14 in ``doc/design_review.rst``:
+after a core reset the sample port stays closed until the ring's configuration
+has crossed. The block is routed to a filled GDS and has had its first whole
 sign-off run (``runs/first_signoff.rst``). At freeze the placed cells take
 9,490.7 um2 and the macros 4,681.6 um2. The outline that 52% utilization
 at 1.6:1 gives, with the flow's allowance for hold buffers and the tree, is
@@ -615,7 +619,9 @@ and the routed block reads 52.9%.
 
 The points that the first reading of the interface left open are settled in
 ``doc/interface.rst``: the overrun promise covers segments of up to 1,024
-crossings, a record carries one drop flag with ``GAP`` first, the core holds a
-hysteresis of 16 after its reset until the next transfer, bit 0 of every
+crossings, a record carries one drop flag with ``GAP`` first, bit 0 of every
 south bus lies furthest west, and the end token's count sits clear of the
-kind field.
+kind field. The second reading settled four more (DR-12 to DR-15): the marker
+that cuts a segment is dropped with it, a sample on a level begins a pair, no
+marker is accepted after a core reset before the configuration has crossed,
+and a record is reserved whole in the result buffer.
