@@ -199,4 +199,5 @@ interface specification now states all four.
        room is lost whole, counted in ``LOST_RECORDS`` and flagged ``LOST`` in
        the next record, and the reread never waits for the result buffer.
      - ``backpressure`` run, a held ``result_ready`` and ``sample_first`` held
-       at 1 with ``result_ready`` high and low
+       at 1 with ``result_ready`` high and low, and for 27,000 beats so that
+       ``SEGMENTS`` passes 8,192

@@ -326,7 +326,7 @@ addr register          access content
 0x07 ``LOST_RECORDS``  R      records lost to a full result buffer
 ==== ================= ====== =============================================
 
-The four counters are 32 bits, kept in ``clk_core``, cleared by a core reset,
+The four counters are 32 bits and wrap, kept in ``clk_core``, cleared by a core reset,
 and copied to the ring at least every 16 ``clk_ring`` cycles. From 12
 ``clk_ring`` cycles after ``rst_core_n`` rises the copies show the cleared
 counters. A ring reset

@@ -530,19 +530,21 @@ runs must take under 40 s together, and sign-off runs them in Verilator.
      - Every lane on one bin for whole segments
      - ``FIGURE flat_segment_interval``, the merge forward path in each cycle
    * - ``edge``
-     - Slow ramps with a slope below the hysteresis, sines, zero hysteresis
-       and hysteresis above the amplitude
+     - Slow ramps with a slope below the hysteresis, sines, zero hysteresis,
+       hysteresis above the amplitude, samples on a level and on its
+       thresholds
      - Fractions equal to the model's
    * - ``overload``
      - Periods of 2, 4 and 8 samples, noise at zero hysteresis
      - Crossings lost only at the deadline, always with ``OVERRUN``
    * - ``framing``
      - ``GAP``, ``SHORT`` and ``NOT_READY`` cases, ``sample_valid`` gaps
-       inside segments
-     - Drop records and counters
+       inside segments, cut segments followed by a clean one
+     - Drop records and counters, no stale count after a cut
    * - ``backpressure``
-     - Stalls on ``result_ready`` and ``readout_ready``, a full result buffer
-     - ``LOST`` records and ``LOST_RECORDS``
+     - Stalls on ``result_ready`` and ``readout_ready``, a full result buffer,
+       ``sample_first`` held at 1 for 40 and for 27,000 beats
+     - ``LOST`` records, whole records only, and the four counters
    * - ``ring``
      - All registers, ``HYST`` written in a marker's cycle and in
        mid-reread, back-to-back commands
@@ -551,8 +553,10 @@ runs must take under 40 s together, and sign-off runs them in Verilator.
      - Readouts and clears landing inside measurement bursts
      - Snapshots equal to the model's
    * - ``core_reset``
-     - ``clk_core`` reset alone in mid-traffic, a command during the reset
-     - Quiet outputs, busy answer, ``aborted``, first accepted marker
+     - ``clk_core`` reset alone in mid-traffic, a command during the reset,
+       ten short resets at different ring phases with ``HYST`` at 40
+     - Quiet outputs, busy answer, ``aborted``, first accepted marker, the
+       ring's hysteresis in every segment after a reset
    * - ``ring_reset``
      - ``clk_ring`` reset alone in mid-traffic
      - Quiet ring output, defaults, first accepted frame

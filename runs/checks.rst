@@ -35,3 +35,26 @@ window after a ring reset, which the RTL already meets.
 
 The unit bench also failed on the real ``pme_stats`` once, before a fix: its
 snapshot outputs changed a cycle before ``snap_valid``.
+
+The directed tests of the second reading (DR-12 to DR-15) were run on the
+RTL as it stood and on faulty copies of RTL units.
+
+====================================== ============================================= ================================================
+test                                   bad input                                     result
+====================================== ============================================= ================================================
+cut segments (``framing``)             no clear after a cut, a clear that leaves     wrong base level (``B = 896, expected 1408``),
+                                       one count in bin 3, the cutting marker        wrong flags, ``DROPS rose by 1``
+                                       forced to ``NOT_READY``, ``SHORT`` left out
+                                       of ``DROPS``
+samples on a level (``edge``)          threshold compares in ``pme_cross`` made      only the two new golden segments fail
+                                       non-strict
+configuration wait (``core_reset``)    the RTL before commit 9d20dc9                 4 of 10 segments at edge 72 measured with
+                                                                                     hysteresis 16 while the ring holds 40
+full result buffer (``backpressure``)  ``LOST`` never set, ``LOST_RECORDS``          each caught, for instance ``stream stopped 2
+                                       without drops, three records of room,         words into a record``
+                                       two-word records
+long marker burst (``backpressure``)   bit 13 of ``SEGMENTS`` stuck at 0, the        ``SEGMENTS reads 858, expected 9050``, and
+                                       same in ``DROPS`` and ``LOST_RECORDS``, a     ``SEGMENTS bit 13 is never set`` for the
+                                       burst of 20,000 markers                       short burst
+model framing                          the configuration wait left out               3 tests fail
+====================================== ============================================= ================================================

@@ -1304,22 +1304,24 @@ module pme_tb;
   endfunction
 
   // A clean segment, then sample_first held at 1 for a number of beats while
-  // its reread runs, then clean segments at the marker spacing. With stall
-  // set, result_ready stays 0 from the burst until the next segment is half
-  // captured.
+  // its reread runs, then clean segments at the marker spacing, or 96 idle
+  // cycles after a burst longer than a segment. With stall set, result_ready
+  // stays 0 from the burst until the next segment is half captured.
   task automatic marker_burst(int markers, bit stall, string label, inout int lost);
     int first;
     int lost_before;
+    int received_before;
     int drops_predicted;
     int waited;
     wait_records(6000);
     clear_exact();
     first = next_seq;
     lost_before = lost;
+    received_before = records_received;
     send_segment(mixed_wave(0), 96, 0);
     if (stall) result_hold = 1;
     repeat (markers) drive_beat(1, 1, {rng.next(), rng.next(), rng.next(), rng.next()});
-    drive_idle(352 - markers);
+    drive_idle((markers < SEGMENT_BEATS) ? 352 - markers : 96);
     fork
       for (int k = 0; k < 3; k++) send_segment(mixed_wave(k), 96, 0);
       if (stall) begin
@@ -1341,7 +1343,7 @@ module pme_tb;
       fail($sformatf("bench: %s: %0d of %0d markers framed as dropped", label, drops_predicted, markers));
 
     check_lost_records(first, 1, label, lost);
-    $display("%s: %0d records lost", label, lost - lost_before);
+    $display("%s: %0d records received, %0d lost", label, records_received - received_before, lost - lost_before);
     if (lost == lost_before) fail($sformatf("%s: %0d markers on consecutive beats lost no record", label, markers));
     if (stall && !entries[first].lost)
       fail($sformatf("%s: the record of complete segment %0d found room in a full buffer", label, first));
@@ -1405,6 +1407,15 @@ module pme_tb;
 
     for (int stall = 0; stall < 2; stall++)
       marker_burst(40, stall[0], stall[0] ? "marker burst under a stall" : "marker burst", lost);
+
+    // SEGMENTS past bit 13
+    // About one record in three beats is written during the burst, so 27,000
+    // markers take the counter some 10% past 8,192.
+    marker_burst(27000, 0, "long marker burst", lost);
+    if (records_received <= 8192)
+      fail($sformatf("bench: long marker burst leaves %0d records, SEGMENTS bit 13 is never set", records_received));
+    $display("long marker burst: %0d records received in the run, %0d dropped, %0d lost, at %0.1f us", records_received,
+             drops_received + drops_lost, lost, $realtime / 1000.0);
     end_run(lost);
   endtask
 
@@ -1937,8 +1948,9 @@ module pme_tb;
 
   // END OF RUN
   function automatic void finish_bench();
-    $display("%0d records, %0d dropped, %0d with OVERRUN, %0d readouts, %0d ring answers checked", records_received,
-             drops_received, overruns_received, snapshots.size(), ring_responses_checked);
+    $display("%0d records, %0d dropped, %0d with OVERRUN, %0d readouts, %0d ring answers checked, %0.1f us simulated",
+             records_received, drops_received, overruns_received, snapshots.size(), ring_responses_checked,
+             $realtime / 1000.0);
     if (model_faults != 0) fail($sformatf("reference model met %0d crossings without a straddling pair", model_faults));
     if (errors == 0) begin
       $display("test %s: no errors", test_name);
@@ -1950,7 +1962,7 @@ module pme_tb;
     $finish;
   endfunction
 
-  // watchdog, five times the longest run
+  // watchdog, three times the longest run
   initial begin
     #150000;
     fail("watchdog expired");
