@@ -49,15 +49,21 @@ set tree_area [expr {ceil(double($sinks) / $clock_sinks_per_buffer) * [master_ar
 set tap_share [expr {[master_area [$db findMaster $tap_master]] / ($tap_distance * $row_height)}]
 
 # OUTLINE
+# The outline was sized from the measured cells at RTL freeze and is kept for integration.
+# A netlist whose cells would need more rows at the planned utilization stops here.
 set planned_area [expr {($cell_area + $hold_area + $tree_area + $macro_area) / ($core_utilization - $tap_share)}]
-set rows [expr {round(sqrt($planned_area / $core_aspect) / $row_height)}]
+set planned_rows [expr {round(sqrt($planned_area / $core_aspect) / $row_height)}]
+if {$planned_rows > $core_rows} {
+  error "the cells need $planned_rows rows at [expr {100 * $core_utilization}]% utilization, the fixed outline has $core_rows"
+}
+set rows $core_rows
 set core_height [expr {$rows * $row_height}]
 set core_width [expr {round($core_height * $core_aspect / $macro_grid_x) * $macro_grid_x}]
 set die_width [expr {$core_width + 2 * $die_margin}]
 set die_height [expr {$core_height + 2 * $die_margin}]
 puts [format "cells %.1f um2, macros %.1f um2 (%d inputs), hold allowance %.1f um2, tree allowance %.1f um2, taps %.2f%%" \
   $cell_area $macro_area $macro_inputs $hold_area $tree_area [expr {100 * $tap_share}]]
-puts [format "core %.3f x %.3f um (%d rows), die %.3f x %.3f um" $core_width $core_height $rows $die_width $die_height]
+puts [format "core %.3f x %.3f um (%d rows, %d planned), die %.3f x %.3f um" $core_width $core_height $rows $planned_rows $die_width $die_height]
 
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 $die_width $die_height] \

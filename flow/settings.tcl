@@ -5,6 +5,7 @@ set tap_master TAPCELL_ASAP7_75t_R
 # OUTLINE
 set core_utilization 0.52
 set core_aspect 1.6
+set core_rows 481                         ;# fixed at RTL freeze (commit 4124e9b)
 set die_margin 2.16                       ;# pin ring, four row pairs
 set hold_buffer_master BUFx2_ASAP7_75t_R
 set hold_buffers_per_macro_input 5
