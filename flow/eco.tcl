@@ -5,6 +5,15 @@ source $flow_dir/stage.tcl
 read_db $results_dir/5_route.odb
 set ::clock_tree_built 1
 read_sdc -mode func $::env(SDC_FILE)
+
+# SHIFT SCENES
+# The func mode holds scan_en at 0, so the slew of its tree is seen only in the shift mode.
+# Sign-off judges it there, so the shift scenes take part in the checks and repairs below.
+read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+foreach corner $timing_corners {
+  define_scene shift_$corner -mode shift -liberty [dict get $liberty_files $corner]
+  lappend timing_scenes shift_$corner
+}
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
@@ -51,17 +60,19 @@ report_stage $reports_dir/6_eco_before.rpt "routed, before the ECO" $start $cell
 set setup_target [expr {[info exists ::env(ECO_SETUP_TARGET)] ? $::env(ECO_SETUP_TARGET) : 0}]
 set hold_target [expr {[info exists ::env(ECO_HOLD_TARGET)] ? $::env(ECO_HOLD_TARGET) : 0}]
 set misses {}
-foreach corner $timing_corners {
-  if {[worst_slack -max -corner $corner] < $setup_target} {
-    lappend misses "setup at $corner"
+foreach scene $timing_scenes {
+  if {[worst_slack -max -corner $scene] < $setup_target} {
+    lappend misses "setup in $scene"
   }
-  if {[worst_slack -min -corner $corner] < $hold_target} {
-    lappend misses "hold at $corner"
+  if {[worst_slack -min -corner $scene] < $hold_target} {
+    lappend misses "hold in $scene"
   }
 }
-set limit_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
-if {$limit_misses > 0} {
-  lappend misses "$limit_misses slew, capacitance or fanout limits"
+proc limit_misses {} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+}
+if {[limit_misses] > 0} {
+  lappend misses "[limit_misses] slew, capacitance or fanout limits"
 }
 
 if {[llength $misses] == 0} {
@@ -141,3 +152,6 @@ report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -field
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 \
   > $reports_dir/6_eco_hold_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/6_eco_limits.rpt
+if {[limit_misses] > 0} {
+  error "[limit_misses] slew, capacitance or fanout limits are still missed after the ECO"
+}
