@@ -11,8 +11,9 @@ and the block uses nothing above M7.
 
 The behaviour at the ports is specified in "Interface of the parametric
 measurement engine" (``doc/interface.rst``). These notes cover what the chip
-needs to place, clock, power and test the block. Figures come from the first
-whole sign-off run of the routed block unless marked planned.
+needs to place, clock, power and test the block. Figures come from the
+whole sign-off run of the routed block at commit ea6c750 unless marked
+planned.
 
 Pins
 ----
@@ -126,7 +127,7 @@ budgets are:
      - 0
 
 The delays are counted from the mean arrival of the clock at the block's port
-registers, not from the clock pin. Those registers are clocked within 30 ps of
+registers, not from the clock pin. Those registers are clocked within 23 ps of
 that mean and stand within a few micrometers of their pins. The block's
 Liberty view carries the clock insertion delay from the ``clk_core`` pin,
 and the chip's clock tree must balance against it. An input budget of 380 ps
@@ -217,7 +218,7 @@ Macro power       1.5 mW for each of the 8 banks and 4 mW for each of the 2
 The block's 2% is measured from its M7 pins. Static drops add through the
 hierarchy, so the drop of the chip grid on M8 and M9 down to those pins comes
 on top and must fit in the chip's budget beside the block's share. On the
-workload run the block draws 88.0 mW, of which 72.8 mW is the macro power
+workload run the block draws 87.8 mW, of which 72.8 mW is the macro power
 above, and its own drop from the M7 pins is 1.41% (9.9 mV). Both rest on the
 SRAMs' stated power, so they are estimates.
 

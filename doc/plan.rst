@@ -614,12 +614,13 @@ The RTL is frozen at commit 4124e9b. The whole RTL is in at full size with
 needs a reason from a report, a review or a failing test, written in its
 commit. One change has followed, for DR-14 in ``doc/design_review.rst``:
 after a core reset the sample port stays closed until the ring's configuration
-has crossed. The block is routed to a filled GDS and has had its first whole
-sign-off run (``runs/first_signoff.rst``). At freeze the placed cells take
-9,490.7 um2 and the macros 4,681.6 um2. The outline that 52% utilization
-at 1.6:1 gives, with the flow's allowance for hold buffers and the tree, is
-a core of 207.79 x 129.87 um and a die of 212.11 x 134.19 um (28,463 um2),
-and the routed block reads 52.9%.
+has crossed. At freeze the placed cells took 9,490.7 um2 and the macros
+4,681.6 um2. The outline that 52% utilization at 1.6:1 gives, with the
+flow's allowance for hold buffers and the tree, is a core of 207.79 x
+129.87 um and a die of 212.11 x 134.19 um (28,463 um2), and the floorplan
+keeps it for later netlists. The block is signed off: the whole run on a
+clean checkout of commit ea6c750 ended in SIGNOFF PASS, with the routed block
+at 53.1% (``runs/second_reading.rst``).
 
 The points that the first reading of the interface left open are settled in
 ``doc/interface.rst``: the overrun promise covers segments of up to 1,024

@@ -2,16 +2,16 @@ name,figure,value
 pme,bench_flat_segment_interval,352
 pme,bench_reread_slack,33
 pme,bench_segment_interval,352
-pme,cell_area_um2,9490.72
+pme,cell_area_um2,9531.69
 pme,core_area_um2,26985.9
 pme,die_area_um2,28463.3
-pme,excepted_endpoints,36880
+pme,excepted_endpoints,36884
 pme,exceptions,10
-pme,hold_slack_ns,0.007023
+pme,hold_slack_ns,0.015923
 pme,max_delays_ns,5.941
 pme,period_ns,0.941
-pme,power_mw,88.0408
-pme,setup_slack_ns,0.044042
-pme,synth_cells,52688
-pme,timed_endpoints,63333
-pme,wire_length_um,383554
+pme,power_mw,87.7591
+pme,setup_slack_ns,0.032184
+pme,synth_cells,52472
+pme,timed_endpoints,63342
+pme,wire_length_um,387566
