@@ -164,8 +164,15 @@ Resets
 ``rst_core_n`` and ``rst_ring_n`` are active low and asynchronous at the pin.
 Each is synchronized inside the block in the domain of its clock, and the
 chip need not align it with that clock. Each must be held low for at least 4 cycles
-of its clock, with that clock running. Either reset may be applied alone at
-any time. The effect of each, the cycle by which the outputs are quiet and
+of its clock, with that clock running. At power-on both pins must be low
+together, and neither may rise before the other domain has clocked its reset
+in: ``rst_core_n`` stays low until ``rst_ring_n`` has been low for 4 rising
+edges of ``clk_ring`` (80 ns at 50 MHz), and ``rst_ring_n`` until
+``rst_core_n`` has been low for 4 rising edges of ``clk_core``. The reason is
+that every register has a synchronous reset, because the kit's scan flops
+have no asynchronous one. A chip that releases both resets together, 4 cycles
+of the slower clock after both clocks run, meets the rule. After power-on
+either reset may be applied alone at any time. The effect of each, the cycle by which the outputs are quiet and
 the first edge at which each port accepts a transfer again are stated in the
 Resets section of the interface specification. Those latencies count edges
 after the pin rises. A rise that falls within the setup window of the first

@@ -352,6 +352,22 @@ Each reset pin is synchronized in its own domain. ``rst_core_n`` and
 least 4 cycles of their own clock. Edge ``k`` below is the ``k``-th rising
 edge of the clock after the reset pin rose.
 
+Power-on. Every register has a synchronous reset, so a domain's registers
+are unknown until its clock has given 4 rising edges with its reset pin low.
+Each crossing takes the other domain's request and acknowledge as valid as
+soon as its own reset ends. At power-on both pins must therefore be low, and
+neither may rise before the other domain has clocked its reset in:
+
+* ``rst_core_n`` stays low until ``rst_ring_n`` has been low for at least 4
+  rising edges of ``clk_ring``;
+* ``rst_ring_n`` stays low until ``rst_core_n`` has been low for at least 4
+  rising edges of ``clk_core``.
+
+Either pin may then rise first, or both together. A core released before the
+ring has clocked its reset in can take an unknown request, and with it a
+random command or configuration. After power-on each reset may be asserted
+alone, as below.
+
 ``clk_core`` alone. By the third rising edge after ``rst_core_n`` falls,
 ``result_valid`` and ``readout_valid`` are 0, and they stay 0 until the reset
 has ended. A core reset clears the pipelines, the statistics, the counters,
