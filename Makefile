@@ -122,11 +122,18 @@ CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SCAN_SIM_DIR := $(NETSIM_DIR)/scan
 XCHECK_DIR := $(NETSIM_DIR)/xcheck
 
+# RESET ORDERS
+# The four-state check runs once for each order that the power-on rule allows, and once for
+# core_early, which the rule excludes and which is reported without being judged.
+XCHECK_ORDERS := ring_first core_first core_clock_late together ring_reset core_reset
+XCHECK_EXCLUDED := core_early
+XCHECK_RUNS := $(addprefix xcheck-,$(XCHECK_ORDERS) $(XCHECK_EXCLUDED))
+
 # $(call NETLIST_FILES,folder,benches)
 NETLIST_FILES = python3 scripts/netlist_files.py --netlist $(NETLIST) --cells $(CELL_MODELS) \
 	--macros rtl/macros --out $(1) --bench $(2)
 
-.PHONY: scan-sim xcheck
+.PHONY: scan-sim xcheck $(XCHECK_RUNS)
 
 scan-sim: $(NETLIST) $(CHAINS)
 	rm -rf $(SCAN_SIM_DIR)
@@ -137,10 +144,32 @@ scan-sim: $(NETLIST) $(CHAINS)
 	cat $(SCAN_SIM_DIR)/sim.log
 	grep -qx 'SCAN PASS' $(SCAN_SIM_DIR)/sim.log
 
-xcheck: $(NETLIST)
+$(XCHECK_DIR)/files.f: $(NETLIST) FORCE
 	rm -rf $(XCHECK_DIR)
 	$(call NETLIST_FILES,$(XCHECK_DIR),tests/netlist/pme_xcheck_tb.sv)
-	$(call SIMULATE_NETLIST,pme_xcheck_tb,$(XCHECK_DIR)/files.f) > $(XCHECK_DIR)/sim.log 2>&1 \
-		|| { tail -30 $(XCHECK_DIR)/sim.log; exit 1; }
-	cat $(XCHECK_DIR)/sim.log
-	grep -qx 'XCHECK PASS' $(XCHECK_DIR)/sim.log
+
+# Each run keeps its log and exit code, so that every order is reported before xcheck judges them.
+$(XCHECK_RUNS): xcheck-%: $(XCHECK_DIR)/files.f
+	$(call SIMULATE_NETLIST,pme_xcheck_tb,$<) +order=$* > $(XCHECK_DIR)/$*.log 2>&1; \
+	echo $$? > $(XCHECK_DIR)/$*.exit
+
+# A legal order passes on its PASS line and exit code 0. The excluded order only has to finish.
+xcheck: $(XCHECK_RUNS)
+	@failed=""; \
+	for order in $(XCHECK_ORDERS) $(XCHECK_EXCLUDED); do \
+	    echo "--- $$order ($(XCHECK_DIR)/$$order.log)"; \
+	    cat $(XCHECK_DIR)/$$order.log; \
+	done; \
+	for order in $(XCHECK_ORDERS); do \
+	    if [ "$$(cat $(XCHECK_DIR)/$$order.exit)" != 0 ] || ! grep -qx "XCHECK $$order PASS" $(XCHECK_DIR)/$$order.log; then \
+	        failed="$$failed $$order"; \
+	    fi; \
+	done; \
+	for order in $(XCHECK_EXCLUDED); do \
+	    if [ "$$(cat $(XCHECK_DIR)/$$order.exit)" != 0 ] \
+	        || ! grep -qx "XCHECK $$order DONE, outside the rule, not judged" $(XCHECK_DIR)/$$order.log; then \
+	        failed="$$failed $$order(did not finish)"; \
+	    fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "xcheck: failed:$$failed"; exit 1; fi; \
+	echo "xcheck: $(words $(XCHECK_ORDERS)) orders passed, $(XCHECK_EXCLUDED) reported"
