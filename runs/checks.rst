@@ -58,3 +58,23 @@ long marker burst (``backpressure``)   bit 13 of ``SEGMENTS`` stuck at 0, the   
                                        burst of 20,000 markers                       short burst
 model framing                          the configuration wait left out               3 tests fail
 ====================================== ============================================= ================================================
+
+The reset-order check (``make xcheck``, ``runs/reset_orders.rst``) was run
+on faulty copies of the placed netlist and of the bench, kept outside the
+repository, and once with a power-on bound below the rule.
+
+===================================== ============================================= ================================================
+check                                 bad input                                     result
+===================================== ============================================= ================================================
+control outputs known after reset     the reset term of ``readout_last``'s          ``readout_last`` unknown from core edge 4 in all
+                                      register tied off (its AND gate input at 1)   six legal orders, ``make xcheck`` exits 2
+quiet during a reset                  the reset term of ``readout_valid`` tied off  unknown at core edge 3 in every order, and 1 at
+                                                                                    edge 3 of the core reset in ``core_reset``
+data known while valid                the D input of ``readout_data[5]``'s register ``readout_data`` unknown in all six legal orders
+                                      set to X
+traffic after each reset              ``readout_ready`` held at 0 in the bench      "traffic did not come through" in five orders,
+                                                                                    ``ring_reset`` stops at its time limit
+excluded order finishes               ``core_early`` made to run past the limit     ``xcheck: failed: core_early(did not finish)``
+                                                                                    while the six legal orders pass
+power-on bound                        ``core_first`` with ``+bound=3``              readout and result outputs unknown, ``FAIL``
+===================================== ============================================= ================================================
