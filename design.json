@@ -70,7 +70,8 @@
       "+test=ring",
       "+test=stats",
       "+test=core_reset",
-      "+test=ring_reset"
+      "+test=ring_reset",
+      "+test=config_wait"
     ]
   },
   "spec": "doc/plan.rst",

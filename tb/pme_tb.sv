@@ -1946,6 +1946,168 @@ module pme_tb;
     end_run(0);
   endtask
 
+  // RUN 11: CONFIGURATION WAIT
+  // The configuration crosses in a four-phase handshake that restarts as soon
+  // as it completes, one round in six ring cycles. During a long core reset
+  // the ring's request waits for the core, so the round restarts at the
+  // release. With the release just after a ring edge, the request rises again
+  // at the sixth ring edge after it and at every sixth edge from there. The
+  // third such edge is returned, past the 17 edges of the release's own wait.
+  task automatic align_config_round(output longint request_edge);
+    longint release_edge;
+    core_reset_fall();
+    repeat (300) @(negedge clk_core);
+    @(posedge clk_ring);
+    @(negedge clk_core);
+    release_edge = ring_edge;
+    core_reset_rise();
+    request_edge = release_edge + 18;
+  endtask
+
+  localparam int WAIT_FRAMES = 26;
+  localparam int WAIT_COMMAND_FRAME = 4;
+
+  // A short core reset that starts after the core has acknowledged the round
+  // of request_edge keeps that acknowledge, so the core takes no configuration
+  // before the next round, six ring cycles after request_edge. The banks are
+  // clear long before, and a marker in between must be dropped NOT_READY.
+  // STATUS is read at every ring edge from request_edge on, with one
+  // CLEAR_STATS write in the wait.
+  task automatic config_window_trial(int trial, int delay, int low_cycles, int marker_edge,
+                                     pme_ref_segment runts, inout int reached);
+    longint request_edge;
+    longint rise;
+    longint ring_rise;
+    longint marker_ring_edge;
+    longint command_edge;
+    realtime request_time;
+    realtime rise_time;
+    ring_frame_t frame;
+    ring_answer_t answers [WAIT_FRAMES];
+    int ready_from;
+    string outcome;
+    string label;
+    label = $sformatf("configuration window %0d", trial);
+
+    align_config_round(request_edge);
+    while (ring_edge < request_edge - 1) @(negedge clk_ring);
+    command_edge = request_edge + 1 + WAIT_COMMAND_FRAME;
+    for (int j = 0; j < WAIT_FRAMES; j++) begin
+      frame.valid = 1;
+      if (j == WAIT_COMMAND_FRAME) frame.data = {OP_WRITE, 6'd0, ADDR_CMD, 32'(CMD_CLEAR_STATS)};
+      else frame.data = {OP_READ, 6'd0, ADDR_STATUS, 32'h0};
+      frame.at_edge = request_edge + 1 + j;
+      ring_queue.push_back(frame);
+    end
+
+    // short reset, then a marker in the wait and one past the bound
+    @(posedge clk_ring);
+    request_time = $realtime;
+    @(negedge clk_ring);
+    repeat (delay) @(negedge clk_core);
+    core_reset_fall();
+    repeat (low_cycles - 3) @(negedge clk_core);
+    ring_rise = ring_edge;
+    rise_time = $realtime;
+    core_reset_rise();
+    rise = core_rise_edge;
+    marker_ring_edge = 0;
+    fork
+      begin
+        idle_until(rise + marker_edge);
+        marker_ring_edge = ring_edge + 1;
+        repeat (2) send_segment(runts, 96, 0);
+      end
+      foreach (answers[j]) begin
+        while (ring_answers.size() == 0) @(posedge clk_ring);
+        answers[j] = ring_answers.pop_front();
+      end
+    join
+    wait_records(3000);
+
+    // markers
+    if (!entries.exists(0) || entries[0].accept_edge != rise + marker_edge || !entries[0].received) begin
+      fail($sformatf("%s: marker at edge %0d gave no record", label, marker_edge));
+    end else if (!entries[0].complete) begin
+      reached++;
+    end else if (entries[0].stated_hyst != hyst_ring) begin
+      reached++;
+    end else begin
+      fail($sformatf("%s: marker at edge %0d measured with %0d, so the reset missed the configuration round",
+                     label, marker_edge, entries[0].stated_hyst));
+    end
+    if (!entries.exists(1) || entries[1].accept_edge != rise + marker_edge + 352 || !entries[1].complete)
+      fail($sformatf("%s: marker at edge %0d, past the configuration bound, gave no complete record", label,
+                     marker_edge + 352));
+    else if (entries[1].stated_hyst != hyst_ring)
+      fail($sformatf("%s: segment at edge %0d measured with hysteresis %0d", label, marker_edge + 352,
+                     entries[1].stated_hyst));
+
+    // STATUS and the CMD write
+    // The interface gives STATUS.ready no latency. In the design a frame taken
+    // at ring edge e finds the core's ready flag as the ring's synchronizer
+    // sampled it at edge e - 2. From ring edge 3 after the rise that sample
+    // lies after the reset, and up to one edge past the first ring edge after
+    // a marker dropped NOT_READY it lies before that marker, so STATUS reads 0
+    // and a command is busy. It reads 1 once the configuration bound (ring
+    // edge 17) has passed the synchronizer, and ready rises once in between.
+    if (command_edge < ring_rise + 3 || command_edge > marker_ring_edge + 1)
+      fail($sformatf("bench: %s: the CMD write at ring edge %0d lies outside the wait", label, command_edge - ring_rise));
+    ready_from = 0;
+    foreach (answers[j]) begin
+      longint edge_number;
+      bit [31:0] value;
+      edge_number = answers[j].edge_number;
+      value = answers[j].frame[31:0];
+      if (!answers[j].taken) begin
+        fail($sformatf("%s: frame at ring edge %0d after the rise was not answered", label, edge_number - ring_rise));
+      end else if (edge_number == command_edge) begin
+        if (value != STATUS_BUSY)
+          fail($sformatf("%s: CLEAR_STATS at ring edge %0d after the rise, in the configuration wait, answered %0d",
+                         label, edge_number - ring_rise, value));
+      end else if (edge_number >= ring_rise + 3) begin
+        bit in_wait;
+        bit settled;
+        in_wait = entries.exists(0) && !entries[0].complete && edge_number <= marker_ring_edge + 1;
+        settled = edge_number >= ring_rise + 20;
+        if (in_wait && value != 32'h0)
+          fail($sformatf("%s: STATUS reads %08x at ring edge %0d after the rise, before the dropped marker", label, value,
+                         edge_number - ring_rise));
+        if (settled && value != 32'h1)
+          fail($sformatf("%s: STATUS reads %08x at ring edge %0d after the rise, past the configuration bound", label,
+                         value, edge_number - ring_rise));
+        if (value[0] && ready_from == 0) ready_from = int'(edge_number - ring_rise);
+        if (!value[0] && ready_from != 0)
+          fail($sformatf("%s: STATUS.ready fell again at ring edge %0d after the rise", label, edge_number - ring_rise));
+      end
+    end
+    if (answers[WAIT_FRAMES - 1].edge_number < ring_rise + 20)
+      fail($sformatf("bench: %s: the STATUS reads end before ring edge 20 after the rise", label));
+    if (entries.exists(0) && !entries[0].complete) outcome = "NOT_READY";
+    else outcome = "measured";
+    $display("%s: reset released %0.1f ns after the request edge, marker at edge %0d %s, STATUS.ready from ring edge %0d",
+             label, rise_time - request_time, marker_edge, outcome, ready_from);
+    check_counters(0, label);
+  endtask
+
+  task automatic run_config_wait();
+    pme_ref_segment runts;
+    // releases 14 to 29 ns after the request edge, and one marker late in the wait
+    int delays [] = '{0, 0, 6, 12};
+    int lows [] = '{4, 4, 6, 8};
+    int markers [] = '{72, 96, 72, 72};
+    int reached;
+    runts = new();
+    runt_wave(runts);
+    check_legal_load(runts, "runt wave");
+    set_hyst(40);
+    reached = 0;
+    foreach (delays[t]) config_window_trial(t, delays[t], lows[t], markers[t], runts, reached);
+    $display("configuration wait: %0d of %0d resets reached the configuration round", reached, delays.size());
+    readout_exact("readout after the configuration waits");
+    end_run(0);
+  endtask
+
   // END OF RUN
   function automatic void finish_bench();
     $display("%0d records, %0d dropped, %0d with OVERRUN, %0d readouts, %0d ring answers checked, %0.1f us simulated",
@@ -1978,7 +2140,8 @@ module pme_tb;
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     case (test_name)
-      "workload", "flat", "edge", "overload", "framing", "backpressure", "ring", "stats", "core_reset", "ring_reset": ;
+      "workload", "flat", "edge", "overload", "framing", "backpressure", "ring", "stats", "core_reset", "ring_reset",
+      "config_wait": ;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_bench();
@@ -2036,5 +2199,10 @@ module pme_tb;
   initial begin
     wait (powered);
     if (test_name == "ring_reset") run_ring_reset();
+  end
+
+  initial begin
+    wait (powered);
+    if (test_name == "config_wait") run_config_wait();
   end
 endmodule
