@@ -190,7 +190,8 @@ interface specification now states all four.
        ``NOT_READY`` until a configuration has crossed, and the release
        latency in the specification includes that wait.
      - ``core_reset`` run, resets at several phases of the ring clock with a
-       programmed hysteresis of 40
+       programmed hysteresis of 40, and ``config_wait`` run, every reset
+       released in the configuration round in flight
    * - DR-15
      - With ``result_ready`` low, or with ``sample_first`` stuck at 1, records
        arrive faster than three words can leave. The plan did not say which

@@ -511,7 +511,7 @@ Verification
 
 The specification and a Python model come before the RTL. The self-checking
 SystemVerilog bench is written from the specification by an author other than
-the RTL's, and checks each record and snapshot against the model. Its ten
+the RTL's, and checks each record and snapshot against the model. Its eleven
 runs must take under 40 s together, and sign-off runs them in Verilator.
 
 .. list-table::
@@ -560,6 +560,11 @@ runs must take under 40 s together, and sign-off runs them in Verilator.
    * - ``ring_reset``
      - ``clk_ring`` reset alone in mid-traffic
      - Quiet ring output, defaults, first accepted frame
+   * - ``config_wait``
+     - Four short core resets released in the configuration round in flight,
+       with ``HYST`` at 40, ``STATUS`` read at every ring edge of the wait
+     - Markers in the wait dropped ``NOT_READY``, ``STATUS.ready`` 0 and
+       commands busy in the wait, the ring's hysteresis after it
 
 ``segment_interval`` is the mean spacing in cycles between consecutive result
 records over the run, and must not exceed 352 in the workload and flat runs.

@@ -58,3 +58,69 @@ long marker burst (``backpressure``)   bit 13 of ``SEGMENTS`` stuck at 0, the   
                                        burst of 20,000 markers                       short burst
 model framing                          the configuration wait left out               3 tests fail
 ====================================== ============================================= ================================================
+
+The ``config_wait`` run (DR-14) releases four short core resets in the
+configuration round in flight and reads ``STATUS`` at every ring edge of the
+wait. On the RTL as it stands every marker in the wait is dropped
+``NOT_READY`` and the run passes. We ran it once on each copy below at the
+sign-off clock (``+test=config_wait +period_ns=0.941``). The commands and the
+full messages are in ``tools/logs/config_wait_faults.log``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 38 42
+
+   * - Copy
+     - Edit
+     - Result
+   * - wait removed
+     - ``assign seg_ready = banks_ready;`` in ``pme_capture``
+     - 4 errors, one for each reset, ``record 0, marker at edge 72 after the core
+       reset, states hysteresis 16, the ring holds 40``, and the same in
+       Verilator
+   * - before the fix
+     - the RTL of the parent of commit 9d20dc9
+     - the same 4 errors
+   * - ready from the banks
+     - ``.seg_ready (banks_ready)`` at ``u_command``, and
+       ``core_ready <= cleared;`` in ``pme_command``
+     - 1 error, ``configuration window 1: STATUS reads 00000001 at ring edge
+       7 after the rise, before the dropped marker``
+   * - busy rule without ready
+     - ``assign command_free = command == 2'd0;`` in ``pme_regs``
+     - ``CLEAR_STATS at ring edge 5 after the rise, in the configuration
+       wait, answered 1``
+   * - ready held at 0
+     - ``core_ready <= 1'b0;`` in ``pme_command``
+     - ``STATUS reads 00000000 at ring edge 20 after the rise, past the
+       configuration bound``
+   * - slow core clock
+     - none, the RTL as it stands with ``+period_ns=1.25``
+     - 2 of 4 resets miss the round, ``marker at edge 96 measured with 40,
+       so the reset missed the configuration round``
+
+The placement holds at core clocks of 0.85, 0.9, 0.941, 1.0 and 1.1 ns,
+where all four resets land in the wait on the RTL and on the copy without
+the wait. At 1.25 ns edge 72 comes after the configuration has crossed.
+
+One fault passes the run: ``u_command`` fed from ``banks_ready`` with the
+rest of the ready flag unchanged, as before commit 9d20dc9. The flag also
+waits for a command round sent after the ring saw the reset, and that round
+runs in step with the configuration round, so both arrive together and
+``STATUS`` reads the same as on the RTL. The ``STATUS`` reads separate the
+configuration wait from the bank clear only with the marker at edge 96,
+because after the banks are clear the wait lasts 26 to 40 ns and the ring's
+copy of the flag lags by two ring edges.
+
+The interface names bit 0 of ``STATUS`` core ready and makes a command busy
+while the ring's synchronized copy of the core's ready flag is 0, which
+includes the configuration wait. It gives no latency for that copy after a
+core reset, and the command round in the flag is not mentioned. The run
+checks what the design implies: 0 from ring edge 3 after the rise to one edge
+past a marker dropped ``NOT_READY``, 1 from ring edge 20 (the bound of edge 17
+plus the synchronizer), and a single rise. ``STATUS.ready`` returned at ring
+edge 8 or 9.
+
+With the run in the bench, sign-off's mutants read 90.0% (27 of 30) and
+95.0% in control logic (19 of 20), and coverage 99.49% of lines and 99.36%
+of branches, against 99.3% and 99.1% before.
