@@ -239,7 +239,7 @@ flag name          set when
 ==== ============= =========================================================
 0    ``GAP``       dropped, marker too close to the previous beat
 1    ``SHORT``     dropped, cut short by a marker
-2    ``NOT_READY`` dropped, banks being cleared
+2    ``NOT_READY`` dropped, banks being cleared or configuration not arrived
 3    ``OVERRUN``   the reread reached its deadline
 4    ``LOST``      one or more records were lost before this one
 ==== ============= =========================================================
@@ -331,6 +331,15 @@ and copied to the ring at least every 16 ``clk_ring`` cycles. From 12
 ``clk_ring`` cycles after ``rst_core_n`` rises the copies show the cleared
 counters. A ring reset
 sets the copies to 0 until the next copy arrives.
+
+``STATUS`` bit 0 is the ring's synchronized copy of the core's ready flag.
+After a core reset the core is ready again once its banks are clear, the
+configuration has crossed and the next command bundle has shown it that the
+ring saw it not ready. The bit reads 0 from the third ``clk_ring`` edge after
+``rst_core_n`` falls at the latest, and 1 again by the 20th ``clk_ring`` edge
+after ``rst_core_n`` rises, provided that the ring is out of reset. A
+marker that the core drops with ``NOT_READY`` in that wait therefore falls
+while the bit reads 0.
 
 Commands. One command is in flight at a time. A write to ``CMD`` answers busy
 and executes nothing while a command is pending or while the ring's
