@@ -1964,8 +1964,82 @@ module pme_tb;
     request_edge = release_edge + 18;
   endtask
 
+  // The command round runs in step with the configuration round, so a short
+  // reset finds both at the same point and the core's ready flag cannot rise
+  // ahead of the configuration. A START_READOUT held behind a stalled readout
+  // stops the command round alone. The stall is released just after the
+  // second ring edge past a configuration request, and the core takes the
+  // command when the 30 words have left, between the third and the fourth
+  // edge. From then on the command round requests three ring edges after the
+  // configuration round. STATUS shows the command retired two edges before
+  // its next request, which gives the new phase. request_edge moves on to a
+  // configuration request after the shift.
+  localparam int SHIFT_FRAMES = 24;
+
+  task automatic shift_command_round(string label, inout longint request_edge);
+    bit [31:0] value;
+    int status;
+    int tries;
+    int phase;
+    longint first_request;
+    longint release_edge;
+    longint retired_edge;
+    ring_frame_t frame;
+    ring_answer_t answer;
+    first_request = request_edge;
+
+    // one readout stalled, one START_READOUT held behind it
+    tries = 0;
+    do begin
+      reg_read(ADDR_STATUS, value);
+      tries++;
+    end while (!value[0] && tries < 40);
+    if (!value[0]) fail($sformatf("%s: STATUS.ready still 0 after the long reset", label));
+    readout_hold = 1;
+    command_wait(CMD_START_READOUT);
+    command(CMD_START_READOUT, status);
+    expect_status(status, STATUS_EXECUTED, {label, ": START_READOUT behind a stalled readout"});
+
+    // release, with the held command surely in the core
+    release_edge = ring_edge + 8;
+    while ((release_edge - first_request) % 6 != 2) release_edge++;
+    while (ring_edge < release_edge - 1) @(negedge clk_ring);
+    for (int j = 0; j < SHIFT_FRAMES; j++) begin
+      frame.valid = 1;
+      frame.data = {OP_READ, 6'd0, ADDR_STATUS, 32'h0};
+      frame.at_edge = release_edge + 1 + j;
+      ring_queue.push_back(frame);
+    end
+    @(posedge clk_ring);
+    @(negedge clk_core);
+    readout_hold = 0;
+
+    // phase of the command round
+    retired_edge = 0;
+    for (int j = 0; j < SHIFT_FRAMES; j++) begin
+      while (ring_answers.size() == 0) @(posedge clk_ring);
+      answer = ring_answers.pop_front();
+      if (!answer.taken) fail($sformatf("%s: STATUS read at ring edge %0d was not answered", label, answer.edge_number));
+      else if (retired_edge == 0 && !answer.frame[1]) retired_edge = answer.edge_number;
+    end
+    if (retired_edge == 0) begin
+      fail($sformatf("%s: START_READOUT still pending %0d ring edges after the readout stall ended", label, SHIFT_FRAMES));
+      phase = -1;
+    end else begin
+      phase = int'((retired_edge + 2 - first_request) % 6);
+      if (phase != 3)
+        fail($sformatf("bench: %s: the command round requests %0d ring edges after the configuration round, not 3",
+                       label, phase));
+    end
+    wait_readouts(readouts_requested);
+    $display("%s: START_READOUT retired at ring edge %0d after the stall ended, command round %0d edges behind",
+             label, retired_edge - release_edge, phase);
+
+    request_edge = ring_edge + 3;
+    while ((request_edge - first_request) % 6 != 0) request_edge++;
+  endtask
+
   localparam int WAIT_FRAMES = 26;
-  localparam int WAIT_COMMAND_FRAME = 4;
 
   // A short core reset that starts after the core has acknowledged the round
   // of request_edge keeps that acknowledge, so the core takes no configuration
@@ -1973,8 +2047,8 @@ module pme_tb;
   // clear long before, and a marker in between must be dropped NOT_READY.
   // STATUS is read at every ring edge from request_edge on, with one
   // CLEAR_STATS write in the wait.
-  task automatic config_window_trial(int trial, int delay, int low_cycles, int marker_edge,
-                                     pme_ref_segment runts, inout int reached);
+  task automatic config_window_trial(int trial, int delay, int low_cycles, int marker_edge, bit shifted,
+                                     int command_frame, pme_ref_segment runts, inout int reached);
     longint request_edge;
     longint rise;
     longint ring_rise;
@@ -1990,11 +2064,12 @@ module pme_tb;
     label = $sformatf("configuration window %0d", trial);
 
     align_config_round(request_edge);
+    if (shifted) shift_command_round(label, request_edge);
     while (ring_edge < request_edge - 1) @(negedge clk_ring);
-    command_edge = request_edge + 1 + WAIT_COMMAND_FRAME;
+    command_edge = request_edge + 1 + command_frame;
     for (int j = 0; j < WAIT_FRAMES; j++) begin
       frame.valid = 1;
-      if (j == WAIT_COMMAND_FRAME) frame.data = {OP_WRITE, 6'd0, ADDR_CMD, 32'(CMD_CLEAR_STATS)};
+      if (j == command_frame) frame.data = {OP_WRITE, 6'd0, ADDR_CMD, 32'(CMD_CLEAR_STATS)};
       else frame.data = {OP_READ, 6'd0, ADDR_STATUS, 32'h0};
       frame.at_edge = request_edge + 1 + j;
       ring_queue.push_back(frame);
@@ -2014,6 +2089,14 @@ module pme_tb;
     marker_ring_edge = 0;
     fork
       begin
+        // With the command round shifted the marker comes at the falling ring
+        // edge after ring edge 5 of the request. A ready flag that skipped the
+        // configuration is in the ring's sample at edge 5, which the frame at
+        // edge 7 reads.
+        if (shifted) begin
+          while (ring_edge < request_edge + 5 || clk_ring) drive_idle(1);
+          marker_edge = int'(core_edge + 2 - rise);
+        end
         idle_until(rise + marker_edge);
         marker_ring_edge = ring_edge + 1;
         repeat (2) send_segment(runts, 96, 0);
@@ -2093,16 +2176,22 @@ module pme_tb;
   task automatic run_config_wait();
     pme_ref_segment runts;
     // releases 14 to 29 ns after the request edge, and one marker late in the wait
-    int delays [] = '{0, 0, 6, 12};
-    int lows [] = '{4, 4, 6, 8};
-    int markers [] = '{72, 96, 72, 72};
+    int delays [] = '{0, 0, 6, 12, 0, 0};
+    int lows [] = '{4, 4, 6, 8, 4, 4};
+    int markers [] = '{72, 96, 72, 72, 0, 0};
+    // the last two with the command round three edges behind and the marker
+    // placed by the ring clock, one reading STATUS and one writing CMD at ring
+    // edge 7 after the request edge
+    bit shifts [] = '{0, 0, 0, 0, 1, 1};
+    int command_frames [] = '{4, 4, 4, 4, 4, 6};
     int reached;
     runts = new();
     runt_wave(runts);
     check_legal_load(runts, "runt wave");
     set_hyst(40);
     reached = 0;
-    foreach (delays[t]) config_window_trial(t, delays[t], lows[t], markers[t], runts, reached);
+    foreach (delays[t])
+      config_window_trial(t, delays[t], lows[t], markers[t], shifts[t], command_frames[t], runts, reached);
     $display("configuration wait: %0d of %0d resets reached the configuration round", reached, delays.size());
     readout_exact("readout after the configuration waits");
     end_run(0);
