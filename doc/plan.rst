@@ -561,8 +561,9 @@ runs must take under 40 s together, and sign-off runs them in Verilator.
      - ``clk_ring`` reset alone in mid-traffic
      - Quiet ring output, defaults, first accepted frame
    * - ``config_wait``
-     - Four short core resets released in the configuration round in flight,
-       with ``HYST`` at 40, ``STATUS`` read at every ring edge of the wait
+     - Six short core resets released in the configuration round in flight,
+       with ``HYST`` at 40, ``STATUS`` read at every ring edge of the wait,
+       the last two with the command round moved three ring edges behind
      - Markers in the wait dropped ``NOT_READY``, ``STATUS.ready`` 0 and
        commands busy in the wait, the ring's hysteresis after it
 

@@ -79,12 +79,14 @@ excluded order finishes               ``core_early`` made to run past the limit 
 power-on bound                        ``core_first`` with ``+bound=3``              readout and result outputs unknown, ``FAIL``
 ===================================== ============================================= ================================================
 
-The ``config_wait`` run (DR-14) releases four short core resets in the
+The ``config_wait`` run (DR-14) releases six short core resets in the
 configuration round in flight and reads ``STATUS`` at every ring edge of the
-wait. On the RTL as it stands every marker in the wait is dropped
-``NOT_READY`` and the run passes. We ran it once on each copy below at the
-sign-off clock (``+test=config_wait +period_ns=0.941``). The commands and the
-full messages are in ``tools/logs/config_wait_faults.log``.
+wait. Before the last two (windows 4 and 5) the command round is moved three
+ring edges behind the configuration round. On the RTL as it stands every
+marker in the wait is dropped ``NOT_READY`` and the run passes. We ran it
+once on each copy below at the sign-off clock (``+test=config_wait
++period_ns=0.941``). The commands and the full messages are in
+``tools/logs/config_wait_faults.log``.
 
 .. list-table::
    :header-rows: 1
@@ -114,23 +116,59 @@ full messages are in ``tools/logs/config_wait_faults.log``.
      - ``core_ready <= 1'b0;`` in ``pme_command``
      - ``STATUS reads 00000000 at ring edge 20 after the rise, past the
        configuration bound``
+   * - command from the banks
+     - ``.seg_ready (banks_ready)`` at ``u_command``, the rest as in ``rtl/``
+     - windows 0 to 3 pass, 4 and 5 fail: ``configuration window 4: STATUS
+       reads 00000001 at ring edge 7 after the rise, before the dropped
+       marker`` and ``configuration window 5: CLEAR_STATS at ring edge 7
+       after the rise, in the configuration wait, answered 1``, also at 0.85,
+       0.9, 1.0 and 1.1 ns
    * - slow core clock
      - none, the RTL as it stands with ``+period_ns=1.25``
-     - 2 of 4 resets miss the round, ``marker at edge 96 measured with 40,
+     - 2 of 6 resets miss the round, ``marker at edge 96 measured with 40,
        so the reset missed the configuration round``
 
 The placement holds at core clocks of 0.85, 0.9, 0.941, 1.0 and 1.1 ns,
-where all four resets land in the wait on the RTL and on the copy without
-the wait. At 1.25 ns edge 72 comes after the configuration has crossed.
+where all six resets land in the wait on the RTL, and the four of windows 0
+to 3 on the copy without the wait. At 1.25 ns edge 72 comes after the configuration has crossed.
 
-One fault passes the run: ``u_command`` fed from ``banks_ready`` with the
-rest of the ready flag unchanged, as before commit 9d20dc9. The flag also
-waits for a command round sent after the ring saw the reset, and that round
-runs in step with the configuration round, so both arrive together and
-``STATUS`` reads the same as on the RTL. The ``STATUS`` reads separate the
-configuration wait from the bank clear only with the marker at edge 96,
-because after the banks are clear the wait lasts 26 to 40 ns and the ring's
-copy of the flag lags by two ring edges.
+Windows 0 to 3 miss one fault: ``u_command`` fed from ``banks_ready`` with
+the rest of the ready flag unchanged, as before commit 9d20dc9. The flag also
+waits for a command bundle sent after the ring saw the core not ready. After
+the long reset that aligns each window both bundles restart together and keep
+a six-edge round in step, so after the short reset that bundle arrives with
+the next configuration and ``STATUS`` reads the same as on the RTL. The
+``STATUS`` reads separate the configuration wait from the bank clear only
+with the marker at edge 96, because after the banks are clear the wait lasts
+26 to 40 ns and the ring's copy of the flag lags by two ring edges.
+
+Windows 4 and 5 hold a ``START_READOUT`` behind a stalled readout, which stops
+the command round alone, and end the stall just after the second ring edge
+past a configuration request. The core takes the command between edges 3 and
+4, and from then on the command round requests three edges after the
+configuration round. The bench reads this phase back from the first
+``STATUS`` read that shows the command retired and fails on any other. With
+C the configuration request edge, the short reset then runs as follows at
+0.941 ns.
+
+* The core acknowledges the configuration of C about 4 ns after C and keeps
+  the acknowledge through the reset (``rst_core_n`` low from 10 to 14 ns).
+* The core's flag falls at about 13 ns, so the ring's copy is 0 after edge
+  C+2 and the command bundle loaded at C+3 carries it. The core has it
+  about 4 ns later.
+* The banks are clear at edge 72 after the rise, about 82 ns after C,
+  between C+4 and C+5. A flag fed from the banks rises there, while the
+  configuration crosses only in the round of C+6.
+* A marker at the falling ring edge after C+5 is dropped ``NOT_READY``, and
+  the frame at C+7 sees the ring's sample of C+5. Window 4 reads ``STATUS``
+  there and window 5 writes ``CLEAR_STATS``. On the copy they see ready at
+  1 and the command is executed. On the RTL they see 0 and busy, and
+  ``STATUS.ready`` returns at ring edge 9 as in the other windows.
+
+The marker of windows 4 and 5 is placed by the ring clock, so the two windows
+hold from 0.85 to 1.1 ns. At 1.25 ns the banks clear after C+5, the copy's
+``STATUS.ready`` returns at ring edge 8 instead of 9, past the edge that the
+marker bounds, and the copy passes.
 
 The interface names bit 0 of ``STATUS`` core ready and makes a command busy
 while the ring's synchronized copy of the core's ready flag is 0, which
@@ -143,4 +181,5 @@ edge 8 or 9.
 
 With the run in the bench, sign-off's mutants read 90.0% (27 of 30) and
 95.0% in control logic (19 of 20), and coverage 99.49% of lines and 99.36%
-of branches, against 99.3% and 99.1% before.
+of branches, against 99.3% and 99.1% before. Windows 4 and 5 change none of
+these figures, and all 15 bench items pass with them.
