@@ -202,3 +202,33 @@ interface specification now states all four.
      - ``backpressure`` run, a held ``result_ready`` and ``sample_first`` held
        at 1 with ``result_ready`` high and low, and for 27,000 beats so that
        ``SEGMENTS`` passes 8,192
+
+Power-on order
+--------------
+
+The four-state reset check of the first full pass released the ring before
+the core. The interface allowed either reset at any time for 4 cycles of its
+own clock, which made the other order legal at power-on as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 40 31 22
+
+   * - Id
+     - Case
+     - Outcome
+     - Covered by
+   * - DR-16
+     - At power-on ``rst_core_n`` is held for 4 core cycles and released
+       while ``clk_ring`` has not yet clocked the ring's reset in. Every
+       register has a synchronous reset, so the ring's requests and
+       acknowledges are unknown, and the core can take a random command or
+       configuration. The configuration wait of DR-14 does not guard this,
+       since a random bundle counts as the configuration having crossed.
+     - Rule in the specification. At power-on neither reset pin rises
+       before the other domain has had 4 edges of its clock with its pin
+       low. Either may then rise first. The four-state check showed the
+       bound of 4 ring edges to be exact (3 fails).
+     - Four-state check of the routed netlist in six legal orders, two of
+       them single resets in traffic, and one run of the excluded order
+       (``runs/reset_orders.rst``)
