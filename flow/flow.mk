@@ -119,22 +119,35 @@ $(FINAL_GDS): $(FINAL_DEF)
 	grep -E 'WARNING|ERROR' $(LAYOUT_LOGS)/7_stream.log || true
 
 # HAND-OFF VIEWS
-# One session a corner: the Liberty of each corner, and from the slow one the LEF abstract, the
-# netlist and the parasitics.
-VIEWS_DIR := $(BUILD)/views
-VIEW_SCRIPTS := flow/settings.tcl flow/load.tcl flow/views.tcl
+# From the final database that sign-off judges, the router writes the parasitics and the LEF
+# abstract, then a Liberty model a corner, each corner in a session of its own.
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_WORK := $(BUILD)/handoff_work
+HANDOFF_CORNERS := slow fast typical
+HANDOFF_SPEF := $(HANDOFF_DIR)/pme.spef
+HANDOFF_LEF := $(HANDOFF_DIR)/pme.lef
+HANDOFF_LIBS := $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/pme_%.lib)
+HANDOFF_ENV := $(LAYOUT_ENV) HANDOFF_DIR=$(HANDOFF_DIR)
 
 .PHONY: views
 
-views: $(VIEWS_DIR)/pme_slow.lib $(VIEWS_DIR)/pme_fast.lib
+views: $(HANDOFF_LIBS) $(HANDOFF_LEF) $(HANDOFF_SPEF)
 
-$(STAMPS)/views: $(ECO_ODB) FORCE
-	@scripts/restamp $@ $(ECO_ODB) $(SDC_FILES) $(VIEW_SCRIPTS)
+$(STAMPS)/handoff: $(FINAL_ODB) FORCE
+	@scripts/restamp $@ $(FINAL_ODB) flow/settings.tcl flow/load.tcl flow/handoff.tcl
 
-$(VIEWS_DIR)/pme_%.lib: $(STAMPS)/views
-	mkdir -p $(VIEWS_DIR) $(LAYOUT_LOGS)
-	VIEW_CORNER=$* VIEWS_DIR=$(VIEWS_DIR) $(LAYOUT_ENV) $(PNR) flow/views.tcl > $(LAYOUT_LOGS)/8_views_$*.log 2>&1 \
-		|| { tail -30 $(LAYOUT_LOGS)/8_views_$*.log; exit 1; }
+$(STAMPS)/views: $(HANDOFF_SPEF) FORCE
+	@scripts/restamp $@ $(HANDOFF_SPEF) $(FINAL_ODB) $(SDC_FILES) flow/settings.tcl flow/load.tcl flow/views.tcl
+
+$(HANDOFF_SPEF) $(HANDOFF_LEF) &: $(STAMPS)/handoff
+	mkdir -p $(HANDOFF_DIR) $(LAYOUT_LOGS)
+	$(HANDOFF_ENV) $(PNR) flow/handoff.tcl > $(LAYOUT_LOGS)/8_handoff.log 2>&1 \
+		|| { tail -30 $(LAYOUT_LOGS)/8_handoff.log; exit 1; }
+	$(call CHECK_LOG,$(LAYOUT_LOGS)/8_handoff.log)
+
+$(HANDOFF_DIR)/pme_%.lib: $(STAMPS)/views
+	VIEW_CORNER=$* VIEWS_WORK=$(HANDOFF_WORK)/views_$* $(HANDOFF_ENV) $(PNR) flow/views.tcl \
+		> $(LAYOUT_LOGS)/8_views_$*.log 2>&1 || { tail -30 $(LAYOUT_LOGS)/8_views_$*.log; exit 1; }
 	$(call CHECK_LOG,$(LAYOUT_LOGS)/8_views_$*.log)
 
 # REPORTS

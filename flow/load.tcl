@@ -16,7 +16,8 @@ read_lef $platform_dir/lef/$buffer_master.lef
 
 # CORNERS
 # Placement times the slow corner alone. The stages from the clock tree on set timing_corners to
-# {slow fast} before sourcing this file, and the SRAMs bring their typical view to both.
+# {slow fast} before sourcing this file, and the SRAMs bring their typical view to both. The
+# hand-off views take one corner a session, typical among them.
 # The cell libraries go first because the first one read sets the time unit (ps).
 if {![info exists timing_corners]} {
   set timing_corners slow
@@ -26,7 +27,7 @@ if {[llength $timing_corners] > 1} {
 }
 set liberty_files [dict create]
 foreach corner $timing_corners {
-  set process [dict get {slow SS fast FF} $corner]
+  set process [dict get {slow SS fast FF typical TT} $corner]
   foreach vt {RVT LVT SLVT} {
     dict lappend liberty_files $corner \
       $platform_dir/lib/NLDM/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz \
