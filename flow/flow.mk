@@ -118,26 +118,48 @@ $(FINAL_GDS): $(FINAL_DEF)
 		|| { tail -30 $(LAYOUT_LOGS)/7_stream.log; exit 1; }
 	grep -E 'WARNING|ERROR' $(LAYOUT_LOGS)/7_stream.log || true
 
-# HAND-OFF VIEWS
-# From the final database that sign-off judges, the router writes the parasitics and the LEF
-# abstract, then a Liberty model a corner, each corner in a session of its own.
+# HAND-OFF
+# What chip integration takes, all from the final database that sign-off judges. The router
+# writes the parasitics, the LEF abstract and a Liberty model a corner, each corner in a session
+# of its own. The constraints of each mode and corner are written by OpenROAD from the final DEF,
+# as sign-off reads them. The router's timer counts the port budgets from other reference
+# registers, and outputs with a reconvergence credit that sign-off's timer does not give
+# (tools/logs/handoff_reference.log).
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/handoff_work
 HANDOFF_CORNERS := slow fast typical
+HANDOFF_MODES := func shift
 HANDOFF_SPEF := $(HANDOFF_DIR)/pme.spef
 HANDOFF_LEF := $(HANDOFF_DIR)/pme.lef
 HANDOFF_LIBS := $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/pme_%.lib)
+HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/pme_$(mode)_%.sdc))
+HANDOFF_FILES := $(HANDOFF_DIR)/pme.gds $(HANDOFF_LEF) $(HANDOFF_DIR)/pme.v $(HANDOFF_SPEF) \
+	$(HANDOFF_LIBS) $(HANDOFF_SDCS) $(HANDOFF_DIR)/loop.rpt
 HANDOFF_ENV := $(LAYOUT_ENV) HANDOFF_DIR=$(HANDOFF_DIR)
+HANDOFF_SDC_SCRIPTS := scripts/handoff_sdc.tcl scripts/handoff_sdc.py scripts/worst_slack.tcl
 
-.PHONY: views
+# The platform's own lists of a corner's cell libraries (WC, BC or TC) for the three flavors in
+# use, and the typical views of the SRAMs in rtl/macros.
+KIT_LIBS = $(shell MAKEFLAGS= $(MAKE) -s -f $(PLATFORM_DIR)/config.mk PLATFORM_DIR=$(PLATFORM_DIR) \
+	ASAP7_USE_VT='RVT LVT SLVT' --eval 'kit-libs: ; @echo $$($(1)_NLDM_LIB_FILES)' kit-libs) \
+	$(patsubst rtl/macros/%.v,$(PLATFORM_DIR)/lib/NLDM/%.lib,$(wildcard rtl/macros/*.v))
+corner_libs = $(call KIT_LIBS,$(if $(filter slow,$(1)),WC,$(if $(filter fast,$(1)),BC,TC)))
+
+.PHONY: views handoff
 
 views: $(HANDOFF_LIBS) $(HANDOFF_LEF) $(HANDOFF_SPEF)
+
+handoff: $(HANDOFF_FILES)
+	python3 scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --database $(FINAL_ODB) $(FINAL_DEF)
 
 $(STAMPS)/handoff: $(FINAL_ODB) FORCE
 	@scripts/restamp $@ $(FINAL_ODB) flow/settings.tcl flow/load.tcl flow/handoff.tcl
 
 $(STAMPS)/views: $(HANDOFF_SPEF) FORCE
 	@scripts/restamp $@ $(HANDOFF_SPEF) $(FINAL_ODB) $(SDC_FILES) flow/settings.tcl flow/load.tcl flow/views.tcl
+
+$(STAMPS)/handoff-sdc: $(HANDOFF_SPEF) FORCE
+	@scripts/restamp $@ $(HANDOFF_SPEF) $(FINAL_DEF) $(SDC_FILES) flow/settings.tcl $(HANDOFF_SDC_SCRIPTS)
 
 $(HANDOFF_SPEF) $(HANDOFF_LEF) &: $(STAMPS)/handoff
 	mkdir -p $(HANDOFF_DIR) $(LAYOUT_LOGS)
@@ -149,6 +171,33 @@ $(HANDOFF_DIR)/pme_%.lib: $(STAMPS)/views
 	VIEW_CORNER=$* VIEWS_WORK=$(HANDOFF_WORK)/views_$* $(HANDOFF_ENV) $(PNR) flow/views.tcl \
 		> $(LAYOUT_LOGS)/8_views_$*.log 2>&1 || { tail -30 $(LAYOUT_LOGS)/8_views_$*.log; exit 1; }
 	$(call CHECK_LOG,$(LAYOUT_LOGS)/8_views_$*.log)
+
+# One session for each mode and corner, as sign-off times them. The session writes the
+# constraints as the timer holds them, the clock arrivals at their reference registers and the
+# worst slack, and the script turns the reference registers into numbers and carries each
+# exception's reason over from the committed SDC.
+$(HANDOFF_DIR)/pme_%.sdc: $(STAMPS)/handoff-sdc
+	mkdir -p $(HANDOFF_WORK)
+	HANDOFF_LIBS="$(call corner_libs,$(word 2,$(subst _, ,$*)))" HANDOFF_DEF=$(FINAL_DEF) \
+		HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_SDC=constraints/pme_$(word 1,$(subst _, ,$*)).sdc \
+		HANDOFF_RAW=$(HANDOFF_WORK)/pme_$*.raw.sdc HANDOFF_FACTS=$(HANDOFF_WORK)/pme_$*.facts \
+		openroad -no_init -no_splash -threads $(THREADS) -exit scripts/handoff_sdc.tcl \
+		> $(HANDOFF_WORK)/pme_$*.log 2>&1 || { tail -30 $(HANDOFF_WORK)/pme_$*.log; exit 1; }
+	$(call CHECK_LOG,$(HANDOFF_WORK)/pme_$*.log)
+	python3 scripts/handoff_sdc.py --raw $(HANDOFF_WORK)/pme_$*.raw.sdc --facts $(HANDOFF_WORK)/pme_$*.facts \
+		--sdc constraints/pme_$(word 1,$(subst _, ,$*)).sdc --mode $(word 1,$(subst _, ,$*)) \
+		--corner $(word 2,$(subst _, ,$*)) --database $(FINAL_DEF) --out $@
+
+$(HANDOFF_DIR)/pme.gds: $(FINAL_GDS)
+	mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_DIR)/pme.v: $(FINAL_NETLIST)
+	mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_DIR)/loop.rpt: $(FINAL_DEF) $(HANDOFF_SPEF) $(FUNC_SDC) scripts/loop_report scripts/loop_report.tcl
+	scripts/loop_report --def $(FINAL_DEF) --sdc $(FUNC_SDC) --spef $(HANDOFF_SPEF) --clock-tree --out $@
 
 # REPORTS
 loop-report: $(PLACED_DEF)

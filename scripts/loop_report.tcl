@@ -17,11 +17,18 @@ foreach vt {RVT LVT SLVT} {
 read_liberty $platform_dir/lib/NLDM/$bank_master.lib
 read_liberty $platform_dir/lib/NLDM/$buffer_master.lib
 read_def $::env(LOOP_DEF)
-read_sdc $::env(LOOP_SDC)
 source $platform_dir/setRC.tcl
 if {$::env(LOOP_SPEF) ne ""} {
   read_spef $::env(LOOP_SPEF)
-} else {
+}
+
+# With --clock-tree the clocks are propagated, and the port budgets count from the registers'
+# mean clock arrival, as after the tree. The parasitics are read first, as sign-off reads them.
+if {$::env(LOOP_CLOCK_TREE)} {
+  set ::clock_tree_built 1
+}
+read_sdc $::env(LOOP_SDC)
+if {$::env(LOOP_SPEF) eq ""} {
   estimate_parasitics -placement
 }
 
