@@ -199,6 +199,45 @@ $(HANDOFF_DIR)/pme.v: $(FINAL_NETLIST)
 $(HANDOFF_DIR)/loop.rpt: $(FINAL_DEF) $(HANDOFF_SPEF) $(FUNC_SDC) scripts/loop_report scripts/loop_report.tcl
 	scripts/loop_report --def $(FINAL_DEF) --sdc $(FUNC_SDC) --spef $(HANDOFF_SPEF) --clock-tree --out $@
 
+# HAND-OFF CHECK
+# Each view is read back once: the GDS and LEF into KLayout against the final DEF, each Liberty
+# model into the timer, and the constraints of each mode and corner into the timer with the
+# hand-off netlist and parasitics and the kit's Liberty. Their slack must equal that of the
+# committed constraints on the same netlist. SIGNOFF_REPORT may name the report.json of a sign-off
+# run on the same database, whose figures are then shown beside.
+CHECK_DIR := $(BUILD)/handoff_check
+CHECK_LAYOUT := $(CHECK_DIR)/layout.txt
+CHECK_LIBERTY := $(HANDOFF_CORNERS:%=$(CHECK_DIR)/liberty_%.txt)
+CHECK_TIMING := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(CHECK_DIR)/timing_$(mode)_%.facts))
+SIGNOFF_REPORT ?=
+
+.PHONY: handoff-check
+
+handoff-check: $(CHECK_LAYOUT) $(CHECK_LIBERTY) $(CHECK_TIMING)
+	python3 scripts/handoff_check.py --handoff $(HANDOFF_DIR) --work $(HANDOFF_WORK) --check $(CHECK_DIR) \
+		--flow-report $(LAYOUT_REPORTS)/6_eco.rpt --signoff-record runs/signoff.csv \
+		$(if $(SIGNOFF_REPORT),--signoff-report $(SIGNOFF_REPORT)) --out $(CHECK_DIR)/report.txt
+
+$(CHECK_LAYOUT): $(HANDOFF_DIR)/pme.gds $(HANDOFF_LEF) $(FINAL_DEF) scripts/check_layout_views.py
+	mkdir -p $(CHECK_DIR)
+	klayout -b -r scripts/check_layout_views.py -rd gds=$(HANDOFF_DIR)/pme.gds -rd lef=$(HANDOFF_LEF) \
+		-rd def_file=$(FINAL_DEF) -rd out=$@
+
+$(CHECK_DIR)/liberty_%.txt: $(HANDOFF_DIR)/pme_%.lib scripts/check_liberty.tcl
+	mkdir -p $(CHECK_DIR)
+	CHECK_LIB=$< CHECK_OUT=$@ sta -no_init -no_splash -threads $(THREADS) -exit scripts/check_liberty.tcl \
+		> $(CHECK_DIR)/liberty_$*.log 2>&1 || { tail -20 $(CHECK_DIR)/liberty_$*.log; exit 1; }
+	$(call CHECK_LOG,$(CHECK_DIR)/liberty_$*.log)
+
+$(CHECK_DIR)/timing_%.facts: $(HANDOFF_DIR)/pme_%.sdc $(HANDOFF_DIR)/pme.v $(HANDOFF_SPEF) \
+		scripts/check_timing.tcl scripts/worst_slack.tcl
+	mkdir -p $(CHECK_DIR)
+	CHECK_LIBS="$(call corner_libs,$(word 2,$(subst _, ,$*)))" CHECK_NETLIST=$(HANDOFF_DIR)/pme.v \
+		CHECK_SPEF=$(HANDOFF_SPEF) CHECK_SDC=$< CHECK_FACTS=$@ \
+		sta -no_init -no_splash -threads $(THREADS) -exit scripts/check_timing.tcl \
+		> $(CHECK_DIR)/timing_$*.log 2>&1 || { tail -20 $(CHECK_DIR)/timing_$*.log; exit 1; }
+	$(call CHECK_LOG,$(CHECK_DIR)/timing_$*.log)
+
 # REPORTS
 loop-report: $(PLACED_DEF)
 	$(LOOP_REPORT)

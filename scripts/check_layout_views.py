@@ -1,0 +1,97 @@
+import re
+import sys
+
+import pya
+
+# KLayout sets gds, lef, def_file and out from its -rd options.
+TOP = "pme"
+
+
+def die_and_pins(path):
+    """Die box (um), pin names and supply pin names of a DEF, read from its header and PINS section."""
+    units = die = None
+    pins = set()
+    supplies = set()
+    count = None
+    inside = False
+    name = None
+    with open(path) as source:
+        for line in source:
+            if units is None and (match := re.match(r"UNITS DISTANCE MICRONS (\d+)", line)):
+                units = int(match.group(1))
+            elif die is None and line.startswith("DIEAREA"):
+                numbers = [int(value) for value in re.findall(r"-?\d+", line)]
+                if len(numbers) != 4:
+                    raise ValueError(f"{path}: cannot read '{line.strip()}'")
+                die = numbers
+            elif line.startswith("PINS "):
+                count = int(line.split()[1])
+                inside = True
+            elif inside and line.startswith("END PINS"):
+                break
+            elif inside and (match := re.match(r"\s*- (\S+) \+ NET", line)):
+                name = match.group(1).replace("\\", "")
+                pins.add(name)
+            if inside and name and re.search(r"\+ USE (POWER|GROUND)", line):
+                supplies.add(name)
+    if units is None or die is None or count is None:
+        raise ValueError(f"{path}: no units, DIEAREA or PINS section")
+    if len(pins) != count:
+        raise ValueError(f"{path}: PINS gives {count}, read {len(pins)}")
+    x0, y0, x1, y1 = (value / units for value in die)
+    return (x0, y0, x1, y1), pins, supplies
+
+
+def layout_view(path):
+    """Top cell, its size (um) and the pin names labelled in it. A LEF's size is its SIZE, which
+    KLayout draws on the OUTLINE layer, since its obstructions may cover less."""
+    layout = pya.Layout()
+    layout.read(path)
+    tops = layout.top_cells()
+    if len(tops) != 1:
+        raise ValueError(f"{path}: {len(tops)} top cells")
+    cell = tops[0]
+    box = cell.dbbox()
+    if path.endswith(".lef"):
+        outline = [index for index in layout.layer_indexes() if layout.get_info(index).name == "OUTLINE"]
+        if len(outline) != 1:
+            raise ValueError(f"{path}: no OUTLINE layer from the macro's SIZE")
+        box = cell.dbbox_per_layer(outline[0])
+    labels = set()
+    for layer in layout.layer_indexes():
+        for shape in cell.shapes(layer).each(pya.Shapes.STexts):
+            labels.add(shape.text_string)
+    return cell.name, (box.left, box.bottom, box.right, box.top), labels
+
+
+def main():
+    lines = []
+    failures = []
+    die, pins, supplies = die_and_pins(def_file)
+    lines.append(f"def\t{TOP}\t{die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um\t{len(pins)} pins")
+    lines.append(f"signal_pins\t{len(pins - supplies)}")
+    for kind, path in (("gds", gds), ("lef", lef)):
+        name, box, labels = layout_view(path)
+        lines.append(f"{kind}\t{name}\t{box[2] - box[0]:.3f} x {box[3] - box[1]:.3f} um\t{len(labels)} pins")
+        if name != TOP:
+            failures.append(f"{kind}: top cell {name}, not {TOP}")
+        if any(abs(a - b) > 0.0005 for a, b in zip(box, die)):
+            failures.append(f"{kind}: box {box} differs from the DEF's die {die}")
+        if labels != pins:
+            missing = sorted(pins - labels)[:5]
+            extra = sorted(labels - pins)[:5]
+            failures.append(f"{kind}: pins differ from the DEF's, missing {missing}, extra {extra}")
+    lines.extend(f"FAIL\t{failure}" for failure in failures)
+    text = "\n".join(lines) + "\n"
+    print(text, end="")
+    if failures:
+        sys.exit(1)
+    with open(out, "w") as target:
+        target.write(text)
+
+
+try:
+    main()
+except (ValueError, OSError, RuntimeError) as error:
+    print(f"check_layout_views: {error}")
+    sys.exit(1)

@@ -1,0 +1,189 @@
+#!/usr/bin/env python3
+import argparse
+import csv
+import json
+import re
+import sys
+from pathlib import Path
+
+MODES = ("func", "shift")
+CORNERS = ("slow", "fast", "typical")
+PROCESS = {"slow": "SS", "fast": "FF", "typical": "TT"}
+FLOW_SCENES = {("func", "slow"): "slow", ("func", "fast"): "fast",
+               ("shift", "slow"): "shift_slow", ("shift", "fast"): "shift_fast"}
+# The hand-off constraints are the committed ones with the reference arrivals written as numbers,
+# so on the same netlist and parasitics both must give the same slack, to rounding.
+SLACK_TOLERANCE_PS = 0.01
+FILL_AND_TAPS = re.compile(r"^\s*(FILLER\w*|TAPCELL\w*)\s", re.M)
+
+
+def parse_arguments():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--handoff", required=True, help="hand-off folder")
+    parser.add_argument("--work", required=True, help="facts of the sessions that wrote the constraints")
+    parser.add_argument("--check", required=True, help="results of the read-back")
+    parser.add_argument("--flow-report", required=True, help="the ECO stage's report of the same database")
+    parser.add_argument("--signoff-record", required=True, help="runs/signoff.csv")
+    parser.add_argument("--signoff-report", help="report.json of a sign-off run on the same database, if any")
+    parser.add_argument("--out", required=True)
+    return parser.parse_args()
+
+
+def read_facts(path):
+    """{(side, kind, clock): (slack, start, end)} from the slack lines of a facts file."""
+    rows = {}
+    for line in Path(path).read_text().splitlines():
+        fields = line.split("\t")
+        if fields[0] != "slack":
+            continue
+        if len(fields) != 7:
+            raise ValueError(f"{path}: cannot read '{line}'")
+        side, kind, clock, slack, start, end = fields[1:]
+        rows[(side, kind, clock)] = (float(slack), start, end)
+    if not rows:
+        raise ValueError(f"{path} holds no slack")
+    return rows
+
+
+def worst(rows, side, kinds):
+    found = [value for (row_side, kind, _), value in rows.items() if row_side == side and kind in kinds]
+    return min(found, key=lambda value: value[0]) if found else None
+
+
+def flow_figures(path):
+    """{scene: (setup WNS, hold WNS)} from the ECO stage's report."""
+    figures = {}
+    for line in Path(path).read_text().splitlines():
+        match = re.match(r"(\w+): setup WNS (-?[\d.]+) ps, TNS [^;]*; hold WNS (-?[\d.]+) ps", line)
+        if match:
+            figures[match.group(1)] = (float(match.group(2)), float(match.group(3)))
+    if not figures:
+        raise ValueError(f"{path} holds no slack")
+    return figures
+
+
+def signoff_figures(record, report):
+    """Sign-off's worst setup and hold (ps), from the committed record and, if given, per mode and
+    corner from the report of a run on this database."""
+    with open(record) as source:
+        recorded = {row["figure"]: float(row["value"]) for row in csv.DictReader(source)}
+    overall = (1000 * recorded["setup_slack_ns"], 1000 * recorded["hold_slack_ns"])
+    per_corner = {}
+    if report and Path(report).is_file():
+        figures = json.loads(Path(report).read_text())["figures"]
+        for mode in MODES:
+            for corner in CORNERS:
+                key = f"{mode}_{PROCESS[corner]}_ns"
+                if f"setup_slack_{key}" in figures:
+                    per_corner[(mode, corner)] = (1000 * figures[f"setup_slack_{key}"],
+                                                  1000 * figures[f"hold_slack_{key}"])
+    return overall, per_corner
+
+
+def main():
+    arguments = parse_arguments()
+    check = Path(arguments.check)
+    lines = []
+    failures = []
+
+    # LAYOUT VIEWS
+    layout = (check / "layout.txt").read_text().splitlines()
+    lines += ["GDS and LEF read into KLayout, against the final DEF", *[f"  {line}" for line in layout], ""]
+    signal_pins = int(next(line.split("\t")[1] for line in layout if line.startswith("signal_pins")))
+
+    # NETLIST
+    netlist = (Path(arguments.handoff) / "pme.v").read_text()
+    fill = len(FILL_AND_TAPS.findall(netlist))
+    lines += [f"Netlist: {fill} fill or tap cells", ""]
+    if fill:
+        failures.append(f"the netlist holds {fill} fill or tap cells")
+
+    # LIBERTY MODELS
+    lines.append("Liberty models read into the timer, in a wrapper with propagated clocks, 4 fF loads")
+    lines.append(f"  {'corner':<8} {'ports':>5} {'arcs':>5} {'groups':>6}  {'clk_core to output':<34} clk_ring to output")
+    for corner in CORNERS:
+        facts = {}
+        clock_to_output = {}
+        for line in (check / f"liberty_{corner}.txt").read_text().splitlines():
+            fields = line.split("\t")
+            if fields[0] == "clock_to_output":
+                clock_to_output[fields[1]] = (float(fields[2]), fields[3])
+            else:
+                facts[fields[0]] = fields[1:]
+        ports = int(facts["ports"][0])
+        arcs, groups = (int(value) for value in facts["arcs"])
+        outputs = [f"{clock_to_output[clock][0]:7.1f} ps ({clock_to_output[clock][1]})"
+                   for clock in ("clk_core", "clk_ring")]
+        lines.append(f"  {PROCESS[corner]:<8} {ports:>5} {arcs:>5} {groups:>6}  {outputs[0]:<34} {outputs[1]}")
+        if ports != signal_pins:
+            failures.append(f"{corner} model: {ports} ports, the DEF has {signal_pins} signal pins")
+        if arcs == 0 or arcs != groups:
+            failures.append(f"{corner} model: the timer holds {arcs} arcs of {groups} timing groups")
+    lines.append("")
+
+    # CONSTRAINTS
+    lines.append("Worst slack (ps) with the hand-off SDC (timer on the hand-off netlist, SPEF and kit Liberty),")
+    lines.append("against the committed SDC on the same netlist and SPEF (OpenROAD on the final DEF)")
+    lines.append(f"  {'mode':<6} {'corner':<6} {'setup':>9} {'committed':>9} {'output':>9} "
+                 f"{'hold':>9} {'committed':>9} {'output':>9}")
+    tables = {}
+    for mode in MODES:
+        for corner in CORNERS:
+            handoff = read_facts(check / f"timing_{mode}_{corner}.facts")
+            committed = read_facts(Path(arguments.work) / f"pme_{mode}_{corner}.facts")
+            for key in sorted(set(handoff) | set(committed)):
+                if key not in handoff or key not in committed:
+                    failures.append(f"{mode} {corner}: {' '.join(key)} found with one SDC only")
+                elif abs(handoff[key][0] - committed[key][0]) > SLACK_TOLERANCE_PS:
+                    failures.append(f"{mode} {corner}: {' '.join(key)} {handoff[key][0]:.3f} ps with the "
+                                    f"hand-off SDC, {committed[key][0]:.3f} ps with the committed one")
+            row = []
+            for side in ("max", "min"):
+                inside = worst(handoff, side, ("inside",))
+                row += [inside[0], worst(committed, side, ("inside",))[0], worst(handoff, side, ("output",))[0]]
+            tables[(mode, corner)] = row
+            lines.append(f"  {mode:<6} {PROCESS[corner]:<6} " + " ".join(f"{value:>+9.2f}" for value in row))
+    lines.append("")
+
+    # WORST PATHS
+    lines.append("Worst paths with the hand-off SDC")
+    for mode in MODES:
+        for corner, side, label in (("slow", "max", "setup"), ("fast", "min", "hold")):
+            handoff = read_facts(check / f"timing_{mode}_{corner}.facts")
+            slack, start, end = worst(handoff, side, ("inside",))
+            lines.append(f"  {mode} {PROCESS[corner]} {label}: {slack:+.2f} ps, {start} to {end}")
+    lines.append("")
+
+    # OTHER FIGURES OF THE SAME DATABASE
+    flow = flow_figures(arguments.flow_report)
+    overall, per_corner = signoff_figures(arguments.signoff_record, arguments.signoff_report)
+    lines.append("Setup and hold (ps) of the same layout by the flow and by sign-off")
+    lines.append(f"  {'mode':<6} {'corner':<6} {'hand-off':>17} {'flow (router)':>17} {'sign-off':>17}")
+    for mode in MODES:
+        for corner in CORNERS:
+            row = tables[(mode, corner)]
+            handoff = f"{row[0]:+.1f} / {row[3]:+.1f}"
+            scene = FLOW_SCENES.get((mode, corner))
+            flow_text = f"{flow[scene][0]:+.1f} / {flow[scene][1]:+.1f}" if scene in flow else "not timed"
+            signoff = per_corner.get((mode, corner))
+            signoff_text = f"{signoff[0]:+.1f} / {signoff[1]:+.1f}" if signoff else "not given"
+            lines.append(f"  {mode:<6} {PROCESS[corner]:<6} {handoff:>17} {flow_text:>17} {signoff_text:>17}")
+    lines.append(f"  Recorded sign-off run: setup {overall[0]:+.1f} ps, hold {overall[1]:+.1f} ps (worst of all).")
+    lines.append("  The hand-off and sign-off figures leave out paths that end at outputs, and the flow's")
+    lines.append("  takes them. Sign-off extracts the parasitics itself.")
+    lines.append("")
+
+    lines += [f"FAIL {failure}" for failure in failures]
+    lines.append(f"handoff check: {'FAIL' if failures else 'PASS'}")
+    text = "\n".join(lines) + "\n"
+    Path(arguments.out).write_text(text)
+    print(text, end="")
+    sys.exit(1 if failures else 0)
+
+
+if __name__ == "__main__":
+    try:
+        main()
+    except (OSError, ValueError, KeyError, StopIteration) as error:
+        print(f"handoff_check: cannot read the results: {error!r}", file=sys.stderr)
+        sys.exit(1)
