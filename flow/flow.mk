@@ -197,7 +197,8 @@ $(HANDOFF_DIR)/pme.v: $(FINAL_NETLIST)
 	cp $< $@
 
 $(HANDOFF_DIR)/loop.rpt: $(FINAL_DEF) $(HANDOFF_SPEF) $(FUNC_SDC) scripts/loop_report scripts/loop_report.tcl
-	scripts/loop_report --def $(FINAL_DEF) --sdc $(FUNC_SDC) --spef $(HANDOFF_SPEF) --clock-tree --out $@
+	THREADS=$(THREADS) scripts/loop_report --def $(FINAL_DEF) --sdc $(FUNC_SDC) --spef $(HANDOFF_SPEF) --clock-tree \
+		--out $@
 
 # HAND-OFF CHECK
 # Each view is read back once: the GDS and LEF into KLayout against the final DEF, each Liberty
