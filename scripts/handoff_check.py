@@ -143,6 +143,12 @@ def main():
                 row += [inside[0], worst(committed, side, ("inside",))[0], worst(handoff, side, ("output",))[0]]
             tables[(mode, corner)] = row
             lines.append(f"  {mode:<6} {PROCESS[corner]:<6} " + " ".join(f"{value:>+9.2f}" for value in row))
+    unannotated = {int(line.split("\t")[1]) for mode in MODES for corner in CORNERS
+                   for line in (check / f"timing_{mode}_{corner}.facts").read_text().splitlines()
+                   if line.startswith("unannotated\t")}
+    if len(unannotated) != 1:
+        failures.append(f"the sessions disagree on the drivers that the SPEF leaves out: {sorted(unannotated)}")
+    lines.append(f"  Drivers without parasitics, none of them with a load: {', '.join(map(str, sorted(unannotated)))}")
     lines.append("")
 
     # WORST PATHS
