@@ -222,29 +222,89 @@ workload run the block draws 87.8 mW, of which 72.8 mW is the macro power
 above, and its own drop from the M7 pins is 1.41% (9.9 mV). Both rest on the
 SRAMs' stated power, so they are estimates.
 
-Hand-off views
---------------
+Hand-off
+--------
 
-``make final`` builds the GDS, the final netlist and the DEF from the routed
-database into ``build/pme/final/``, and ``make views`` the LEF abstract, one
-Liberty model a corner (each written in a session of its own, from the func
-constraints without their driving cell), the netlist and the extracted
-parasitics into ``build/pme/views/``. The constraints are committed by mode.
-None of the built views is committed.
+``make handoff`` builds the hand-off set into ``build/pme/handoff/`` from the
+final database that sign-off judges (``build/pme/final/pme.odb`` and the DEF
+written from it) and prints the files with their sizes. ``manifest.txt``
+there says what each file holds and which make step wrote it, with the
+checksums of the database. None of the set is committed.
 
-=========== =========================== ================================================
-View        File                        Content
-=========== =========================== ================================================
-GDS         ``pme.gds``                 Layout merged with the macros and cells
-LEF         ``pme.lef``                 Abstract with signal pins on M5, supply pins on
-                                        M7 and obstructions up to M7
-Liberty     ``pme_slow.lib``,           Timing model of the routed block at SS (setup)
-            ``pme_fast.lib``            and FF (hold)
-Netlist     ``pme.v``                   Final routed netlist with scan
-SPEF        ``pme.spef``                Extracted parasitics of the routed block
-SDC         ``pme_func.sdc``,           Constraints of the two modes
-            ``pme_shift.sdc``
-=========== =========================== ================================================
+=========== =============================== ============================================
+View        File                            Content
+=========== =============================== ============================================
+GDS         ``pme.gds``                     Final layout with fill, merged with the
+                                            kit's cells. The SRAMs are empty cells,
+                                            since the kit has no layout of them.
+LEF         ``pme.lef``                     Abstract with signal pins on M5, supply
+                                            pins on M7 and each used layer blocked up
+                                            to M7
+Netlist     ``pme.v``                       Final netlist with scan, without fill and
+                                            tap cells
+SPEF        ``pme.spef``                    Parasitics extracted from the final layout
+Liberty     ``pme_slow.lib``,               Timing model at SS, FF and TT
+            ``pme_fast.lib``,
+            ``pme_typical.lib``
+SDC         ``pme_func_slow.sdc`` and so    Constraints of each mode at each corner
+            on, six files
+Report      ``loop.rpt``                    Merge loop slack of each lane at SS and
+                                            the SLVT share
+=========== =============================== ============================================
 
-The SRAM macros have typical-only Liberty, so arcs of the Liberty views that
-pass through them are estimates.
+The platform's extraction rules hold a single RC corner, so the one SPEF
+serves the slow, fast and typical corners alike.
+
+Each Liberty model is written in a session that loads its corner alone,
+because with two corners loaded the fast model took the slow
+clock-to-output. The clocks are propagated, so every arc carries the
+insertion delay from the clock pin, and the constraints are read without
+their driving cell, whose delay would otherwise enter every arc. The latest
+clock-to-output is 677 ps at SS, 356 ps at FF and 473 ps at TT, from
+``clk_core`` to ``scan_out[0]`` at a 4 fF load.
+
+The committed constraints count the port budgets from the mean clock arrival
+at the block's registers, through a procedure of the sign-off command, so
+they cannot leave the project. The hand-off SDC gives the same budgets as
+numbers against the clock pin. Each input delay adds the clock arrival at
+a register near the mean, late for ``-max`` and early for ``-min``, and each
+output delay subtracts it. These arrivals are a property of the corner:
+
+=========== ======================= =======================
+Corner      ``clk_core``, ps        ``clk_ring``, ps
+            early / late            early / late
+=========== ======================= =======================
+SS          317.8 / 374.3           143.0 / 170.1
+TT          229.4 / 267.8           98.4 / 116.0
+FF          178.2 / 207.2           73.3 / 86.0
+=========== ======================= =======================
+
+A corner's file therefore holds for that corner alone. The 380 ps input
+budget of the sample bus is written as 754.3 ps at SS, for example. Clocks
+are propagated, every exception keeps the reason of the committed SDC as a
+comment above it, and times are in ps and loads in fF. The crossings are
+bounded with ``set_max_delay -ignore_clock_latency``, which is an OpenSTA
+option. The timer that sign-off runs counts an output's ``-max`` budget
+from the late arrival, and the numbers follow it. Counted from the early
+arrival, output setup would lose up to 56.6 ps at SS, against a worst output
+setup slack of 172 ps.
+
+``make handoff-check`` reads each view back once and fails if a read-back
+fails. On the final layout of commit ea6c750, rebuilt, it gave:
+
+* GDS and LEF in KLayout: cell ``pme``, 212.112 x 134.190 um as the DEF's
+  die, and the DEF's 386 pins.
+* Each Liberty model in the timer: the 384 signal ports and all 702 timing
+  groups of the file as arcs.
+* Each SDC in the timer with the hand-off netlist, the SPEF, the platform's
+  Liberty of the corner and the SRAMs' views: the same worst slack as the
+  committed SDC on the same layout in every mode and corner. Setup is
+  +24.7 ps at SS and hold +16.4 ps at FF in the func mode.
+
+Sign-off extracts its own parasitics, with less capacitance than the flow's
+extraction, and reads +32.2 ps and +15.9 ps on the same layout. With its
+SS parasitics the hand-off SDC also gives +32.2 ps on the same path
+(``runs/handoff.rst``).
+
+The SRAM macros have typical-only Liberty, so arcs of the Liberty models
+that pass through them are estimates.

@@ -602,9 +602,11 @@ Hand-off views
 --------------
 
 The Makefile builds the GDS, the final netlist and DEF from the routed
-database (``make final``), and the LEF, Liberty, netlist and SPEF views for
-integration (``make views``). The constraints are committed by mode. The
-integration notes list them.
+database (``make final``). From that final database ``make handoff`` builds
+the set for integration: GDS, LEF, netlist, SPEF, a Liberty model a corner,
+stand-alone constraints of each mode at each corner and the merge loop
+report, with a manifest. ``make handoff-check`` reads each view back. The
+integration notes list the set.
 
 Status
 ------

@@ -26,6 +26,18 @@ model tests                     ties to the upper bin, the turning pair in    at
 golden case check               one word of a case file changed               ``--check`` returns 1
 ``pme_stats`` unit bench        five faults in a stand-in unit                ``BENCH FAIL`` for each
 top-level bench                 16 wrong expectations planted in a copy       each caught by the run it concerns
+hand-off SDC writer             committed SDC with one exception's reason     ``has no written reason``, exit 1
+                                removed
+hand-off SDC writer             timer's constraints with one crossing bound   an exception that the committed SDC does not
+                                at 900 ps                                     give is named, exit 1
+hand-off SDC writer             reference arrivals without those of           ``no arrival recorded at the reference pin``,
+                                ``clk_ring``                                  exit 1
+layout read-back                LEF with SIZE 212.112 BY 134.0                ``FAIL lef: box``, not the DEF's die, exit 1
+Liberty read-back               model with one ``related_pin`` renamed        ``701 arcs of 702 timing groups``, FAIL
+SDC read-back                   hand-off SDC with the ``sample_data`` -min    hold 11.5 ps against 31.5 ps with the
+                                delays 20 ps low                              committed SDC, FAIL
+SPEF read-back                  SPEF without the net of ``result_data[0]``    ``leaves out ... which drives loads``, exit 1
+hand-off manifest               an empty LEF and a stray file in the folder   both named, exit 1
 =============================== ============================================= ==============================================
 
 Two planted bench faults were not caught where first planted: a missing

@@ -12,7 +12,8 @@ cells without taps, macros apart (4,586.5 um2 for the ten).
 
 Synthesis figures are the synthesizer's own estimate of the layout. The
 overflow of run 3 is the placer's final figure; a global route estimate of
-the same database ended with no overflow.
+the same database ended with no overflow. Run 7 judged slack alone, on the
+layout of run 6 rebuilt to the same DEF, so its other columns are blank.
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run. It is
 written by ``signoff run --record`` and not by hand; the check ``record``

@@ -5,3 +5,4 @@ run,stage reached,RTL commit,WNS ps,TNS ps,hold ps,overflow,DRC,area um2,cells,r
 4,"routed, filled, GDS; first sign-off",4124e9b,+44.0,0,+7.0 (FF),0,0,"9,490.7","63,793",first_route.rst and first_signoff.rst
 5,"make signoff on a clean checkout, whole run",4124e9b,+44.0,0,+7.0 (FF),0,0,"9,490.7","63,793",first_signoff.rst
 6,"second reading: configuration wait, fixed outline, ECO in shift scenes; whole sign-off, SIGNOFF PASS",9d20dc9,+32.2,0,+15.9 (FF),0,0,"9,531.7","64,606",second_reading.rst
+7,"hand-off set and its read-back, from the layout of run 6 rebuilt; signoff --only slack",9d20dc9,+32.2,0,+15.9 (FF),,,,"64,606",handoff.rst
