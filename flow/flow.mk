@@ -118,24 +118,126 @@ $(FINAL_GDS): $(FINAL_DEF)
 		|| { tail -30 $(LAYOUT_LOGS)/7_stream.log; exit 1; }
 	grep -E 'WARNING|ERROR' $(LAYOUT_LOGS)/7_stream.log || true
 
-# HAND-OFF VIEWS
-# One session a corner: the Liberty of each corner, and from the slow one the LEF abstract, the
-# netlist and the parasitics.
-VIEWS_DIR := $(BUILD)/views
-VIEW_SCRIPTS := flow/settings.tcl flow/load.tcl flow/views.tcl
+# HAND-OFF
+# What chip integration takes, all from the final database that sign-off judges. The router
+# writes the parasitics, the LEF abstract and a Liberty model a corner, each corner in a session
+# of its own. The constraints of each mode and corner are written by OpenROAD from the final DEF,
+# as sign-off reads them. The router's timer counts the port budgets from other reference
+# registers, and outputs with a reconvergence credit that sign-off's timer does not give
+# (tools/logs/handoff_reference.log).
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_WORK := $(BUILD)/handoff_work
+HANDOFF_CORNERS := slow fast typical
+HANDOFF_MODES := func shift
+HANDOFF_SPEF := $(HANDOFF_DIR)/pme.spef
+HANDOFF_LEF := $(HANDOFF_DIR)/pme.lef
+HANDOFF_LIBS := $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/pme_%.lib)
+HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/pme_$(mode)_%.sdc))
+HANDOFF_FILES := $(HANDOFF_DIR)/pme.gds $(HANDOFF_LEF) $(HANDOFF_DIR)/pme.v $(HANDOFF_SPEF) \
+	$(HANDOFF_LIBS) $(HANDOFF_SDCS) $(HANDOFF_DIR)/loop.rpt
+HANDOFF_ENV := $(LAYOUT_ENV) HANDOFF_DIR=$(HANDOFF_DIR)
+HANDOFF_SDC_SCRIPTS := scripts/handoff_sdc.tcl scripts/handoff_sdc.py scripts/worst_slack.tcl
 
-.PHONY: views
+# The platform's own lists of a corner's cell libraries (WC, BC or TC) for the three flavors in
+# use, and the typical views of the SRAMs in rtl/macros.
+KIT_LIBS = $(shell MAKEFLAGS= $(MAKE) -s -f $(PLATFORM_DIR)/config.mk PLATFORM_DIR=$(PLATFORM_DIR) \
+	ASAP7_USE_VT='RVT LVT SLVT' --eval 'kit-libs: ; @echo $$($(1)_NLDM_LIB_FILES)' kit-libs) \
+	$(patsubst rtl/macros/%.v,$(PLATFORM_DIR)/lib/NLDM/%.lib,$(wildcard rtl/macros/*.v))
+corner_libs = $(call KIT_LIBS,$(if $(filter slow,$(1)),WC,$(if $(filter fast,$(1)),BC,TC)))
 
-views: $(VIEWS_DIR)/pme_slow.lib $(VIEWS_DIR)/pme_fast.lib
+.PHONY: views handoff
 
-$(STAMPS)/views: $(ECO_ODB) FORCE
-	@scripts/restamp $@ $(ECO_ODB) $(SDC_FILES) $(VIEW_SCRIPTS)
+views: $(HANDOFF_LIBS) $(HANDOFF_LEF) $(HANDOFF_SPEF)
 
-$(VIEWS_DIR)/pme_%.lib: $(STAMPS)/views
-	mkdir -p $(VIEWS_DIR) $(LAYOUT_LOGS)
-	VIEW_CORNER=$* VIEWS_DIR=$(VIEWS_DIR) $(LAYOUT_ENV) $(PNR) flow/views.tcl > $(LAYOUT_LOGS)/8_views_$*.log 2>&1 \
-		|| { tail -30 $(LAYOUT_LOGS)/8_views_$*.log; exit 1; }
+handoff: $(HANDOFF_FILES)
+	python3 scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --database $(FINAL_ODB) $(FINAL_DEF)
+
+$(STAMPS)/handoff: $(FINAL_ODB) FORCE
+	@scripts/restamp $@ $(FINAL_ODB) flow/settings.tcl flow/load.tcl flow/handoff.tcl
+
+$(STAMPS)/views: $(HANDOFF_SPEF) FORCE
+	@scripts/restamp $@ $(HANDOFF_SPEF) $(FINAL_ODB) $(SDC_FILES) flow/settings.tcl flow/load.tcl flow/views.tcl
+
+$(STAMPS)/handoff-sdc: $(HANDOFF_SPEF) FORCE
+	@scripts/restamp $@ $(HANDOFF_SPEF) $(FINAL_DEF) $(SDC_FILES) flow/settings.tcl $(HANDOFF_SDC_SCRIPTS)
+
+$(HANDOFF_SPEF) $(HANDOFF_LEF) &: $(STAMPS)/handoff
+	mkdir -p $(HANDOFF_DIR) $(LAYOUT_LOGS)
+	$(HANDOFF_ENV) $(PNR) flow/handoff.tcl > $(LAYOUT_LOGS)/8_handoff.log 2>&1 \
+		|| { tail -30 $(LAYOUT_LOGS)/8_handoff.log; exit 1; }
+	$(call CHECK_LOG,$(LAYOUT_LOGS)/8_handoff.log)
+
+$(HANDOFF_DIR)/pme_%.lib: $(STAMPS)/views
+	VIEW_CORNER=$* VIEWS_WORK=$(HANDOFF_WORK)/views_$* $(HANDOFF_ENV) $(PNR) flow/views.tcl \
+		> $(LAYOUT_LOGS)/8_views_$*.log 2>&1 || { tail -30 $(LAYOUT_LOGS)/8_views_$*.log; exit 1; }
 	$(call CHECK_LOG,$(LAYOUT_LOGS)/8_views_$*.log)
+
+# One session for each mode and corner, as sign-off times them. The session writes the
+# constraints as the timer holds them, the clock arrivals at their reference registers and the
+# worst slack, and the script turns the reference registers into numbers and carries each
+# exception's reason over from the committed SDC.
+$(HANDOFF_DIR)/pme_%.sdc: $(STAMPS)/handoff-sdc
+	mkdir -p $(HANDOFF_WORK)
+	HANDOFF_LIBS="$(call corner_libs,$(word 2,$(subst _, ,$*)))" HANDOFF_DEF=$(FINAL_DEF) \
+		HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_SDC=constraints/pme_$(word 1,$(subst _, ,$*)).sdc \
+		HANDOFF_RAW=$(HANDOFF_WORK)/pme_$*.raw.sdc HANDOFF_FACTS=$(HANDOFF_WORK)/pme_$*.facts \
+		openroad -no_init -no_splash -threads $(THREADS) -exit scripts/handoff_sdc.tcl \
+		> $(HANDOFF_WORK)/pme_$*.log 2>&1 || { tail -30 $(HANDOFF_WORK)/pme_$*.log; exit 1; }
+	$(call CHECK_LOG,$(HANDOFF_WORK)/pme_$*.log)
+	python3 scripts/handoff_sdc.py --raw $(HANDOFF_WORK)/pme_$*.raw.sdc --facts $(HANDOFF_WORK)/pme_$*.facts \
+		--sdc constraints/pme_$(word 1,$(subst _, ,$*)).sdc --mode $(word 1,$(subst _, ,$*)) \
+		--corner $(word 2,$(subst _, ,$*)) --database $(FINAL_DEF) --out $@
+
+$(HANDOFF_DIR)/pme.gds: $(FINAL_GDS)
+	mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_DIR)/pme.v: $(FINAL_NETLIST)
+	mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_DIR)/loop.rpt: $(FINAL_DEF) $(HANDOFF_SPEF) $(FUNC_SDC) scripts/loop_report scripts/loop_report.tcl
+	THREADS=$(THREADS) scripts/loop_report --def $(FINAL_DEF) --sdc $(FUNC_SDC) --spef $(HANDOFF_SPEF) --clock-tree \
+		--out $@
+
+# HAND-OFF CHECK
+# Each view is read back once: the GDS and LEF into KLayout against the final DEF, each Liberty
+# model into the timer, and the constraints of each mode and corner into the timer with the
+# hand-off netlist and parasitics and the kit's Liberty. Their slack must equal that of the
+# committed constraints on the same netlist. SIGNOFF_REPORT may name the report.json of a sign-off
+# run on the same database, whose figures are then shown beside.
+CHECK_DIR := $(BUILD)/handoff_check
+CHECK_LAYOUT := $(CHECK_DIR)/layout.txt
+CHECK_LIBERTY := $(HANDOFF_CORNERS:%=$(CHECK_DIR)/liberty_%.txt)
+CHECK_TIMING := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(CHECK_DIR)/timing_$(mode)_%.facts))
+SIGNOFF_REPORT ?=
+
+.PHONY: handoff-check
+
+handoff-check: $(CHECK_LAYOUT) $(CHECK_LIBERTY) $(CHECK_TIMING)
+	python3 scripts/handoff_check.py --handoff $(HANDOFF_DIR) --work $(HANDOFF_WORK) --check $(CHECK_DIR) \
+		--flow-report $(LAYOUT_REPORTS)/6_eco.rpt --signoff-record runs/signoff.csv \
+		$(if $(SIGNOFF_REPORT),--signoff-report $(SIGNOFF_REPORT)) --out $(CHECK_DIR)/report.txt
+
+$(CHECK_LAYOUT): $(HANDOFF_DIR)/pme.gds $(HANDOFF_LEF) $(FINAL_DEF) scripts/check_layout_views.py
+	mkdir -p $(CHECK_DIR)
+	klayout -b -r scripts/check_layout_views.py -rd gds=$(HANDOFF_DIR)/pme.gds -rd lef=$(HANDOFF_LEF) \
+		-rd def_file=$(FINAL_DEF) -rd out=$@
+
+$(CHECK_DIR)/liberty_%.txt: $(HANDOFF_DIR)/pme_%.lib scripts/check_liberty.tcl
+	mkdir -p $(CHECK_DIR)
+	CHECK_LIB=$< CHECK_OUT=$@ sta -no_init -no_splash -threads $(THREADS) -exit scripts/check_liberty.tcl \
+		> $(CHECK_DIR)/liberty_$*.log 2>&1 || { tail -20 $(CHECK_DIR)/liberty_$*.log; exit 1; }
+	$(call CHECK_LOG,$(CHECK_DIR)/liberty_$*.log)
+
+$(CHECK_DIR)/timing_%.facts: $(HANDOFF_DIR)/pme_%.sdc $(HANDOFF_DIR)/pme.v $(HANDOFF_SPEF) \
+		scripts/check_timing.tcl scripts/worst_slack.tcl
+	mkdir -p $(CHECK_DIR)
+	CHECK_LIBS="$(call corner_libs,$(word 2,$(subst _, ,$*)))" CHECK_NETLIST=$(HANDOFF_DIR)/pme.v \
+		CHECK_SPEF=$(HANDOFF_SPEF) CHECK_SDC=$< CHECK_FACTS=$@ \
+		sta -no_init -no_splash -threads $(THREADS) -exit scripts/check_timing.tcl \
+		> $(CHECK_DIR)/timing_$*.log 2>&1 || { tail -20 $(CHECK_DIR)/timing_$*.log; exit 1; }
+	$(call CHECK_LOG,$(CHECK_DIR)/timing_$*.log)
 
 # REPORTS
 loop-report: $(PLACED_DEF)
