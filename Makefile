@@ -107,8 +107,10 @@ signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) views
 	@failed=""; \
 	$(SIGNOFF) --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory scan-sim xcheck NETLIST=$(FINAL_NETLIST) || failed="$$failed netlist-simulation"; \
-	scripts/loop_report --def $(FINAL_DEF) --sdc $(FUNC_SDC) --spef $(LAYOUT_DIR)/6_eco.spef \
+	scripts/loop_report --def $(FINAL_DEF) --sdc $(FUNC_SDC) --spef $(HANDOFF_SPEF) --clock-tree \
 	    --out $(FINAL_DIR)/loop.rpt || failed="$$failed loop-report"; \
+	$(MAKE) --no-print-directory handoff handoff-check SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json \
+	    || failed="$$failed handoff"; \
 	openroad -python -exit scripts/check_floorplan.py --def $(FINAL_DEF) --chains $(SCAN_CHAINS) \
 	    --settings flow/settings.tcl || failed="$$failed floorplan-check"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
