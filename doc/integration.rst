@@ -12,7 +12,7 @@ and the block uses nothing above M7.
 The behaviour at the ports is specified in "Interface of the parametric
 measurement engine" (``doc/interface.rst``). These notes cover what the chip
 needs to place, clock, power and test the block. Figures come from the
-whole sign-off run of the routed block at commit ea6c750 unless marked
+whole sign-off run of release 1.0 (commit 2a947b0) unless marked
 planned.
 
 Pins
@@ -158,6 +158,29 @@ hold, and the chip's jitter and skew at the boundary must fit within it. The
 crossings between the two clocks are inside the block, and the two clocks may
 have any phase relation. ``clk_ring`` must not run faster than 50 MHz.
 
+Each clock has its own buffer tree inside the block, built on M4 and above.
+The clock pins are on the north edge (``clk_ring`` at position 1,
+``clk_core`` at 101). Figures of the signed-off run:
+
+=============================== ================ ================ ================
+Figure                          SS               TT               FF
+=============================== ================ ================ ================
+``clk_core`` mean arrival at    348.1 ps         250.4 ps         194.4 ps
+the port registers
+``clk_core`` port register      20.1 ps          15.1 ps          12.5 ps
+skew (247 registers)
+``clk_ring`` mean arrival at    156.0 ps         107.2 ps         79.6 ps
+the port registers
+``clk_ring`` port register      4.9 ps           4.4 ps           4.3 ps
+skew (67 registers)
+=============================== ================ ================ ================
+
+The skew between any two registers of the block is at most 35.2 ps, and the
+latest insertion delay is 348 ps at SS. The chip's tree must balance
+``clk_core`` at the pin against the mean arrival, which the Liberty models
+carry as insertion delay, so that the fabric that drives the sample bus
+launches at the block's mean.
+
 Resets
 ------
 
@@ -218,6 +241,9 @@ Chip grid         M8 and M9 above the block, left to the chip
 Inside the block  M1 and M2 rails, M5 and M6 straps, with M5 straps over the
                   macros reaching their M4 supply pins
 Static IR drop    At most 2% of the supply on each rail, from the M7 pins
+Routing layers    Signals on M2 to M7 inside the block, nothing above M7; the
+                  LEF blocks M1 to M7 over the core, so the chip may route
+                  over the block on M8 and M9 only
 Macro power       1.5 mW for each of the 8 banks and 4 mW for each of the 2
                   buffers (20 mW), added to the workload's power
 ================= ===============================================================
@@ -226,7 +252,10 @@ The block's 2% is measured from its M7 pins. Static drops add through the
 hierarchy, so the drop of the chip grid on M8 and M9 down to those pins comes
 on top and must fit in the chip's budget beside the block's share. On the
 workload run the block draws 87.8 mW, of which 72.8 mW is the macro power
-above, and its own drop from the M7 pins is 1.41% (9.9 mV). Both rest on the
+above, and its own drop from the M7 pins is 1.41% (9.9 mV) on ``VDD`` and
+1.12% (7.8 mV) on ``VSS``, worst at the bank of lane 6. The drop is static,
+with ideal supplies at the 19 ``VDD`` and 20 ``VSS`` pin shapes on M7, and
+with the activity of the sustained workload at TT. Both figures rest on the
 SRAMs' stated power, so they are estimates.
 
 Hand-off
