@@ -32,64 +32,16 @@ if {$::env(LOOP_SPEF) eq ""} {
   estimate_parasitics -placement
 }
 
-proc is_slvt {cell} {
-  return [string match *_SL [get_property $cell ref_name]]
-}
-
 # LOOPS
-# A lane's loop ends at its bank's write pins and at the lane registers that take the bank's
-# read data in the same cycle (the forwarding registers). It starts at the bank's read port
-# and at every register of the lane.
-proc pins_named {cell patterns} {
-  set found {}
-  set prefix_length [string length [get_full_name $cell]]
-  foreach pin [get_pins -of_objects $cell] {
-    set port [string range [get_full_name $pin] [expr {$prefix_length + 1}] end]
-    foreach pattern $patterns {
-      if {[string match $pattern $port]} {
-        lappend found $pin
-        break
-      }
-    }
-  }
-  return $found
-}
-
-set banks {}
-foreach cell [get_cells -filter "ref_name==$bank_master" *] {
-  lappend banks [list [get_full_name $cell] $cell]
-}
-set banks [lsort -dictionary -index 0 $banks]
-if {[llength $banks] != $bank_count} {
-  error "expected $bank_count banks, found [llength $banks]"
-}
-
-set registers [all_registers -cells]
+# Each lane fails on a negative slack, and on an SLVT share of its loop cells above the cap.
+source $flow_dir/loops.tcl
 set rows {}
 set failed 0
 set lane 0
-foreach item $banks {
-  lassign $item bank bank_cell
-  set lane_prefix [join [lrange [split $bank .] 0 end-2] .]
-  set lane_registers {}
-  set in_lane [dict create]
-  foreach cell $registers {
-    if {[string first "$lane_prefix." [get_full_name $cell]] == 0 && $cell ne $bank_cell} {
-      lappend lane_registers $cell
-      dict set in_lane $cell 1
-    }
-  }
-  set write_pins [pins_named $bank_cell {wdata_in* wmask_in* waddr_in* wen_in}]
-  set read_pins [pins_named $bank_cell {rdata_out*}]
-  set forwarding {}
-  foreach pin [get_fanout -from $read_pins -endpoints_only -flat] {
-    if {[dict exists $in_lane [get_cells -of_objects $pin]]} {
-      lappend forwarding $pin
-    }
-  }
-  set starts [concat [list $bank_cell] $lane_registers]
-  set ends [concat $write_pins $forwarding]
-  set paths [find_timing_paths -from $starts -to $ends -path_delay max -group_path_count 1 -sort_by_slack]
+foreach loop [merge_loops] {
+  set bank [dict get $loop bank]
+  set paths [find_timing_paths -from [dict get $loop starts] -to [dict get $loop ends] -path_delay max \
+    -group_path_count 1 -sort_by_slack]
   if {[llength $paths] == 0} {
     error "lane $lane: no timed path from $bank back to its write pins"
   }
@@ -98,21 +50,14 @@ foreach item $banks {
   set start [get_full_name [get_property $path startpoint]]
   set end [get_full_name [get_property $path endpoint]]
 
-  set downstream [dict create]
-  foreach cell [get_fanout -from [concat $read_pins [get_pins -of_objects $lane_registers -filter "direction==output"]] -only_cells -flat] {
-    dict set downstream $cell 1
-  }
-  set loop_cells 0
   set slvt 0
-  foreach cell [get_fanin -to $ends -only_cells -flat] {
-    if {[dict exists $downstream $cell] && ![dict exists $in_lane $cell] && $cell ne $bank_cell} {
-      incr loop_cells
-      incr slvt [is_slvt $cell]
-    }
+  foreach cell [dict get $loop cells] {
+    incr slvt [is_slvt $cell]
   }
+  set loop_cells [llength [dict get $loop cells]]
   set share [expr {100.0 * $slvt / max(1, $loop_cells)}]
   lappend rows [format "%-4d %-38s %8.1f %6d %6.1f   %s -> %s" $lane $bank $slack $loop_cells $share $start $end]
-  if {$slack < 0} {
+  if {$slack < 0 || $share > 100 * $slvt_share_max} {
     incr failed
   }
   incr lane
