@@ -141,6 +141,18 @@ if {[llength $misses] == 0} {
   check_placement -verbose
 }
 
+# LOOP VT SHARE
+# The repair above reaches for SLVT wherever a path runs short, and the merge loop of lane 3 came
+# out of an earlier run with 25.9% SLVT cells although it had 237 ps to spare. The swap comes
+# last, so that no repair undoes it.
+source $flow_dir/loops.tcl
+puts "ECO: [swap_loop_slvt $loop_slvt_target $loop_swap_slack] merge loop cells swapped from SLVT to LVT"
+foreach scene $timing_scenes {
+  if {[worst_slack -max -corner $scene] < $setup_target} {
+    error "setup in $scene misses after the SLVT swap"
+  }
+}
+
 write_db $results_dir/6_eco.odb
 write_def $results_dir/6_eco.def
 

@@ -23,10 +23,10 @@ LAYOUT_ENV := RESULTS_DIR=$(LAYOUT_DIR) REPORTS_DIR=$(LAYOUT_REPORTS) \
 
 FLOORPLAN_SCRIPTS := flow/settings.tcl flow/load.tcl flow/floorplan.tcl flow/taps.tcl \
 	flow/pdn.tcl flow/pins.tcl flow/scan_swap.tcl
-PLACE_SCRIPTS := flow/settings.tcl flow/load.tcl flow/place.tcl flow/scan_stitch.tcl
+PLACE_SCRIPTS := flow/settings.tcl flow/load.tcl flow/loops.tcl flow/place.tcl flow/scan_stitch.tcl
 CTS_SCRIPTS := flow/settings.tcl flow/load.tcl flow/stage.tcl flow/cts.tcl
 ROUTE_SCRIPTS := flow/settings.tcl flow/load.tcl flow/stage.tcl flow/route.tcl
-ECO_SCRIPTS := flow/settings.tcl flow/load.tcl flow/stage.tcl flow/eco.tcl
+ECO_SCRIPTS := flow/settings.tcl flow/load.tcl flow/stage.tcl flow/loops.tcl flow/eco.tcl
 FINAL_SCRIPTS := flow/settings.tcl flow/load.tcl flow/final.tcl
 
 # GDS MERGE
@@ -196,7 +196,7 @@ $(HANDOFF_DIR)/pme.v: $(FINAL_NETLIST)
 	mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
-$(HANDOFF_DIR)/loop.rpt: $(FINAL_DEF) $(HANDOFF_SPEF) $(FUNC_SDC) scripts/loop_report scripts/loop_report.tcl
+$(HANDOFF_DIR)/loop.rpt: $(FINAL_DEF) $(HANDOFF_SPEF) $(FUNC_SDC) scripts/loop_report scripts/loop_report.tcl flow/loops.tcl
 	THREADS=$(THREADS) scripts/loop_report --def $(FINAL_DEF) --sdc $(FUNC_SDC) --spef $(HANDOFF_SPEF) --clock-tree \
 		--out $@
 

@@ -33,6 +33,12 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 # Pins and logic stay as synthesized, so that the equivalence proof of this netlist stays
 # short. The slack at placement leaves room for it.
 repair_timing -setup -setup_margin $setup_slack_margin -skip_pin_swap
+
+# LOOP VT SHARE
+# Synthesis and repair take SLVT cells freely, and the merge loop of lane 6 came out with 32.7%
+# SLVT cells at 285 ps of slack. Loop cells with slack to spare go back to LVT.
+source $flow_dir/loops.tcl
+puts "merge loop cells swapped from SLVT to LVT: [swap_loop_slvt $loop_slvt_target $loop_swap_slack]"
 write_db $results_dir/3_3_repair.odb
 
 # DETAILED PLACEMENT

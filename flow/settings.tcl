@@ -91,3 +91,5 @@ set sync_first_stage meta                  ;# first-stage register of pme_sync
 
 # LIMITS
 set slvt_share_max 0.25
+set loop_slvt_target 0.20                  ;# SLVT share that the ECO leaves in each merge loop
+set loop_swap_slack 60                     ;# ps a loop cell needs to go back to LVT
