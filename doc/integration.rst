@@ -12,7 +12,7 @@ and the block uses nothing above M7.
 The behaviour at the ports is specified in "Interface of the parametric
 measurement engine" (``doc/interface.rst``). These notes cover what the chip
 needs to place, clock, power and test the block. Figures come from the
-whole sign-off run of release 1.0 (commit 2a947b0) unless marked
+whole sign-off run of release 1.0 (commit 4d39159) unless marked
 planned.
 
 Pins
@@ -165,17 +165,17 @@ The clock pins are on the north edge (``clk_ring`` at position 1,
 =============================== ================ ================ ================
 Figure                          SS               TT               FF
 =============================== ================ ================ ================
-``clk_core`` mean arrival at    348.1 ps         250.4 ps         194.4 ps
+``clk_core`` mean arrival at    347.6 ps         250.1 ps         194.1 ps
 the port registers
-``clk_core`` port register      20.1 ps          15.1 ps          12.5 ps
+``clk_core`` port register      20.3 ps          15.2 ps          12.5 ps
 skew (247 registers)
-``clk_ring`` mean arrival at    156.0 ps         107.2 ps         79.6 ps
+``clk_ring`` mean arrival at    156.0 ps         107.1 ps         79.5 ps
 the port registers
-``clk_ring`` port register      4.9 ps           4.4 ps           4.3 ps
+``clk_ring`` port register      4.0 ps           3.9 ps           4.0 ps
 skew (67 registers)
 =============================== ================ ================ ================
 
-The skew between any two registers of the block is at most 35.2 ps, and the
+The skew between any two registers of the block is at most 34.8 ps, and the
 latest insertion delay is 348 ps at SS. The chip's tree must balance
 ``clk_core`` at the pin against the mean arrival, which the Liberty models
 carry as insertion delay, so that the fabric that drives the sample bus
@@ -251,7 +251,7 @@ Macro power       1.5 mW for each of the 8 banks and 4 mW for each of the 2
 The block's 2% is measured from its M7 pins. Static drops add through the
 hierarchy, so the drop of the chip grid on M8 and M9 down to those pins comes
 on top and must fit in the chip's budget beside the block's share. On the
-workload run the block draws 87.8 mW, of which 72.8 mW is the macro power
+workload run the block draws 87.7 mW, of which 72.8 mW is the macro power
 above, and its own drop from the M7 pins is 1.41% (9.9 mV) on ``VDD`` and
 1.12% (7.8 mV) on ``VSS``, worst at the bank of lane 6. The drop is static,
 with ideal supplies at the 19 ``VDD`` and 20 ``VSS`` pin shapes on M7, and
@@ -296,8 +296,8 @@ because with two corners loaded the fast model took the slow
 clock-to-output. The clocks are propagated, so every arc carries the
 insertion delay from the clock pin, and the constraints are read without
 their driving cell, whose delay would otherwise enter every arc. The latest
-clock-to-output is 677 ps at SS, 356 ps at FF and 473 ps at TT, from
-``clk_core`` to ``scan_out[0]`` at a 4 fF load.
+clock-to-output is 689 ps at SS, 360 ps at FF and 479 ps at TT, from
+``clk_core`` to ``scan_out[5]`` at a 4 fF load.
 
 The committed constraints count the port budgets from the mean clock arrival
 at the block's registers, through a procedure of the sign-off command, so
@@ -310,23 +310,23 @@ output delay subtracts it. These arrivals are a property of the corner:
 Corner      ``clk_core``, ps        ``clk_ring``, ps
             early / late            early / late
 =========== ======================= =======================
-SS          317.8 / 374.3           143.0 / 170.1
-TT          229.4 / 267.8           98.4 / 116.0
-FF          178.2 / 207.2           73.3 / 86.0
+SS          317.4 / 373.3           142.7 / 169.5
+TT          229.4 / 267.0           98.3 / 116.0
+FF          177.8 / 207.1           73.1 / 85.8
 =========== ======================= =======================
 
 A corner's file therefore holds for that corner alone. The 380 ps input
-budget of the sample bus is written as 754.3 ps at SS, for example. Clocks
+budget of the sample bus is written as 753.3 ps at SS, for example. Clocks
 are propagated, every exception keeps the reason of the committed SDC as a
 comment above it, and times are in ps and loads in fF. The crossings are
 bounded with ``set_max_delay -ignore_clock_latency``, which is an OpenSTA
 option. The timer that sign-off runs counts an output's ``-max`` budget
 from the late arrival, and the numbers follow it. Counted from the early
-arrival, output setup would lose up to 56.6 ps at SS, against a worst output
-setup slack of 172 ps.
+arrival, output setup would lose up to 55.9 ps at SS, against a worst output
+setup slack of 168 ps.
 
 ``make handoff-check`` reads each view back once and fails if a read-back
-fails. On the final layout of commit ea6c750, rebuilt, it gave:
+fails. In the release run of commit 4d39159 it gave:
 
 * GDS and LEF in KLayout: cell ``pme``, 212.112 x 134.190 um as the DEF's
   die, and the DEF's 386 pins.
@@ -335,12 +335,13 @@ fails. On the final layout of commit ea6c750, rebuilt, it gave:
 * Each SDC in the timer with the hand-off netlist, the SPEF, the platform's
   Liberty of the corner and the SRAMs' views: the same worst slack as the
   committed SDC on the same layout in every mode and corner. Setup is
-  +24.7 ps at SS and hold +16.4 ps at FF in the func mode.
+  +23.7 ps at SS and hold +16.4 ps at FF in the func mode.
 
 Sign-off extracts its own parasitics, with less capacitance than the flow's
-extraction, and reads +32.2 ps and +15.9 ps on the same layout. With its
-SS parasitics the hand-off SDC also gives +32.2 ps on the same path
-(``runs/handoff.rst``).
+extraction, and reads +31.8 ps and +15.9 ps on the same layout. On the
+earlier layout of commit 2a947b0, read with sign-off's SS parasitics, the
+hand-off SDC gave sign-off's +32.2 ps on the same path (``runs/handoff.rst``,
+``runs/release.rst``).
 
 The SRAM macros have typical-only Liberty, so arcs of the Liberty models
 that pass through them are estimates.

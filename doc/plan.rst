@@ -627,8 +627,8 @@ has crossed. At freeze the placed cells took 9,490.7 um2 and the macros
 flow's allowance for hold buffers and the tree, is a core of 207.79 x
 129.87 um and a die of 212.11 x 134.19 um (28,463 um2), and the floorplan
 keeps it for later netlists. The block is signed off: the whole run on a
-clean checkout of commit ea6c750 ended in SIGNOFF PASS, with the routed block
-at 53.1% (``runs/second_reading.rst``).
+clean checkout of commit 4d39159, release 1.0, ended in SIGNOFF PASS with the
+routed block at 53.1% (``runs/closure.rst``, ``runs/release.rst``).
 
 The points that the first reading of the interface left open are settled in
 ``doc/interface.rst``: the overrun promise covers segments of up to 1,024
@@ -637,4 +637,5 @@ south bus lies furthest west, and the end token's count sits clear of the
 kind field. The second reading settled four more (DR-12 to DR-15): the marker
 that cuts a segment is dropped with it, a sample on a level begins a pair, no
 marker is accepted after a core reset before the configuration has crossed,
-and a record is reserved whole in the result buffer.
+and a record is reserved whole in the result buffer. At power-on neither
+reset pin rises before the other domain has clocked its reset in (DR-16).

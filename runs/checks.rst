@@ -12,6 +12,7 @@ floorplan and scan check        placed DEF with two sample pins swapped       ``
 floorplan and scan check        chain file with two flops swapped             ``chains traced`` fails
 floorplan and scan check        top routing layer set to M8                   ``settings routing layers`` fails
 merge loop report               clock at 700 ps                               four lanes negative, exit 1
+merge loop report, SLVT share    final layout of 2a947b0, lane 3 at 25.9%      ``loop report: 1 items fail``, exit 1
 constraint log check            SDC naming ``sample_firstx``                  synthesis, placement and ``signoff --early``
                                                                               all fail
 equivalence                     netlist with one AND2 turned into an OR2      not proved, exit 1

@@ -6,8 +6,9 @@ The locked limits now hold the outline frozen at RTL freeze as a goal
 ``signoff/pme.limits.toml`` unchanged. The floorplan already keeps 481 rows,
 so the layout did not change, and the goal reads 28,463 um2 in the run
 below. This record covers the power-on order, the configuration window, the
-ready flag in that window, the last unanalysed mutant and the whole
-sign-off of commit 89e5789.
+ready flag in that window, the last unanalysed mutant, a first whole
+sign-off of commit 89e5789, the SLVT share of each merge loop that it left
+open, and the whole sign-off of commit 4d39159.
 
 Power-on order
 --------------
@@ -151,8 +152,8 @@ cover of a stray ``total_valid``             zeros      4 cycles   reached at st
 The cover shows that a legal reset does change ``total_valid``, and the
 proofs that the change never reaches a port of the level finder.
 
-Whole sign-off
---------------
+Whole sign-off of 89e5789
+-------------------------
 
 ``make signoff`` on a clean checkout of 89e5789 rebuilt the block from RTL
 to GDS and ran the whole sign-off with ``--record`` and the project's own
@@ -203,9 +204,110 @@ The project's own checks on the same layout, as ``make signoff`` runs them,
 all pass: scan shift through the eight chains of the routed netlist, the
 four-state check in the six legal orders (``core_early`` reported), the merge
 loop report with every lane positive (least +120.5 ps in lane 5 with ideal
-clocks, SLVT 5.9%), and the floorplan and scan check (34 of 34). The
+clocks, SLVT 5.9% of the block), and the floorplan and scan check (34 of 34).
+The report did not yet judge each loop's own SLVT share, and lane 3's was
+25.9% (below). The
 pictures ``doc/placed.png`` and ``doc/routed.png``, drawn again from this
 run's placed and final DEF, are byte for byte the committed ones.
+
+Loop SLVT share
+---------------
+
+The specification asks for every lane's loop to show positive slack within
+the SLVT cap. The loop report printed each loop's SLVT share but judged only
+the block's, and in the run above lane 3's loop held 25.9% SLVT cells::
+
+  lane bank                                   slack ps  cells SLVT %   worst path
+  3    lane[3].u_lane.u_bank.u_macro             236.8    170   25.9   lane[3].u_lane.loop_bin[0]$_DFF_P_/QN -> ...
+  6    lane[6].u_lane.u_bank.u_macro             168.8    215   21.9   lane[6].u_lane.forward_bin[0]$_DFF_P_/QN -> ...
+  block: 64606 cells, 5.9% SLVT (at most 25%)
+  loop report: 1 items fail
+
+That is the report's new judgement on the signed-off layout of 2a947b0: each
+lane now fails on a share above 25% as well as on negative slack. The
+cause is that synthesis and each repair take SLVT cells wherever a path runs
+short, and nothing took them back where the slack allowed. At placement
+lane 6's loop held 32.7% SLVT cells at 285 ps of slack.
+
+The fix swaps loop cells from SLVT to their LVT twins, most slack first,
+until each loop is at 20% or less, taking only cells with at least 60 ps of
+slack. The twins have the same footprint and pins, so no placement or wire
+changes. The swap runs after the placement repair and again at the end of
+the ECO stage, after the last repair. The loop tracing is shared by the
+report and the flow (``flow/loops.tcl``).
+
+========================= ====================== ======================
+figure                    before (2a947b0)       after (4d39159)
+========================= ====================== ======================
+cells swapped             none                   20 at placement, 0 in
+                                                 the ECO
+highest loop SLVT share   32.7% placed (lane 6), 19.9% placed (lane 6),
+                          25.9% routed (lane 3)  16.4% routed (lane 4)
+least loop slack, routed  +109.3 ps (lane 5)     +137.4 ps (lane 7)
+flow's setup at SS, ECO   +22.7 ps               +22.4 ps
+placed cells              64,606                 64,568
+========================= ====================== ======================
+
+The loop figures are from the report on the final DEF with propagated
+clocks and the hand-off parasitics. A change of the placement moves the
+rest of the layout, so the least slack moved from lane 5 to lane 7.
+
+Whole sign-off of 4d39159
+-------------------------
+
+``make signoff`` on a clean checkout of 4d39159, the commit of release 1.0,
+rebuilt the block with the swap, ran the whole sign-off with ``--record``,
+the project's own checks and the hand-off set with its read-back, in 44
+minutes in all::
+
+  PASS  electrical   13 of 13 items passed, 714 s
+  PASS  slack        36 of 36 items passed, 718 s
+  PASS  clocks       16 of 16 items passed, 1515 s
+  PASS  mutants      2 of 2 items passed, 1572 s
+  PASS  goals        4 of 4 items passed, 0 s
+          note: 30179 markers lie in 14 rules that stock blocks break too, and are not judged
+  figures: ... die_area_um2=28463 core_area_um2=26986 cell_area_um2=9523.1 ... power_mw=87.732
+    period_ns=0.941 setup_slack_ns=0.031849 hold_slack_ns=0.015907 ...
+  SIGNOFF PASS pme: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+============================ ========================= =========================
+figure                       89e5789                   4d39159
+============================ ========================= =========================
+setup, SS                    +32.2 ps                  +31.8 ps
+hold, FF and SS              +15.9 ps, +29.8 ps        +15.9 ps, +32.2 ps
+clock skew, latency          35.2 ps, 348 ps           34.8 ps, 348 ps
+port skew                    22.1 ps                   22.6 ps
+die area                     28,463 um2                28,463 um2 (goal met)
+placed cells, cell area      64,606, 9,531.7 um2       64,568, 9,523.1 um2
+power, IR drop               87.8 mW, 1.41%            87.7 mW, 1.41%
+mutants, control             90.0%, 95%                90.0%, 95%
+coverage, lines and branches 99.5%, 99.4%              99.5%, 99.4%
+loop slack, least            +120.5 ps, ideal clocks   +137.4 ps (lane 7),
+                                                       propagated
+loop SLVT share, highest     25.9% (lane 3)            16.4% (lane 4)
+block SLVT share             5.9%                      5.3%
+============================ ========================= =========================
+
+Worst paths in the func mode of this run:
+
+* Setup at SS, +31.8 ps: ``u_cross.sent[2]`` to ``u_queue.entry[0][23]``,
+  from the crossing detector into the crossing queue, 22 cells from 0.384 ns
+  of clock arrival.
+* Setup at FF, +230.7 ps: ``result_ready`` to the enable of the result
+  buffer's output clock gate.
+* Hold at FF, +15.9 ps: ``u_cross.s2_fall[0][3]`` to the scan input of
+  ``u_cross.s1_set[0][7]``, a chain hop with no cell between, after 29.5 ps
+  of clock reconvergence credit.
+* Hold at SS, +32.2 ps: ``u_seg_store.done_lev[79]`` to the scan input of
+  ``u_result.store[2].lev[79]``.
+
+The own checks on the same layout all pass: scan shift through the eight
+chains of the routed netlist, the four-state check in the six legal orders
+(``core_early`` reported), the merge loop report (every lane positive and at
+most 16.4% SLVT, block 5.3%), the floorplan and scan check (34 of 34), and
+the hand-off read-back (``runs/release.rst``). ``runs/signoff.csv`` is this
+run's ``--record`` output, and ``doc/placed.png`` and ``doc/routed.png`` are
+drawn from its placed and final DEF.
 
 Open
 ----
