@@ -13,7 +13,7 @@ FINAL_DIR := $(BUILD)/final
 
 .DEFAULT_GOAL := ci
 .DELETE_ON_ERROR:
-.PHONY: ci bench synth equiv early check test-model test-units signoff FORCE
+.PHONY: ci bench synth equiv early check cts-check census test-model test-units signoff FORCE
 
 include tools/tools.mk
 include flow/flow.mk
@@ -29,7 +29,7 @@ need = @test -n '$($(1))' || { echo '$(1) is not defined (flow/flow.mk)'; exit 1
 
 # CONTINUOUS INTEGRATION
 # Steps run in this order and the first failure ends the run.
-CI_STEPS := test-model test-units bench synth check loop-report scan-sim xcheck early equiv
+CI_STEPS := test-model test-units bench synth check loop-report cts-check scan-sim xcheck early equiv
 
 ci:
 	@passed=0; \
@@ -98,6 +98,11 @@ check: place
 	$(call need,PLACE_CHECK)
 	$(PLACE_CHECK)
 
+# The chains are stitched again after the clock tree, so the scan checks follow that stage.
+cts-check: cts
+	$(call need,CTS_CHECK)
+	$(CTS_CHECK)
+
 # SIGN-OFF
 # The whole run and the project's own checks of the final layout. Every step runs, and the target
 # fails at the end if any of them did.
@@ -107,18 +112,62 @@ signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) views
 	@failed=""; \
 	$(SIGNOFF) --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory scan-sim xcheck NETLIST=$(FINAL_NETLIST) || failed="$$failed netlist-simulation"; \
+	$(MAKE) --no-print-directory census || failed="$$failed hold-census"; \
 	scripts/loop_report --def $(FINAL_DEF) --sdc $(FUNC_SDC) --spef $(HANDOFF_SPEF) --clock-tree \
 	    --out $(FINAL_DIR)/loop.rpt || failed="$$failed loop-report"; \
 	$(MAKE) --no-print-directory handoff handoff-check SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json \
 	    || failed="$$failed handoff"; \
-	openroad -python -exit scripts/check_floorplan.py --def $(FINAL_DEF) --chains $(SCAN_CHAINS) \
+	openroad -python -exit scripts/check_floorplan.py --def $(FINAL_DEF) --chains $(FINAL_CHAINS) \
 	    --settings flow/settings.tcl || failed="$$failed floorplan-check"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
+# HOLD CENSUS
+# Hold-repair cells of the final layout by the pin they protect and the stage that put them in,
+# and the power of the sign-off run by group. The release keeps at most HOLD_CELLS_MAX of them.
+HOLD_CELLS_MAX := 2500
+CENSUS := $(FINAL_DIR)/hold_census.txt
+
+census: $(FINAL_DEF) $(CTS_DEF) $(ROUTED_DEF) $(ECO_DEF)
+	openroad -python -exit scripts/hold_census.py --def $(FINAL_DEF) --stage cts=$(CTS_DEF) \
+		--stage route=$(ROUTED_DEF) --stage eco=$(ECO_DEF) --power $(SIGNOFF_OUT)/power/instances.tsv \
+		--report $(SIGNOFF_OUT)/report.json --stated-power signoff/pme.limits.toml \
+		--max-hold-cells $(HOLD_CELLS_MAX) --cells $(FINAL_DIR)/hold_cells.tsv --out $(CENSUS)
+
+# SLACK DRIFT
+# Endpoint slacks of the routed and final databases under each parasitic estimate, a session for
+# each state, mode and corner, set against those of the sign-off run. The hold margins of the
+# flow are derived from its table. DRIFT_LAYOUT and DRIFT_SIGNOFF may name another run's folders.
+DRIFT_DIR ?= $(BUILD)/drift
+DRIFT_LAYOUT ?= $(LAYOUT_DIR)
+DRIFT_SIGNOFF ?= $(SIGNOFF_OUT)/timing
+DRIFT_STATES := final routeplace routeglobal routeext
+DRIFT_SLACKS := $(foreach state,$(DRIFT_STATES),$(foreach mode,func shift,$(foreach corner,slow fast,\
+	$(DRIFT_DIR)/$(state)_$(mode)_$(corner).tsv))) $(DRIFT_DIR)/setup_func_slow.tsv
+
+.PHONY: slack-drift
+
+slack-drift: $(DRIFT_SLACKS) scripts/slack_drift.py
+	python3 scripts/slack_drift.py --slacks $(DRIFT_DIR) --signoff $(DRIFT_SIGNOFF) --out $(DRIFT_DIR)/drift.txt
+
+# $(call drift_part,index) of a name such as routeglobal_func_fast
+drift_part = $(word $(1),$(subst _, ,$*))
+drift_db = $(DRIFT_LAYOUT)/$(if $(filter final setup,$(drift_state)),6_eco,5_route).odb
+drift_state = $(call drift_part,1)
+drift_parasitics = $(if $(filter final setup,$(drift_state)),$(DRIFT_LAYOUT)/6_eco.spef,\
+	$(if $(filter routeplace,$(drift_state)),placement,\
+	$(if $(filter routeglobal,$(drift_state)),global,$(DRIFT_LAYOUT)/5_route.spef)))
+
+$(DRIFT_DIR)/%.tsv: scripts/endpoint_slacks.tcl
+	mkdir -p $(DRIFT_DIR)
+	SLACK_SIDE=$(if $(filter setup,$(drift_state)),max,min) SLACK_CORNER=$(call drift_part,3) \
+		SLACK_DB=$(drift_db) SLACK_SDC=constraints/pme_$(call drift_part,2).sdc \
+		SLACK_PARASITICS=$(strip $(drift_parasitics)) SLACK_OUT=$@ RESULTS_DIR=$(DRIFT_DIR) REPORTS_DIR=$(DRIFT_DIR) \
+		$(PNR) scripts/endpoint_slacks.tcl > $(DRIFT_DIR)/$*.log 2>&1 || { tail -20 $(DRIFT_DIR)/$*.log; exit 1; }
+
 # NETLIST SIMULATION
 # NETLIST and CHAINS name another netlist and its chain file, such as the routed ones.
-NETLIST := $(PLACED_NETLIST)
-CHAINS := $(SCAN_CHAINS)
+NETLIST := $(CTS_NETLIST)
+CHAINS := $(FINAL_CHAINS)
 NETSIM_DIR := $(BUILD)/netsim
 CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SCAN_SIM_DIR := $(NETSIM_DIR)/scan

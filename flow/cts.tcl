@@ -140,11 +140,19 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_stage $reports_dir/4_cts_tree.rpt "after the tree, before repair" $start $cells_before
 
+# SCAN CHAINS
+# The chains are stitched again along the tree's leaves, now that the clock arrivals are known.
+set dbu [$block getDbUnitsPerMicron]
+set scan_order leaves
+set scan_chain_file scan_chains_cts.json
+source $flow_dir/scan_stitch.tcl
+estimate_parasitics -placement
+
 # REPAIR
 repair_design -slew_margin $design_repair_margin -cap_margin $design_repair_margin
 repair_timing -setup -setup_margin $setup_slack_margin -skip_pin_swap
-repair_timing -hold -hold_margin $hold_slack_margin -skip_pin_swap
-repair_shift_hold {estimate_parasitics -placement}
+repair_hold $hold_margin_cts
+repair_shift_hold {estimate_parasitics -placement} $hold_margin_cts
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -163,3 +171,4 @@ report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -field
 
 write_db $results_dir/4_cts.odb
 write_def $results_dir/4_cts.def
+write_verilog $results_dir/4_cts.v

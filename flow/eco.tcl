@@ -53,32 +53,43 @@ proc cell_states {} {
 
 # MISSES
 # Setup and hold are judged at both corners on extracted wires, and the limits of slew,
-# capacitance and fanout on the slow one. ECO_SETUP_TARGET and ECO_HOLD_TARGET (ps) raise
-# the bar for a trial of this stage on a clean database.
+# capacitance and fanout on the slow one. Hold must keep hold_slack_floor, which covers the
+# difference to sign-off. ECO_SETUP_TARGET and ECO_HOLD_TARGET (ps) raise the bar for a trial
+# of this stage on a clean database.
 extract 6_eco_before
 report_stage $reports_dir/6_eco_before.rpt "routed, before the ECO" $start $cells_before
-set setup_target [expr {[info exists ::env(ECO_SETUP_TARGET)] ? $::env(ECO_SETUP_TARGET) : 0}]
-set hold_target [expr {[info exists ::env(ECO_HOLD_TARGET)] ? $::env(ECO_HOLD_TARGET) : 0}]
-set misses {}
-foreach scene $timing_scenes {
-  if {[worst_slack -max -corner $scene] < $setup_target} {
-    lappend misses "setup in $scene"
-  }
-  if {[worst_slack -min -corner $scene] < $hold_target} {
-    lappend misses "hold in $scene"
-  }
-}
+set setup_target [expr {[info exists ::env(ECO_SETUP_TARGET)] ? $::env(ECO_SETUP_TARGET) : $setup_target_eco}]
+set hold_target [expr {[info exists ::env(ECO_HOLD_TARGET)] ? $::env(ECO_HOLD_TARGET) : $hold_slack_floor}]
 proc limit_misses {} {
   return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
 }
-if {[limit_misses] > 0} {
-  lappend misses "[limit_misses] slew, capacitance or fanout limits"
+proc misses {} {
+  global timing_scenes setup_target hold_target
+  set misses {}
+  foreach scene $timing_scenes {
+    if {[worst_slack -max -corner $scene] < $setup_target} {
+      lappend misses "setup in $scene"
+    }
+    if {[worst_slack -min -corner $scene] < $hold_target} {
+      lappend misses "hold in $scene"
+    }
+  }
+  if {[limit_misses] > 0} {
+    lappend misses "[limit_misses] slew, capacitance or fanout limits"
+  }
+  return $misses
 }
 
-if {[llength $misses] == 0} {
-  puts "ECO: nothing misses, the routed database is kept as it is"
-} else {
-  puts "ECO: repairing [join $misses {, }]"
+# ROUNDS
+# Rerouting the touched nets moves the slack of their neighbours, so a round that leaves a miss
+# is followed by another.
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  set misses [misses]
+  if {[llength $misses] == 0} {
+    puts "ECO round $round: nothing misses"
+    break
+  }
+  puts "ECO round $round: repairing [join $misses {, }]"
 
   # REPAIR
   remove_fillers
@@ -86,7 +97,7 @@ if {[llength $misses] == 0} {
   global_route -start_incremental
   repair_design -slew_margin $design_repair_margin -cap_margin $design_repair_margin
   repair_timing -setup -setup_margin [expr {max($setup_target, $setup_slack_margin)}] -skip_pin_swap
-  repair_timing -hold -hold_margin [expr {max($hold_target, $hold_slack_margin)}] -skip_pin_swap
+  repair_hold [expr {max($hold_target, $hold_margin_eco)}]
 
   # Cells that the repair left alone are locked, so that legalizing moves only new and resized cells.
   set locked {}
@@ -131,14 +142,16 @@ if {[llength $misses] == 0} {
       incr rewired
     }
   }
-  puts "ECO: [dict size $touched] nets touched, $rewired of them lose their wires"
-  global_route -end_incremental -congestion_report_file $reports_dir/6_eco_congestion.rpt
+  puts "ECO round $round: [dict size $touched] nets touched, $rewired of them lose their wires"
+  global_route -end_incremental -congestion_report_file $reports_dir/6_eco_congestion_$round.rpt
 
   # ROUTE AND FILL
-  detailed_route -output_drc $reports_dir/6_eco_drc.rpt -verbose 1
+  detailed_route -output_drc $reports_dir/6_eco_drc_$round.rpt -verbose 1
   filler_placement $fill_cells
   global_connect
   check_placement -verbose
+  extract 6_eco_round_$round
+  report_stage $reports_dir/6_eco_round_$round.rpt "after ECO round $round, extracted" $start $cells_before
 }
 
 # LOOP VT SHARE
@@ -147,11 +160,6 @@ if {[llength $misses] == 0} {
 # last, so that no repair undoes it.
 source $flow_dir/loops.tcl
 puts "ECO: [swap_loop_slvt $loop_slvt_target $loop_swap_slack] merge loop cells swapped from SLVT to LVT"
-foreach scene $timing_scenes {
-  if {[worst_slack -max -corner $scene] < $setup_target} {
-    error "setup in $scene misses after the SLVT swap"
-  }
-}
 
 write_db $results_dir/6_eco.odb
 write_def $results_dir/6_eco.def
@@ -164,6 +172,10 @@ report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -field
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 \
   > $reports_dir/6_eco_hold_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/6_eco_limits.rpt
-if {[limit_misses] > 0} {
-  error "[limit_misses] slew, capacitance or fanout limits are still missed after the ECO"
+# A setup target above zero is an aim, and a miss of it is told. Hold below its floor, setup below
+# zero and broken limits stop the flow.
+set setup_target 0
+set misses [misses]
+if {[llength $misses] > 0} {
+  error "after the ECO: [join $misses {, }]"
 }

@@ -7,8 +7,10 @@ PLACED_ODB := $(LAYOUT_DIR)/3_place.odb
 PLACED_DEF := $(LAYOUT_DIR)/3_place.def
 PLACED_NETLIST := $(LAYOUT_DIR)/3_place.v
 SCAN_CHAINS := $(LAYOUT_DIR)/scan_chains.json
+FINAL_CHAINS := $(LAYOUT_DIR)/scan_chains_cts.json
 CTS_ODB := $(LAYOUT_DIR)/4_cts.odb
 CTS_DEF := $(LAYOUT_DIR)/4_cts.def
+CTS_NETLIST := $(LAYOUT_DIR)/4_cts.v
 ROUTED_ODB := $(LAYOUT_DIR)/5_route.odb
 ROUTED_DEF := $(LAYOUT_DIR)/5_route.def
 ECO_ODB := $(LAYOUT_DIR)/6_eco.odb
@@ -24,7 +26,7 @@ LAYOUT_ENV := RESULTS_DIR=$(LAYOUT_DIR) REPORTS_DIR=$(LAYOUT_REPORTS) \
 FLOORPLAN_SCRIPTS := flow/settings.tcl flow/load.tcl flow/floorplan.tcl flow/taps.tcl \
 	flow/pdn.tcl flow/pins.tcl flow/scan_swap.tcl
 PLACE_SCRIPTS := flow/settings.tcl flow/load.tcl flow/loops.tcl flow/place.tcl flow/scan_stitch.tcl
-CTS_SCRIPTS := flow/settings.tcl flow/load.tcl flow/stage.tcl flow/cts.tcl
+CTS_SCRIPTS := flow/settings.tcl flow/load.tcl flow/stage.tcl flow/scan_stitch.tcl flow/cts.tcl
 ROUTE_SCRIPTS := flow/settings.tcl flow/load.tcl flow/stage.tcl flow/route.tcl
 ECO_SCRIPTS := flow/settings.tcl flow/load.tcl flow/stage.tcl flow/loops.tcl flow/eco.tcl
 FINAL_SCRIPTS := flow/settings.tcl flow/load.tcl flow/final.tcl
@@ -42,6 +44,8 @@ STREAM_EMPTY := ^(fakeregfile_64x64|fakeram_256x128)$$
 
 PLACE_CHECK = openroad -python -exit scripts/check_floorplan.py --def $(PLACED_DEF) \
 	--chains $(SCAN_CHAINS) --settings flow/settings.tcl
+CTS_CHECK = openroad -python -exit scripts/check_floorplan.py --def $(CTS_DEF) \
+	--chains $(FINAL_CHAINS) --settings flow/settings.tcl
 LOOP_REPORT = scripts/loop_report --def $(PLACED_DEF) --sdc $(FUNC_SDC) --out $(LAYOUT_REPORTS)/loop.rpt
 
 .PHONY: floorplan place cts route eco final loop-report picture
@@ -76,7 +80,7 @@ cts: $(CTS_ODB)
 $(STAMPS)/cts: $(PLACED_ODB) FORCE
 	@scripts/restamp $@ $(PLACED_ODB) $(SDC_FILES) $(CTS_SCRIPTS)
 
-$(CTS_ODB) $(CTS_DEF) &: $(STAMPS)/cts
+$(CTS_ODB) $(CTS_DEF) $(CTS_NETLIST) $(FINAL_CHAINS) &: $(STAMPS)/cts
 	$(call RUN_LAYOUT,flow/cts.tcl,4_cts.log)
 	cat $(LAYOUT_REPORTS)/4_cts.rpt
 

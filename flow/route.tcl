@@ -23,9 +23,9 @@ report_stage $reports_dir/5_1_global.rpt "after global route" $start $cells_befo
 # REPAIR ON GLOBAL ROUTES
 global_route -start_incremental
 repair_design -slew_margin $design_repair_margin -cap_margin $design_repair_margin
-repair_timing -setup -setup_margin $setup_slack_margin -skip_pin_swap
-repair_timing -hold -hold_margin $hold_slack_margin -skip_pin_swap
-repair_shift_hold {estimate_parasitics -global_routing}
+repair_timing -setup -setup_margin $setup_margin_route -skip_pin_swap
+repair_hold $hold_margin_route
+repair_shift_hold {estimate_parasitics -global_routing} $hold_margin_route
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports_dir/5_1_congestion_repaired.rpt

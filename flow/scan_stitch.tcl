@@ -48,7 +48,12 @@ dict for {inst clock} $domain {
   if {![regexp $first_stage_name [string map {\\ {}} [$inst getName]]]} {
     continue
   }
-  set loads [get_fanout -from [flop_pin $inst QN] -endpoints_only -flat]
+  set loads {}
+  foreach load [get_fanout -from [flop_pin $inst QN] -endpoints_only -flat] {
+    if {![string match */SI [get_full_name $load]]} {
+      lappend loads $load
+    }
+  }
   set second [expr {[llength $loads] == 1 ? [db_flop [lindex $loads 0]] : "NULL"}]
   if {$second eq "NULL" || ![string match */D [get_full_name [lindex $loads 0]]]
       || ![dict exists $domain $second] || [dict get $domain $second] ne $clock} {
@@ -90,6 +95,100 @@ proc units_in_order {flops} {
   return $units
 }
 
+# ORDER BY CLOCK LEAF
+# After the tree, units are taken a leaf net at a time, so that most hops see no skew. The next
+# leaf is the nearest one, with a capture clock later than the launch clock by more than
+# scan_hop_skew priced as extra distance, so that hops between leaves mostly run from a
+# later-clocked flop to an earlier one. Arrivals are the early ones at the fast corner.
+proc clock_arrival {inst} {
+  return [get_property [flop_pin $inst CLK] arrival_min_rise]
+}
+
+proc units_by_leaf {flops} {
+  global next_stage is_second scan_hop_skew scan_hop_price dbu
+  set groups [dict create]
+  foreach inst $flops {
+    if {[dict exists $is_second $inst]} {
+      continue
+    }
+    set unit [list $inst]
+    while {[dict exists $next_stage [lindex $unit end]]} {
+      lappend unit [dict get $next_stage [lindex $unit end]]
+    }
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $unit
+  }
+
+  set leaves {}
+  dict for {name units} $groups {
+    set x 0.0
+    set y 0.0
+    set arrival 0.0
+    foreach unit $units {
+      lassign [[lindex $unit 0] getLocation] ux uy
+      set x [expr {$x + $ux / double($dbu)}]
+      set y [expr {$y + $uy / double($dbu)}]
+      set arrival [expr {$arrival + [clock_arrival [lindex $unit 0]]}]
+    }
+    set count [llength $units]
+    lappend leaves [list [expr {$x / $count}] [expr {$y / $count}] [expr {$arrival / $count}] $units]
+  }
+
+  # Start at the leaf nearest the south-west corner.
+  set current 0
+  set best ""
+  foreach leaf $leaves {
+    set distance [expr {[lindex $leaf 0] + [lindex $leaf 1]}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      set start $current
+    }
+    incr current
+  }
+  set left [lreplace $leaves $start $start]
+  set tour [list [lindex $leaves $start]]
+  while {[llength $left] > 0} {
+    lassign [lindex $tour end] x y arrival
+    set best ""
+    set index 0
+    foreach leaf $left {
+      lassign $leaf lx ly larrival
+      set cost [expr {abs($lx - $x) + abs($ly - $y) + $scan_hop_price * max(0.0, $larrival - $arrival - $scan_hop_skew)}]
+      if {$best eq "" || $cost < $best} {
+        set best $cost
+        set chosen $index
+      }
+      incr index
+    }
+    lappend tour [lindex $left $chosen]
+    set left [lreplace $left $chosen $chosen]
+  }
+
+  # Within a leaf, nearest unit next from where the last one ended.
+  set units {}
+  set position [list 0 0]
+  foreach leaf $tour {
+    set pending [lindex $leaf 3]
+    while {[llength $pending] > 0} {
+      set best ""
+      set index 0
+      foreach unit $pending {
+        lassign [[lindex $unit 0] getLocation] ux uy
+        set distance [expr {abs($ux - [lindex $position 0]) + abs($uy - [lindex $position 1])}]
+        if {$best eq "" || $distance < $best} {
+          set best $distance
+          set chosen $index
+        }
+        incr index
+      }
+      set unit [lindex $pending $chosen]
+      lappend units $unit
+      set position [[lindex $unit end] getLocation]
+      set pending [lreplace $pending $chosen $chosen]
+    }
+  }
+  return $units
+}
+
 proc split_units {units count} {
   set total 0
   foreach unit $units {
@@ -112,8 +211,12 @@ proc split_units {units count} {
 
 # Chains 0 to 6 take the clk_core flops in balanced lengths and chain 7 the clk_ring flops,
 # so no chain crosses a domain and none needs a lockup latch.
-set chains [split_units [units_in_order [dict get $members $scan_core_clock]] $scan_core_chains]
-lappend chains {*}[split_units [units_in_order [dict get $members $scan_ring_clock]] 1]
+if {![info exists scan_order]} {
+  set scan_order bands
+}
+set order_units [dict get {bands units_in_order leaves units_by_leaf} $scan_order]
+set chains [split_units [$order_units [dict get $members $scan_core_clock]] $scan_core_chains]
+lappend chains {*}[split_units [$order_units [dict get $members $scan_ring_clock]] 1]
 
 # STITCH
 proc output_net {inst} {
@@ -126,12 +229,62 @@ proc output_net {inst} {
   return $net
 }
 
+# A chain starts on the net that reaches scan inputs from its port through the port buffer, and
+# through any pair of inverters that repair put behind it.
+proc chain_head {port} {
+  set net [$port getNet]
+  set inverted 0
+  while {1} {
+    set loads {}
+    set scan_loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+        incr scan_loads [expr {[[$iterm getMTerm] getName] eq "SI"}]
+      }
+    }
+    if {$scan_loads > 0 || [llength $loads] == 0} {
+      if {$inverted} {
+        error "[$port getName] reaches its scan input inverted on [$net getName]"
+      }
+      return $net
+    }
+    set inst [[lindex $loads 0] getInst]
+    set master [[$inst getMaster] getName]
+    if {[llength $loads] != 1 || ![regexp {^(BUF|INV)} $master]} {
+      error "[$port getName] reaches [llength $loads] loads on [$net getName] ahead of any scan input"
+    }
+    set inverted [expr {$inverted ^ [string match INV* $master]}]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+}
+
+set heads {}
+for {set index 0} {$index < [llength $chains]} {incr index} {
+  lappend heads [chain_head [$block findBTerm "$scan_in_port\[$index\]"]]
+}
+
+# RESTITCH
+# A second stitch takes every scan input off its net first. Buffers that then drive nothing,
+# such as repair buffers on the old scan nets, are removed after the new chains stand.
+set restitch 0
+dict for {inst clock} $domain {
+  set pin [$inst findITerm SI]
+  if {[$pin getNet] ne "NULL"} {
+    $pin disconnect
+    set restitch 1
+  }
+}
+
 set tie_cells {}
 set index 0
 foreach flops $chains {
-  set scan_in [$block findBTerm "$scan_in_port\[$index\]"]
   set scan_out [$block findBTerm "$scan_out_port\[$index\]"]
-  set net [$scan_in getNet]
+  set net [lindex $heads $index]
   foreach inst $flops {
     [$inst findITerm SI] connect $net
     set net [output_net $inst]
@@ -178,10 +331,59 @@ foreach cell [lsort -unique $tie_cells] {
   }
 }
 
+proc has_loads {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+if {$restitch} {
+  set removed 0
+  while {1} {
+    set dead {}
+    foreach inst [$block getInsts] {
+      if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && ([$iterm getNet] eq "NULL" || ![has_loads [$iterm getNet]])} {
+          lappend dead $inst
+        }
+      }
+    }
+    if {[llength $dead] == 0} {
+      break
+    }
+    foreach inst $dead {
+      set nets {}
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend nets [$iterm getNet]
+        }
+      }
+      odb::dbInst_destroy $inst
+      foreach net $nets {
+        odb::dbNet_destroy $net
+      }
+      incr removed
+    }
+  }
+  puts "buffers left without loads by the restitch, removed: $removed"
+}
+
 # CHAIN FILE
 # The list gives each chain's flops from scan input to scan output, for the shift
 # simulation. Every scan flop stores its scan input inverted.
-set file [open $results_dir/scan_chains.json w]
+if {![info exists scan_chain_file]} {
+  set scan_chain_file scan_chains.json
+}
+set file [open $results_dir/$scan_chain_file w]
 puts $file "\{\n  \"chains\": \["
 set index 0
 foreach flops $chains {
@@ -208,3 +410,35 @@ foreach flops $chains {
 }
 puts $file "  \]\n\}"
 close $file
+
+# HOPS
+# Each hop between two flops of a chain, by the skew that its hold check sees.
+if {$scan_order eq "leaves"} {
+  set counts [dict create "same leaf" 0 "earlier capture" 0 "later capture within $scan_hop_skew ps" 0 \
+    "later capture beyond $scan_hop_skew ps" 0]
+  set worst 0.0
+  foreach flops $chains {
+    foreach launch [lrange $flops 0 end-1] capture [lrange $flops 1 end] {
+      if {[[$launch findITerm CLK] getNet] eq [[$capture findITerm CLK] getNet]} {
+        dict incr counts "same leaf"
+        continue
+      }
+      set skew [expr {[clock_arrival $capture] - [clock_arrival $launch]}]
+      set worst [expr {max($worst, $skew)}]
+      if {$skew <= 0} {
+        dict incr counts "earlier capture"
+      } elseif {$skew <= $scan_hop_skew} {
+        dict incr counts "later capture within $scan_hop_skew ps"
+      } else {
+        dict incr counts "later capture beyond $scan_hop_skew ps"
+      }
+    }
+  }
+  set report [open $reports_dir/4_scan_hops.rpt w]
+  dict for {kind count} $counts {
+    puts "scan hops, $kind: $count"
+    puts $report "$kind: $count"
+  }
+  puts $report [format "largest capture delay: %.1f ps" $worst]
+  close $report
+}

@@ -64,6 +64,8 @@ set routing_layer_adjustment 0.25
 set place_density 0.60
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ*}
 set setup_slack_margin 0.0
+set setup_margin_route 10                  ;# ps, global route estimates
+set setup_target_eco 20                    ;# ps, extracted wires; sign-off reads setup 2 to 10 ps better
 set design_repair_margin 10                ;# percent kept from slew and capacitance limits
 set max_fanout 64                          ;# loads of a repaired net, the scan enable tree among them
 
@@ -71,7 +73,12 @@ set max_fanout 64                          ;# loads of a repaired net, the scan 
 set clock_wire_layer M5
 set clock_max_skew 30                      ;# ps, port registers must stay within 30 ps of the mean
 set clock_max_slew 55                      ;# ps at SS, under the 60 ps limit at typical
-set hold_slack_margin 15
+set hold_margin_cts 0                      ;# ps each hold repair aims at, derived in doc/plan.rst
+set hold_margin_route 4
+set hold_margin_eco 10
+set hold_slack_floor 8                     ;# ps the flow leaves after the ECO
+set eco_rounds 3
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set macro_clock_buffer_master BUFx4f_ASAP7_75t_R
 
 # FILL
@@ -88,6 +95,8 @@ set scan_core_chains 7
 set scan_ring_clock clk_ring
 set scan_band_height 8.64
 set sync_first_stage meta                  ;# first-stage register of pme_sync
+set scan_hop_skew 10                       ;# ps a capture clock may trail its launch clock
+set scan_hop_price 1.0                     ;# um of detour worth 1 ps of skew beyond that
 
 # LIMITS
 set slvt_share_max 0.25

@@ -31,18 +31,29 @@ proc report_stage {file title start cells_before} {
   close $channel
 }
 
+# HOLD REPAIR
+# The kit's delay cells fall under the weak-cell pattern of dont_use_cells. They are freed for hold
+# repair alone, so that no other repair reaches for a slow cell. Ends that meet the margin get no
+# padding of their own, because each stage's margin already covers what the later stages move.
+proc repair_hold {margin args} {
+  global hold_delay_cells
+  unset_dont_use $hold_delay_cells
+  repair_timing -hold -hold_margin $margin -hold_missed_only -skip_pin_swap {*}$args
+  set_dont_use $hold_delay_cells
+}
+
 # SHIFT MODE HOLD
 # The func mode holds scan_en at 0 and takes the reset pins off hold, so the scan enable pins
 # and the reset bypass are hold checked only in the shift mode. Its scenes join the session
 # for a last hold repair. Setup in the shift mode is its own check and may be broken by it,
 # so no setup repair may follow in the same session.
-proc repair_shift_hold {parasitics} {
-  global timing_corners timing_scenes liberty_files hold_slack_margin
+proc repair_shift_hold {parasitics margin} {
+  global timing_corners timing_scenes liberty_files
   read_sdc -mode shift $::env(SHIFT_SDC_FILE)
   foreach corner $timing_corners {
     define_scene shift_$corner -mode shift -liberty [dict get $liberty_files $corner]
     lappend timing_scenes shift_$corner
   }
   {*}$parasitics
-  repair_timing -hold -hold_margin $hold_slack_margin -skip_pin_swap -allow_setup_violations
+  repair_hold $margin -allow_setup_violations
 }

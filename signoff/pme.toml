@@ -92,7 +92,7 @@ reason = "Each lane's code is the low 12 bits of its 16-bit container, and the i
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "The RTL ties scan_out low and leaves scan_in unread. Scan flops are swapped in after the floorplan, and the chains are stitched to these ports after the first global placement."
+reason = "The RTL ties scan_out low and leaves scan_in unread. Scan flops are swapped in after the floorplan, the chains are stitched to these ports after the first global placement, and stitched again along the clock tree's leaves after it is built."
 
 [[crossing]]
 scheme = "reset"
@@ -115,3 +115,18 @@ reason = "Request and acknowledge of the three bundles, and the core's ready fla
 scheme = "qualified"
 from = ["u_regs.u_config_tx.data", "u_regs.u_command_tx.data", "u_status_tx.data"]
 reason = "Bundle data is held still while its request is up and is captured behind a clock gate that the synchronized request opens."
+
+# RELEASE 1.1 TARGETS
+# Area and power recovery at the outline, RTL and testbench of release 1.0 (9,523.1 um2, 87.73 mW,
+# setup +31.8 ps at SS).
+[[goal]]
+figure = "cell_area_um2"
+max = 9140
+
+[[goal]]
+figure = "power_mw"
+max = 87.72
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.025
