@@ -152,6 +152,48 @@ estimate_parasitics -placement
 repair_design -slew_margin $design_repair_margin -cap_margin $design_repair_margin
 repair_timing -setup -setup_margin $setup_slack_margin -skip_pin_swap
 repair_hold $hold_margin_cts
+
+# INPUT HOLD CELLS
+# A sample input reaches its capture register through the port buffer and one hold cell. The port
+# buffer takes the hold cell's master and its load, and the hold cell goes, which saves a cell on
+# each such input. The hold repair that follows mends any end that the change leaves short.
+set merged 0
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {[$port getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] != 1} {
+    continue
+  }
+  set buffer [[lindex $loads 0] getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]]} {
+    continue
+  }
+  set buffer_out [lindex [lmap iterm [$buffer getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+  set middle [$buffer_out getNet]
+  set hold_loads [lmap iterm [$middle getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $hold_loads] != 1 || [llength [$middle getBTerms]] > 0} {
+    continue
+  }
+  set hold [[lindex $hold_loads 0] getInst]
+  if {![regexp {^hold[0-9]+$} [$hold getName]] || [lsearch -exact $hold_delay_cells [[$hold getMaster] getName]] < 0} {
+    continue
+  }
+  set hold_out [lindex [lmap iterm [$hold getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+  set load_net [$hold_out getNet]
+  set master [$hold getMaster]
+  $buffer_out disconnect
+  odb::dbInst_destroy $hold
+  odb::dbNet_destroy $middle
+  $buffer_out connect $load_net
+  $buffer swapMaster $master
+  incr merged
+}
+puts "input port buffers that took over their hold cell: $merged"
+estimate_parasitics -placement
+repair_hold $hold_margin_cts
 repair_shift_hold {estimate_parasitics -placement} $hold_margin_cts
 detailed_placement
 optimize_mirroring
