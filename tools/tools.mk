@@ -2,6 +2,10 @@ THREADS ?= 8
 
 # COMMANDS
 PNR = laypnr -no_init -no_splash -threads $(THREADS) -exit
+
+# Hold repair pads no end that already meets its margin (laypnr's own option), since each stage's
+# margin is derived from what the later stages move. The flow passes it to repair_timing -hold.
+HOLD_REPAIR_OPTIONS = -hold_missed_only
 SYNTH = gatesyn
 SIM = poppy sim
 EQUIV = eqcheck
