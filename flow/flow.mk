@@ -21,14 +21,15 @@ FINAL_NETLIST := $(FINAL_DIR)/pme.v
 FINAL_GDS := $(FINAL_DIR)/pme.gds
 
 LAYOUT_ENV := RESULTS_DIR=$(LAYOUT_DIR) REPORTS_DIR=$(LAYOUT_REPORTS) \
-	SYNTH_NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(FUNC_SDC) SHIFT_SDC_FILE=$(SHIFT_SDC) THREADS=$(THREADS) FINAL_DIR=$(FINAL_DIR)
+	SYNTH_NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(FUNC_SDC) SHIFT_SDC_FILE=$(SHIFT_SDC) THREADS=$(THREADS) FINAL_DIR=$(FINAL_DIR) \
+	HOLD_REPAIR_OPTIONS='$(HOLD_REPAIR_OPTIONS)'
 
 FLOORPLAN_SCRIPTS := flow/settings.tcl flow/load.tcl flow/floorplan.tcl flow/taps.tcl \
 	flow/pdn.tcl flow/pins.tcl flow/scan_swap.tcl
 PLACE_SCRIPTS := flow/settings.tcl flow/load.tcl flow/loops.tcl flow/place.tcl flow/scan_stitch.tcl
-CTS_SCRIPTS := flow/settings.tcl flow/load.tcl flow/stage.tcl flow/scan_stitch.tcl flow/cts.tcl
-ROUTE_SCRIPTS := flow/settings.tcl flow/load.tcl flow/stage.tcl flow/route.tcl
-ECO_SCRIPTS := flow/settings.tcl flow/load.tcl flow/stage.tcl flow/loops.tcl flow/eco.tcl
+CTS_SCRIPTS := flow/settings.tcl flow/load.tcl flow/stage.tcl flow/scan_stitch.tcl flow/cts.tcl tools/tools.mk
+ROUTE_SCRIPTS := flow/settings.tcl flow/load.tcl flow/stage.tcl flow/route.tcl tools/tools.mk
+ECO_SCRIPTS := flow/settings.tcl flow/load.tcl flow/stage.tcl flow/loops.tcl flow/eco.tcl tools/tools.mk
 FINAL_SCRIPTS := flow/settings.tcl flow/load.tcl flow/final.tcl
 
 # GDS MERGE

@@ -33,12 +33,14 @@ proc report_stage {file title start cells_before} {
 
 # HOLD REPAIR
 # The kit's delay cells fall under the weak-cell pattern of dont_use_cells. They are freed for hold
-# repair alone, so that no other repair reaches for a slow cell. Ends that meet the margin get no
-# padding of their own, because each stage's margin already covers what the later stages move.
+# repair alone, so that no other repair reaches for a slow cell. HOLD_REPAIR_OPTIONS carries the
+# router's option that pads no end beyond the margin, because each stage's margin already covers
+# what the later stages move.
 proc repair_hold {margin args} {
   global hold_delay_cells
+  set options [expr {[info exists ::env(HOLD_REPAIR_OPTIONS)] ? $::env(HOLD_REPAIR_OPTIONS) : ""}]
   unset_dont_use $hold_delay_cells
-  repair_timing -hold -hold_margin $margin -hold_missed_only -skip_pin_swap {*}$args
+  repair_timing -hold -hold_margin $margin -skip_pin_swap {*}$options {*}$args
   set_dont_use $hold_delay_cells
 }
 
