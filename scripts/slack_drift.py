@@ -5,7 +5,8 @@ import sys
 
 MODES = ("func", "shift")
 CORNERS = (("slow", "SS"), ("fast", "FF"))
-NEAR = 50.0                                 # ps, endpoints whose slack can decide a margin
+NEAR = 50.0                                 # ps, endpoints whose hold slack can decide a margin
+SETUP_NEAR = 100.0
 QUANTILES = (0.0, 0.001, 0.01, 0.05, 0.5)
 
 
@@ -41,10 +42,10 @@ def quantile(values, share):
     return values[min(len(values) - 1, int(share * len(values)))]
 
 
-def compare(title, earlier, later, out):
-    shared = [name for name in earlier if name in later and earlier[name] < NEAR]
+def compare(title, earlier, later, out, near=NEAR):
+    shared = [name for name in earlier if name in later and earlier[name] < near]
     if len(shared) < 100:
-        raise SystemExit(f"{title}: only {len(shared)} endpoints in common under {NEAR} ps")
+        raise SystemExit(f"{title}: only {len(shared)} endpoints in common under {near} ps")
     moves = [later[name] - earlier[name] for name in shared]
     worst = min(shared, key=lambda name: later[name] - earlier[name])
     cells = " ".join(f"{quantile(moves, share):+7.1f}" for share in QUANTILES)
@@ -81,9 +82,9 @@ def main():
                 compare(f"routed to after the ECO, {mode} {kit}", state("routeext", mode, corner), final, out)
                 compare(f"flow to sign-off, {mode} {kit}", final, signoff, out)
         out.write("\nSetup slack moves in ps at endpoints under "
-                  f"{NEAR:.0f} ps in the flow\n")
+                  f"{SETUP_NEAR:.0f} ps in the flow\n")
         compare("flow to sign-off, setup, func SS", state("setup", "func", "slow"),
-                read_signoff(f"{args.signoff}/func/SS/sta.tsv", "max"), out)
+                read_signoff(f"{args.signoff}/func/SS/sta.tsv", "max"), out, SETUP_NEAR)
     sys.stdout.write(open(args.out).read())
 
 
