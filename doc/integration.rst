@@ -12,7 +12,7 @@ and the block uses nothing above M7.
 The behaviour at the ports is specified in "Interface of the parametric
 measurement engine" (``doc/interface.rst``). These notes cover what the chip
 needs to place, clock, power and test the block. Figures come from the
-whole sign-off run of release 1.0 (commit 4d39159) unless marked
+whole sign-off run of release 1.1 (commit 017c0fc) unless marked
 planned.
 
 Pins
@@ -165,18 +165,20 @@ The clock pins are on the north edge (``clk_ring`` at position 1,
 =============================== ================ ================ ================
 Figure                          SS               TT               FF
 =============================== ================ ================ ================
-``clk_core`` mean arrival at    347.6 ps         250.1 ps         194.1 ps
+``clk_core`` mean arrival at    348.9 ps         250.8 ps         194.6 ps
 the port registers
-``clk_core`` port register      20.3 ps          15.2 ps          12.5 ps
-skew (247 registers)
-``clk_ring`` mean arrival at    156.0 ps         107.1 ps         79.5 ps
+``clk_core`` port register      24.6 ps          23.9 ps          23.4 ps
+spread (234 registers)
+``clk_ring`` mean arrival at    156.2 ps         107.3 ps         79.6 ps
 the port registers
-``clk_ring`` port register      4.0 ps           3.9 ps           4.0 ps
-skew (67 registers)
+``clk_ring`` port register      5.9 ps           5.2 ps           5.5 ps
+spread (65 registers)
 =============================== ================ ================ ================
 
-The skew between any two registers of the block is at most 34.8 ps, and the
-latest insertion delay is 348 ps at SS. The chip's tree must balance
+The spread is the latest less the earliest arrival over the registers that a
+stream or ring input reaches, or that reach a stream or ring output. The skew
+between any two registers of the block is at most 37.3 ps, and the latest
+insertion delay is 349 ps at SS. The chip's tree must balance
 ``clk_core`` at the pin against the mean arrival, which the Liberty models
 carry as insertion delay, so that the fabric that drives the sample bus
 launches at the block's mean.
@@ -214,7 +216,7 @@ The block has eight scan chains, with every flop on a chain.
 ======== ============ ==================== ==========================
 Chain    Clock        Pins                 Length
 ======== ============ ==================== ==========================
-0 to 6   ``clk_core`` ``scan_in[6:0]``,     1,684 flops each
+0 to 6   ``clk_core`` ``scan_in[6:0]``,     1,684 or 1,685 flops
                       ``scan_out[6:0]``
 7        ``clk_ring`` ``scan_in[7]``,       225 flops
                       ``scan_out[7]``
@@ -227,7 +229,10 @@ Chain    Clock        Pins                 Length
 * No chain crosses a clock domain, and the chains need no lockup latch at
   the block boundary.
 
-The chain order is written with the layout (``scan_chains.json``).
+The chains are stitched after the clock tree, a leaf of the tree at a time,
+so that the order follows the tree rather than the floorplan. The chain order
+is written with the layout (``build/pme/layout/scan_chains_cts.json``) and
+changes with any rebuild of the tree.
 
 Power
 -----
@@ -251,7 +256,7 @@ Macro power       1.5 mW for each of the 8 banks and 4 mW for each of the 2
 The block's 2% is measured from its M7 pins. Static drops add through the
 hierarchy, so the drop of the chip grid on M8 and M9 down to those pins comes
 on top and must fit in the chip's budget beside the block's share. On the
-workload run the block draws 87.7 mW, of which 72.8 mW is the macro power
+workload run the block draws 87.5 mW, of which 72.8 mW is the macro power
 above, and its own drop from the M7 pins is 1.41% (9.9 mV) on ``VDD`` and
 1.12% (7.8 mV) on ``VSS``, worst at the bank of lane 6. The drop is static,
 with ideal supplies at the 19 ``VDD`` and 20 ``VSS`` pin shapes on M7, and
@@ -296,8 +301,8 @@ because with two corners loaded the fast model took the slow
 clock-to-output. The clocks are propagated, so every arc carries the
 insertion delay from the clock pin, and the constraints are read without
 their driving cell, whose delay would otherwise enter every arc. The latest
-clock-to-output is 689 ps at SS, 360 ps at FF and 479 ps at TT, from
-``clk_core`` to ``scan_out[5]`` at a 4 fF load.
+clock-to-output is 642 ps at SS, 335 ps at FF and 439 ps at TT, from
+``clk_core`` to a scan output at a 4 fF load.
 
 The committed constraints count the port budgets from the mean clock arrival
 at the block's registers, through a procedure of the sign-off command, so
@@ -310,23 +315,23 @@ output delay subtracts it. These arrivals are a property of the corner:
 Corner      ``clk_core``, ps        ``clk_ring``, ps
             early / late            early / late
 =========== ======================= =======================
-SS          317.4 / 373.3           142.7 / 169.5
-TT          229.4 / 267.0           98.3 / 116.0
-FF          177.8 / 207.1           73.1 / 85.8
+SS          319.4 / 372.8           142.9 / 169.9
+TT          229.4 / 267.2           97.7 / 115.6
+FF          178.3 / 206.4           72.8 / 85.5
 =========== ======================= =======================
 
 A corner's file therefore holds for that corner alone. The 380 ps input
-budget of the sample bus is written as 753.3 ps at SS, for example. Clocks
+budget of the sample bus is written as 752.8 ps at SS, for example. Clocks
 are propagated, every exception keeps the reason of the committed SDC as a
 comment above it, and times are in ps and loads in fF. The crossings are
 bounded with ``set_max_delay -ignore_clock_latency``, which is an OpenSTA
 option. The timer that sign-off runs counts an output's ``-max`` budget
 from the late arrival, and the numbers follow it. Counted from the early
-arrival, output setup would lose up to 55.9 ps at SS, against a worst output
-setup slack of 168 ps.
+arrival, output setup would lose up to 53.4 ps at SS, against a worst output
+setup slack of 160 ps.
 
 ``make handoff-check`` reads each view back once and fails if a read-back
-fails. In the release run of commit 4d39159 it gave:
+fails. In the release run of commit 017c0fc it gave:
 
 * GDS and LEF in KLayout: cell ``pme``, 212.112 x 134.190 um as the DEF's
   die, and the DEF's 386 pins.
@@ -335,10 +340,12 @@ fails. In the release run of commit 4d39159 it gave:
 * Each SDC in the timer with the hand-off netlist, the SPEF, the platform's
   Liberty of the corner and the SRAMs' views: the same worst slack as the
   committed SDC on the same layout in every mode and corner. Setup is
-  +23.7 ps at SS and hold +16.4 ps at FF in the func mode.
+  +33.1 ps at SS and hold +9.6 ps at FF in the func mode.
 
 Sign-off extracts its own parasitics, with less capacitance than the flow's
-extraction, and reads +31.8 ps and +15.9 ps on the same layout. On the
+extraction, and reads +42.4 ps and +7.7 ps on the same layout. Its hold is
+the lower one, on a scan hop at FF and on the sample inputs at SS, whose port
+reference register it takes 6.6 ps earlier (``runs/recovery.rst``). On the
 earlier layout of commit 2a947b0, read with sign-off's SS parasitics, the
 hand-off SDC gave sign-off's +32.2 ps on the same path (``runs/handoff.rst``,
 ``runs/release.rst``).

@@ -391,7 +391,12 @@ Scan and clock gating
 ---------------------
 
 Every flop is a scan flop. Flops are swapped to scan flops after the floorplan
-and stitched by location after the first global placement.
+and stitched by location after the first global placement. Once the clock tree
+stands they are stitched again, a leaf net at a time, so that a hop's hold check
+sees the skew of one leaf and no more. The next leaf is the nearest one, and a
+leaf whose clock arrives more than 10 ps after the current one's at FF counts
+as 1 um further for each picosecond beyond. The chains are then cut into equal
+lengths as before.
 
 ======== ============ ============================================
 Chain    Clock        Planned contents
@@ -408,6 +413,61 @@ Clock gates are ICG cells behind ``pme_clock_gate``, with SE on ``scan_en``,
 on each register bank that has a common enable: the input pipeline, the
 segment buffer data, the interpolators, the assembler, the statistics units
 and the register file.
+
+Hold repair
+-----------
+
+Hold is repaired after the clock tree on placement estimates, on global routes,
+and in the ECO on extracted wires. The kit's delay cells HB1xp67 to HB4xp67
+(RVT) are freed for it and for nothing else. At FF they give 13 to 35 ps in
+0.058 to 0.102 um2, where BUFx2 gives 14 ps in 0.073 um2 and BUFx4 19 ps in
+0.102 um2. A sample input whose port buffer drives a lone delay cell gives the
+port buffer that cell's master and drops the cell.
+
+Each stage repairs to a margin of its own. We measured every endpoint's hold
+slack on the release 1.0 layout under each estimate, on extracted wires and at
+sign-off (``make slack-drift``, ``runs/slack_drift_1.0.txt``). The moves at
+endpoints under 50 ps, at FF, in ps:
+
+========================================== ======== ============ =============
+Step                                       Median   1% quantile  Worst
+========================================== ======== ============ =============
+Placement estimate to extracted            -0.1     -6.8         -20.5
+Global route estimate to extracted         0.0      -6.1         -20.8
+Routed to after the ECO                    0.0      -1.3         -9.5
+Flow, extracted, to sign-off (func)        -0.6     -2.9         -7.2
+Flow, extracted, to sign-off (shift)       -0.6     -3.2         -8.1
+========================================== ======== ============ =============
+
+At SS the moves are alike, but only about 800 endpoints come within 50 ps
+of zero, against 20,000 at FF. The margins follow from the table:
+
+* After the ECO the flow must show at least 8 ps in every scene. That covers
+  the largest move to sign-off at an endpoint within 40 ps of zero (7.7 ps).
+  The 8.1 ps move was at a scan enable pin that stood at 48.7 ps.
+* The ECO repairs to 10 ps, the floor and 2 ps for the neighbours that its
+  rerouting moves (1.3 ps at the 1% quantile). A round that leaves a miss is
+  followed by another, up to three.
+* Global routes are repaired to 4 ps and placement estimates to 0 ps. Their
+  median move is zero, so an end padded to a margin there falls below it
+  again on the next estimate about half the time, and the ECO then pads it
+  once more. Only the ECO's estimate is within a few picoseconds of sign-off,
+  and the earlier stages take the misses that are too large to leave to it,
+  such as the SRAM pins and the skew between leaves.
+* The router's own padding of ends that already meet the margin is turned
+  off, since the margins above already allow for what comes later.
+
+With 10 ps at every stage and the padding left on, a trial run gave 2,916
+hold cells. With the margins above it gave 529, and with the port buffers
+taking over their delay cells, 449. On that layout the moves to sign-off at
+FF were at most 5.3 ps (``runs/slack_drift_1.1.txt``).
+
+Setup is repaired 10 ps beyond zero on global routes, and the ECO aims at
+20 ps. On release 1.0 sign-off read setup at SS better than the flow's
+extraction at every endpoint under 100 ps, by 0.3 ps at least and 7.3 ps at
+the median (on release 1.1, by -0.1 and 7.8 ps). A flow figure of 20 ps then
+stands for 20 to 28 ps at sign-off, and the 25 ps goal of release 1.1 is
+sign-off's to judge.
 
 Floorplan
 ---------
@@ -596,7 +656,11 @@ on any overrun flag.
        SLVT share (at most 25% of cells)
    * - Floorplan check
      - Utilization, keep-outs, pin sides and order, macro orientation,
-       chains and routing layers of the placed design
+       chains and routing layers of the placed design, and of the chains
+       stitched again after the clock tree
+   * - Hold census
+     - Hold-repair cells of the final layout by protected pin and stage, at
+       most 2,500, and the sign-off power by group
    * - Early sign-off
      - Constraints and taps in both modes at each landing
        (``signoff run --early``)
@@ -628,7 +692,11 @@ flow's allowance for hold buffers and the tree, is a core of 207.79 x
 129.87 um and a die of 212.11 x 134.19 um (28,463 um2), and the floorplan
 keeps it for later netlists. The block is signed off: the whole run on a
 clean checkout of commit 4d39159, release 1.0, ended in SIGNOFF PASS with the
-routed block at 53.1% (``runs/closure.rst``, ``runs/release.rst``).
+routed block at 53.1% (``runs/closure.rst``, ``runs/release.rst``). Release
+1.1, commit 017c0fc, keeps the RTL, constraints and outline and takes the
+hold-repair cells from 8,371 to 449 and the cells' area from 9,523.1 to
+8,897.1 um2 (50.7% routed), again with SIGNOFF PASS (``runs/recovery.rst``,
+``runs/release_1_1.rst``).
 
 The points that the first reading of the interface left open are settled in
 ``doc/interface.rst``: the overrun promise covers segments of up to 1,024

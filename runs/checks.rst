@@ -39,6 +39,18 @@ SDC read-back                   hand-off SDC with the ``sample_data`` -min    ho
                                 delays 20 ps low                              committed SDC, FAIL
 SPEF read-back                  SPEF without the net of ``result_data[0]``    ``leaves out ... which drives loads``, exit 1
 hand-off manifest               an empty LEF and a stray file in the folder   both named, exit 1
+hold census                     power table with the 766 rows of ``lane[3]``  ``766 cells and macros of the layout are not
+                                and ``u_seg_store`` left out                  in the power table``, exit 1
+hold census                     stage list that starts at the placed DEF      ``3576 hold cells are in no stage DEF``, exit 1
+                                and stops at the tree
+hold census                     SRAM power stated by the limits left out      ``power_mw: 67.7317 mW here, 87.7317 mW in the
+                                                                              report``, exit 1
+hold census, cell target        the release 1.1 layout (449 hold cells)       ``449 hold-repair cells, target at most 400``,
+                                against a target of 400                       exit 1
+slack drift table               endpoint slack file with a line of text       ``cannot read 'garbage line'``, exit 1
+                                appended
+ECO hold floor                  ECO run with no repair round on a routed      ``after the ECO: hold in slow, hold in fast,
+                                database at +0.4 ps hold                      ...``, the stage fails
 =============================== ============================================= ==============================================
 
 Two planted bench faults were not caught where first planted: a missing

@@ -18,3 +18,9 @@ layout of run 6 rebuilt to the same DEF, so its other columns are blank.
 ``signoff.csv`` holds the main figures of the last whole sign-off run. It is
 written by ``signoff run --record`` and not by hand; the check ``record``
 holds later runs to it within 2%.
+
+``hold_census_1.0.txt`` and ``hold_census_1.1.txt`` are written by
+``scripts/hold_census.py`` (``make census`` after a sign-off run), and
+``slack_drift_1.0.txt`` and ``slack_drift_1.1.txt`` by
+``scripts/slack_drift.py`` (``make slack-drift``), each from the release run
+that its name gives.

@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit 4d39159, tagged ``v1.0``. ``make signoff`` on a clean
+Release 1.0 is commit 4d39159. ``make signoff`` on a clean
 checkout of it rebuilt the block from RTL to GDS and ran, in 44 minutes:
 
 * the whole sign-off with ``--record``, which ended in
