@@ -23,7 +23,10 @@ GDS and ran, in 39 minutes:
 
 The layout is the same to the byte as that of commit 1c1e34a, whose clean
 ``make signoff`` also passed (39 minutes); 017c0fc moves the router's padding
-option into ``tools/`` and changes nothing else in the flow.
+option into ``tools/`` and changes nothing else in the flow. Release 1.0 still
+builds from its own commit: ``make final`` on a checkout of 4d39159 took
+2 minutes 14 seconds and wrote a final DEF equal to the byte to that of its
+release run.
 
 Sign-off
 --------
