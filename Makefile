@@ -13,7 +13,7 @@ FINAL_DIR := $(BUILD)/final
 
 .DEFAULT_GOAL := ci
 .DELETE_ON_ERROR:
-.PHONY: ci bench synth equiv early check cts-check census test-model test-units signoff FORCE
+.PHONY: ci bench synth equiv early check cts-check census test-model test-units signoff signoff-release FORCE
 
 include tools/tools.mk
 include flow/flow.mk
@@ -29,7 +29,7 @@ need = @test -n '$($(1))' || { echo '$(1) is not defined (flow/flow.mk)'; exit 1
 
 # CONTINUOUS INTEGRATION
 # Steps run in this order and the first failure ends the run.
-CI_STEPS := test-model test-units bench synth check loop-report cts-check scan-sim xcheck early equiv
+CI_STEPS := test-model test-units bench eco1-bench synth check loop-report cts-check scan-sim xcheck early equiv
 
 ci:
 	@passed=0; \
@@ -104,13 +104,22 @@ cts-check: cts
 	$(CTS_CHECK)
 
 # SIGN-OFF
-# The whole run and the project's own checks of the final layout. Every step runs, and the target
-# fails at the end if any of them did.
+# The whole run and the project's own checks of the final layout, for release 1.1 and for each ECO
+# on it. Every step runs, and the target fails at the end if any of them did. RECORD=--record
+# renews runs/signoff.csv.
 SIGNOFF_OUT := build/signoff/pme
+RECORD ?=
 
-signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) views
+signoff:
 	@failed=""; \
-	$(SIGNOFF) --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory signoff-release || failed="$$failed release"; \
+	$(MAKE) --no-print-directory signoff-eco1 || failed="$$failed eco1"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: release and ECO 1 passed"
+
+signoff-release: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) views
+	@failed=""; \
+	$(SIGNOFF) $(RECORD) --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory scan-sim xcheck NETLIST=$(FINAL_NETLIST) || failed="$$failed netlist-simulation"; \
 	$(MAKE) --no-print-directory census || failed="$$failed hold-census"; \
 	scripts/loop_report --def $(FINAL_DEF) --sdc $(FUNC_SDC) --spef $(HANDOFF_SPEF) --clock-tree \
@@ -119,7 +128,7 @@ signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) views
 	    || failed="$$failed handoff"; \
 	openroad -python -exit scripts/check_floorplan.py --def $(FINAL_DEF) --chains $(FINAL_CHAINS) \
 	    --settings flow/settings.tcl || failed="$$failed floorplan-check"; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
+	if [ -n "$$failed" ]; then echo "signoff-release: failed:$$failed"; exit 1; fi
 
 # HOLD CENSUS
 # Hold-repair cells of the final layout by the pin they protect and the stage that put them in,
@@ -224,3 +233,5 @@ xcheck: $(XCHECK_RUNS)
 	done; \
 	if [ -n "$$failed" ]; then echo "xcheck: failed:$$failed"; exit 1; fi; \
 	echo "xcheck: $(words $(XCHECK_ORDERS)) orders passed, $(XCHECK_EXCLUDED) reported"
+
+include eco/eco1.mk

@@ -216,12 +216,14 @@ CHECK_LAYOUT := $(CHECK_DIR)/layout.txt
 CHECK_LIBERTY := $(HANDOFF_CORNERS:%=$(CHECK_DIR)/liberty_%.txt)
 CHECK_TIMING := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(CHECK_DIR)/timing_$(mode)_%.facts))
 SIGNOFF_REPORT ?=
+HANDOFF_FLOW_REPORT ?= $(LAYOUT_REPORTS)/6_eco.rpt
+SIGNOFF_NAME ?= pme
 
 .PHONY: handoff-check
 
 handoff-check: $(CHECK_LAYOUT) $(CHECK_LIBERTY) $(CHECK_TIMING)
 	python3 scripts/handoff_check.py --handoff $(HANDOFF_DIR) --work $(HANDOFF_WORK) --check $(CHECK_DIR) \
-		--flow-report $(LAYOUT_REPORTS)/6_eco.rpt --signoff-record runs/signoff.csv \
+		--flow-report $(HANDOFF_FLOW_REPORT) --signoff-record runs/signoff.csv --signoff-name $(SIGNOFF_NAME) \
 		$(if $(SIGNOFF_REPORT),--signoff-report $(SIGNOFF_REPORT)) --out $(CHECK_DIR)/report.txt
 
 $(CHECK_LAYOUT): $(HANDOFF_DIR)/pme.gds $(HANDOFF_LEF) $(FINAL_DEF) scripts/check_layout_views.py

@@ -24,6 +24,7 @@ def parse_arguments():
     parser.add_argument("--check", required=True, help="results of the read-back")
     parser.add_argument("--flow-report", required=True, help="the ECO stage's report of the same database")
     parser.add_argument("--signoff-record", required=True, help="runs/signoff.csv")
+    parser.add_argument("--signoff-name", default="pme", help="the configuration's rows in the record")
     parser.add_argument("--signoff-report", help="report.json of a sign-off run on the same database, if any")
     parser.add_argument("--out", required=True)
     return parser.parse_args()
@@ -62,11 +63,13 @@ def flow_figures(path):
     return figures
 
 
-def signoff_figures(record, report):
+def signoff_figures(record, name, report):
     """Sign-off's worst setup and hold (ps), from the committed record and, if given, per mode and
     corner from the report of a run on this database."""
     with open(record) as source:
-        recorded = {row["figure"]: float(row["value"]) for row in csv.DictReader(source)}
+        recorded = {row["figure"]: float(row["value"]) for row in csv.DictReader(source) if row["name"] == name}
+    if not recorded:
+        raise ValueError(f"{record} holds no row of {name}")
     overall = (1000 * recorded["setup_slack_ns"], 1000 * recorded["hold_slack_ns"])
     per_corner = {}
     if report and Path(report).is_file():
@@ -162,7 +165,8 @@ def main():
 
     # OTHER FIGURES OF THE SAME DATABASE
     flow = flow_figures(arguments.flow_report)
-    overall, per_corner = signoff_figures(arguments.signoff_record, arguments.signoff_report)
+    overall, per_corner = signoff_figures(arguments.signoff_record, arguments.signoff_name,
+                                         arguments.signoff_report)
     lines.append("Setup and hold (ps) of the same layout by the flow and by sign-off")
     lines.append(f"  {'mode':<6} {'corner':<6} {'hand-off':>17} {'flow (router)':>17} {'sign-off':>17}")
     for mode in MODES:
