@@ -314,8 +314,8 @@ with no register returns 0.
 ==== ================= ====== =============================================
 addr register          access content
 ==== ================= ====== =============================================
-0x00 ``ID``            R      ``0x504D4501``
-0x01 ``HYST``          RW     bits 11:0, hysteresis in codes; reset 16
+0x00 ``ID``            R      ``0x504D4502``
+0x01 ``HYST``          RW     bits 11:0, hysteresis in codes; reset 8
 0x02 ``CMD``           RW     write 1 ``CLEAR_STATS`` or 2 ``START_READOUT``;
                               reads the pending command (0 when none)
 0x03 ``STATUS``        R,W1C  bit 0 core ready, bit 1 command pending,
@@ -419,3 +419,32 @@ Where requests meet
   lost whole, counted and flagged in the next record.
 * Ring frame against ring reset: frames during the reset and at edges 1 to 3
   are lost.
+
+Revisions
+---------
+
+Revision A is the interface of releases 1.0 and 1.1, and revision B that of
+release 1.2. This document states revision B. Revision A differs in three
+reset values and nothing else.
+
+============================================== ============== ==============
+value                                          revision A     revision B
+============================================== ============== ==============
+``ID``                                         ``0x504D4501`` ``0x504D4502``
+``HYST`` reset                                 16             8
+hysteresis held in the core after a core reset 16             8
+============================================== ============== ==============
+
+Software tells the two revisions apart by ``ID``. The core's own value is in
+force after a core reset until the configuration has crossed from the ring,
+and a record dropped in that wait states it.
+
+With hysteresis ``H`` an L50 state turns only on a swing of more than
+``2*H`` codes, and rise and fall times need a swing of more than ``10*H``,
+because L10 and L90 lie a tenth of the swing inside the base and top levels.
+A block whose ``HYST`` has not been written therefore measures period and
+widths from swings above 16 codes peak to peak and rise and fall times from
+swings above 80 codes, where revision A needs 32 and 160. Base and top are
+the centres of 16-code histogram bins, so these figures hold to a bin: a
+square wave within bins 127 and 128 turns L50 at ``H`` = 8 from a swing of 18
+codes.

@@ -472,61 +472,127 @@ sign-off's to judge.
 Floorplan
 ---------
 
-The outline is sized from the planned cell count and will be set from the
-measured cells at RTL freeze. Utilization counts cells and macros over the
-core.
+The outline is fixed. It was sized from the cells measured at RTL freeze
+(commit 4124e9b), and the floorplan keeps its 481 rows for every later
+netlist, because the integration notes give this die to the chip. A netlist
+that would need more rows at the planned utilization stops the floorplan.
+Sign-off holds the die to the goal ``die_area_um2`` in
+``signoff/pme.limits.toml`` (28,400 to 28,464 um2).
 
-=============================== ============ ============== ==========
-Item                            Count        Area each      um2
-=============================== ============ ============== ==========
-Scan flops                      8,000        0.36 um2       2,880
-Other cells                     42,000       0.075 um2 avg  3,150
-Hold buffers at macro inputs    up to 7,000                 500
-Histogram banks                 8            234 um2        1,873
-Segment buffers                 2            1,404 um2      2,809
-Total                                                       11,212
-=============================== ============ ============== ==========
+The plan's first estimate of 8,000 scan flops and a 186 x 117 um core was
+low. Synthesis gave about 12,000 flops, and the crossing detector and the
+statistics units came out larger than planned (``runs/sizing.rst``,
+``runs/first_placement.rst``). The freeze netlist measured as follows.
 
-The 1,412 macro inputs need about 50 ps of hold each at all corners, which
-takes up to five buffers an input after the clock tree. These buffers are
-among the 50,000 placed cells, and we carry their area as a separate line as
-well, which leaves about 500 um2 of margin if the gate average already covers
-them. At 52% the core needs 11,212 / 0.52 = 21,560 um2. At 1.6 to 1 that is
-about 186 x 117 um (21,762 um2, 51.5%).
+=================================== ======= ========= ==========================================
+Item                                Count   um2       Source
+=================================== ======= ========= ==========================================
+Placed standard cells, no taps      63,793  9,490.7   run 4, ``runs/first_signoff.rst``
+Registers among them                12,013            run 4, ``runs/first_signoff.rst``
+Clock gates                         77                run 10, ``build/pme/synth/summary.txt``
+Histogram banks, fakeregfile_64x64  8       1,872.6   8.36 x 28 um each, platform LEF
+Segment buffers, fakeram_256x128    2       2,809.0   16.72 x 84 um each, platform LEF
+Macros in all                       10      4,681.6   run 4, ``runs/first_signoff.rst``
+=================================== ======= ========= ==========================================
 
-The segment buffers are 84 um tall, nearly three quarters of the core height,
-so they cannot stand above the bank row. The banks follow the sample pins in
-the west and the buffers stand in the east.
+The clock gate count is that of the release 1.1 netlist. Its RTL differs
+from the freeze only by the DR-14 change, which added no clock gate. With
+``N_INTERP = 4`` the first synthesis had 89 (run 1,
+``runs/first_synthesis.rst``). Synthesis reports 4,586.5 um2 for the ten
+macros, from their Liberty areas, while the floorplan and every utilization
+below count their LEF outlines.
 
-* The banks stand in lane order as four facing pairs (lanes 0 and 1, 2 and
-  3, 4 and 5, 6 and 7), about 8 um above the south edge. The even lane's bank
-  is mirrored (pins east) and the odd lane's is as drawn (pins west). Both
-  face a 12 um gap that holds the two merge loops and the hold buffers at
-  their pins. A pair is 8.36 + 12 + 8.36 = 28.7 um wide, and four pairs with
-  2 um between them span 4 x 28.7 + 3 x 2 = 121 um.
-* The sample pins span the same 121 um of the south edge in lane order, with
-  each lane's pins below its bank. The input registers and bin pipelines
-  sit in the 8 um of rows between the pins and the banks.
-* Buffer A (mirrored, pins east) and buffer B (as drawn, pins west) stand in
-  the east and face a channel of about 20 um. Together they are
-  16.72 + 20 + 16.72 = 53.4 um wide. The channel holds the write registers, the reread mux and
-  registers and the crossing detector, and all 128-bit buses end inside it.
-  Only the write bus (in) and the crossing descriptors (out) pass its south
-  mouth.
-* The buffers are raised 28 um off the south edge. Their tops stand at
-  28 + 84 = 112 um, within the 117 um height. The rows below them hold the
-  result and readout registers and FIFOs, over their pins in the east of the
-  south edge.
-* Above the bank row, from west to east, stand the level finder near the
-  middle of the row, then the statistics units, assembler, interpolators and
-  queue toward the channel's mouth.
-* The ring node and register file sit along the north edge near their pins.
+The floorplan counts the cells, with each flop at the size of its scan twin,
+and the macros. It adds an allowance for hold buffers at the 1,412 macro
+inputs (five BUFx2 an input) and one BUFx12f for every 16 clock sinks, and
+divides the sum by 52% less the share of the taps. At 1.6 to 1 the freeze
+netlist needed 481 rows. The core is therefore 129.870 um tall (481 rows of
+0.27 um) and 207.792 um wide, the height times 1.6 on the 0.432 um macro
+grid, which gives an aspect ratio of 1.600 and 26,985.9 um2. A margin of 2.16 um on each side holds the pin ring and gives
+a die of 212.112 x 134.190 um (28,463.3 um2). The final DEF
+(``build/pme/final/pme.def``, 1,000 units a micrometre) agrees. Its
+``DIEAREA`` is (0 0) (212112 134190), and its rows stand at 481 heights from
+(2160, 2160) to a top of 132030, with 3,848 sites of 54 units in a full row.
 
-The bank row and the buffers take 121 + 53.4 = 174.4 um of the 186 um width,
-and the rest goes to halos and the gap between them. Macros get halos of about
-2 um and stand on the track grid. The rows between facing banks are 8 um wide
-once the halos are taken off, narrower than the stock tap insertion serves.
-The floorplan script places their taps. The placement check must show each
+The release 1.1 netlist needs 480 of the 481 rows. Its floorplan log
+(``build/pme/layout/logs/2_floorplan.log``) reads::
+
+  cells 8489.3 um2, macros 4681.6 um2 (1412 inputs), hold allowance 514.7 um2, tree allowance 197.6 um2, taps 0.43%
+  core 207.792 x 129.870 um (481 rows, 480 planned), die 212.112 x 134.190 um
+
+Utilization counts cells, taps and macros over the core of the routed
+layout.
+
+================ ========== ============ ========= ============ =========================
+Layout           RTL        Placed cells Cell um2  Utilization  Source
+================ ========== ============ ========= ============ =========================
+Freeze, run 4    4124e9b    63,793       9,490.7   52.9%        ``runs/first_signoff.rst``
+Release 1.0      9d20dc9    64,568       9,523.1   53.1%        ``runs/recovery.rst``
+Release 1.1      9d20dc9    56,639       8,897.1   50.7%        ``runs/recovery.rst``
+================ ========== ============ ========= ============ =========================
+
+The hold allowance proved generous. Release 1.1 has 189 hold-repair cells at
+SRAM pins and 449 in all, 30.1 um2 together (``runs/recovery.rst``).
+
+The banks follow the sample pins in the west, and the segment buffers stand
+in the east over the result and readout pins. The final DEF places the ten
+macros as below (``+ FIXED``). The location is the lower left corner in die
+coordinates. The DEF's ``FN`` is the floorplan script's ``MY`` (pins east),
+and ``N`` is its ``R0`` (pins west).
+
+=================================== ================= ========= ======== =========
+Instance                            Master            x um      y um     Placed
+=================================== ================= ========= ======== =========
+``lane[0].u_lane.u_bank.u_macro``   fakeregfile_64x64 2.160     10.800   ``FN``
+``lane[1].u_lane.u_bank.u_macro``   fakeregfile_64x64 22.464    10.800   ``N``
+``lane[2].u_lane.u_bank.u_macro``   fakeregfile_64x64 32.832    10.800   ``FN``
+``lane[3].u_lane.u_bank.u_macro``   fakeregfile_64x64 53.136    10.800   ``N``
+``lane[4].u_lane.u_bank.u_macro``   fakeregfile_64x64 63.504    10.800   ``FN``
+``lane[5].u_lane.u_bank.u_macro``   fakeregfile_64x64 83.808    10.800   ``N``
+``lane[6].u_lane.u_bank.u_macro``   fakeregfile_64x64 94.176    10.800   ``FN``
+``lane[7].u_lane.u_bank.u_macro``   fakeregfile_64x64 114.480   10.800   ``N``
+``u_seg_store.u_buffer_a.u_macro``  fakeram_256x128   156.384   30.240   ``FN``
+``u_seg_store.u_buffer_b.u_macro``  fakeram_256x128   193.104   30.240   ``N``
+=================================== ================= ========= ======== =========
+
+The floorplan script derives these from ``flow/settings.tcl`` and snaps them
+to the macro grid (0.432 um across, 2.16 um up).
+
+* The banks stand in lane order as four facing pairs, 8 um above the core's
+  south edge (8.64 um once snapped). The even lane's bank is mirrored and the
+  odd lane's is as drawn, so both face a gap of 12 um (11.944 um) that holds
+  the two merge loops and the hold buffers at their pins. Each pair is
+  28.664 um wide, and with about 2 um between pairs the bank row spans
+  120.68 um from the core's west edge.
+* The sample pins span 2.556 to 122.412 um of the south edge in lane order,
+  each lane's pins below its bank. The lanes' registers are placed in and
+  below the bank row (y 6 to 41 um).
+* Buffer A (mirrored) and buffer B (as drawn) stand 28.08 um above the core's
+  south edge and face a channel of exactly 20 um, so every pin of both
+  buffers and every 128-bit bus to them ends inside it. Together they are
+  53.44 um wide, with buffer B 0.128 um inside the core's east edge. Their
+  tops stand at 114.24 um, 17.79 um below the core's north edge.
+* Soft blockages 6 um deep keep global placement out of both mouths of the
+  channel, so that the buses into it find tracks. Legalization may still use
+  those rows.
+* The result and readout pins span 156.588 to 209.628 um of the south edge,
+  below the buffers. The readout registers are placed mostly in the rows
+  under the buffers.
+* The ring node and register file sit along the north edge, near their pins
+  (y 120 to 132 um).
+
+The floorplan places only the macros, pins and taps, and global placement
+puts the logic. In the built layout the reread registers stand in the
+channel, but the crossing detector's registers are centred near (121, 108)
+um, north of the bank row, with the queue and the interpolators west of them
+(``build/pme/final/pme.def``).
+
+The bank row and the buffers take 174.12 um of the 207.792 um width. The
+larger core leaves 33.54 um of rows between the bank row and buffer A and
+about 93 um of rows above the bank row. Macros get halos of 2.16 um (eight
+rows, forty sites). The rows between facing banks are 7.624 um wide once
+the halos are taken off, narrower than the stock tap insertion serves, and
+the floorplan script places their taps. The placement check must show each
 cell within 30 um of a tap.
 
 Pin plan
