@@ -37,7 +37,7 @@ ECO1_MAKE := $(MAKE) --no-print-directory -o $(ECO1_ODB) -o $(ECO1_DEF) -o $(ECO
 	HANDOFF_FLOW_REPORT=$(ECO1_LAYOUT_DIR)/reports/9_eco1.rpt SIGNOFF_NAME=$(ECO1) \
 	NETSIM_DIR=$(ECO1_BUILD)/netsim SIGNOFF_OUT=$(ECO1_SIGNOFF_OUT) ECO1_NESTED=1
 
-.PHONY: eco1 eco1-source eco1-synth eco1-diff eco1-bench eco1-handoff signoff-eco1
+.PHONY: eco1 eco1-source eco1-synth eco1-diff eco1-bench eco1-handoff eco1-picture signoff-eco1
 
 eco1: $(ECO1_GDS)
 
@@ -114,3 +114,19 @@ signoff-eco1: $(ECO1_SYNTH_NETLIST) $(ECO1_GDS) $(ECO1_NETLIST) $(ECO1_SRC)/desi
 	openroad -python -exit scripts/check_floorplan.py --def $(ECO1_DEF) --chains $(FINAL_CHAINS) \
 	    --settings flow/settings.tcl || failed="$$failed floorplan-check"; \
 	if [ -n "$$failed" ]; then echo "signoff-eco1: failed:$$failed"; exit 1; fi
+
+# PICTURE
+# runs/eco1_region.png is made here: the new cells of the ring node, the nets routed again and, in
+# a colour of their own, the nets that the router moved to make way.
+ECO1_PICTURE_AREA := 56 125 72 133.5
+
+eco1-picture: $(ECO1_DEF) $(ECO1_PLAN)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO1_DEF) PICTURE_CELLS='$(ECO1)_cell*' \
+		PICTURE_NETS="$$(python3 scripts/eco_nets.py --start $(FINAL_DEF) --final $(ECO1_DEF) \
+			--difference $(ECO1_DIFF_DIR)/difference.txt --which touched)" \
+		PICTURE_MOVED="$$(python3 scripts/eco_nets.py --start $(FINAL_DEF) --final $(ECO1_DEF) \
+			--difference $(ECO1_DIFF_DIR)/difference.txt --which moved)" \
+		PICTURE_AREA="$(ECO1_PICTURE_AREA)" PICTURE_PNG=$(abspath $(ECO1_LAYOUT_DIR))/region_full.png \
+		openroad -no_init -gui -exit scripts/eco_picture.tcl > $(ECO1_LAYOUT_DIR)/logs/picture.log 2>&1
+	klayout -zz -rd source=$(ECO1_LAYOUT_DIR)/region_full.png -rd target=runs/eco1_region.png -rd width=640 \
+		-r scripts/shrink_picture.py

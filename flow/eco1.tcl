@@ -137,8 +137,8 @@ puts "ECO: [llength $eco_rewire] end points rewired, [llength $new_cells] cells 
 # ROOM FOR THE NEW CELLS
 # Fill is taken out only around the places that the plan gives, so that the legalizer finds free
 # sites next to the loads and the rest of the fill stays as it was.
-set fill_window_x [expr {round(6.0 * $dbu)}]
-set fill_window_y [expr {round(6 * 0.27 * $dbu)}]
+set fill_window_x [expr {round(10.0 * $dbu)}]
+set fill_window_y [expr {round(10 * 0.27 * $dbu)}]
 set fill_removed 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $fill_cells} {
@@ -155,6 +155,155 @@ foreach inst [$block getInsts] {
   }
 }
 puts "ECO: $fill_removed fill cells taken out around the new cells"
+
+# TOUCHED WIRES
+# Only the touched nets lose their wires. The rest of the block keeps its routing.
+set rerouted 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr rerouted
+}
+
+# SITES UNDER FREE METAL
+# A new cell whose pins lie under another net's wire on M1 to M3 makes the router move that wire.
+# Each new cell therefore takes the free site near its place with the least such wire over it,
+# clock wire counted ten times, and the nearest among equals.
+set bin [expr {round(1.0 * $dbu)}]
+set wire_bins [dict create]
+set windows {}
+foreach cell $new_cells {
+  lassign [$cell getLocation] cx cy
+  lappend windows [list [expr {$cx - $fill_window_x - $bin}] [expr {$cy - $fill_window_y - $bin}] \
+    [expr {$cx + 2 * $fill_window_x}] [expr {$cy + $fill_window_y + 2 * $bin}]]
+}
+set shape [odb::dbShape]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set weight [expr {[$net getSigType] eq "CLOCK" ? 10 : 1}]
+  set iterator [odb::dbWireShapeItr]
+  $iterator begin [$net getWire]
+  while {[$iterator next $shape]} {
+    if {[$shape isVia]} {
+      continue
+    }
+    set layer [[$shape getTechLayer] getName]
+    if {$layer ni {M1 M2 M3}} {
+      continue
+    }
+    set box [$shape getBox]
+    set inside 0
+    foreach window $windows {
+      lassign $window wx1 wy1 wx2 wy2
+      if {[$box xMax] >= $wx1 && [$box xMin] <= $wx2 && [$box yMax] >= $wy1 && [$box yMin] <= $wy2} {
+        set inside 1
+        break
+      }
+    }
+    if {!$inside} {
+      continue
+    }
+    set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $weight]
+    for {set bx [expr {[$box xMin] / $bin}]} {$bx <= [$box xMax] / $bin} {incr bx} {
+      for {set by [expr {[$box yMin] / $bin}]} {$by <= [$box yMax] / $bin} {incr by} {
+        dict lappend wire_bins "$bx,$by" $rect
+      }
+    }
+  }
+}
+
+proc metal_over {x1 y1 x2 y2} {
+  global bin wire_bins
+  set area 0
+  set seen {}
+  for {set bx [expr {$x1 / $bin}]} {$bx <= $x2 / $bin} {incr bx} {
+    for {set by [expr {$y1 / $bin}]} {$by <= $y2 / $bin} {incr by} {
+      if {![dict exists $wire_bins "$bx,$by"]} {
+        continue
+      }
+      foreach rect [dict get $wire_bins "$bx,$by"] {
+        if {[dict exists $seen $rect]} {
+          continue
+        }
+        dict set seen $rect 1
+        lassign $rect rx1 ry1 rx2 ry2 weight
+        set dx [expr {min($x2, $rx2) - max($x1, $rx1)}]
+        set dy [expr {min($y2, $ry2) - max($y1, $ry1)}]
+        if {$dx > 0 && $dy > 0} {
+          set area [expr {$area + $weight * $dx * $dy}]
+        }
+      }
+    }
+  }
+  return $area
+}
+
+set row_height 0
+set rows [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_height [expr {[$box yMax] - [$box yMin]}]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient] [[$row getSite] getWidth]]
+}
+set taken [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $fill_cells || [lsearch -exact $new_cells $inst] >= 0} {
+    continue
+  }
+  set box [$inst getBBox]
+  for {set y [$box yMin]} {$y < [$box yMax]} {incr y $row_height} {
+    dict lappend taken $y [list [$box xMin] [$box xMax]]
+  }
+}
+foreach cell $new_cells {
+  lassign [$cell getLocation] tx ty
+  set width [[$cell getMaster] getWidth]
+  set best {}
+  dict for {y segments} $rows {
+    if {abs($y - $ty) > $fill_window_y} {
+      continue
+    }
+    foreach row $segments {
+    lassign $row row_x1 row_x2 orient site
+    set spans [expr {[dict exists $taken $y] ? [dict get $taken $y] : {}}]
+    set x_first [expr {max($row_x1, $row_x1 + (($tx - $fill_window_x - $row_x1) / $site) * $site)}]
+    for {set x $x_first} {$x + $width <= min($row_x2, $tx + $fill_window_x)} {incr x $site} {
+      set free 1
+      foreach span $spans {
+        if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
+          set free 0
+          break
+        }
+      }
+      if {!$free} {
+        continue
+      }
+      set cost [list [metal_over $x $y [expr {$x + $width}] [expr {$y + $row_height}]] \
+        [expr {abs($x - $tx) + abs($y - $ty)}]]
+      if {$best eq "" || [lindex $cost 0] < [lindex $best 0]
+          || ([lindex $cost 0] == [lindex $best 0] && [lindex $cost 1] < [lindex $best 1])} {
+        set best [concat $cost $x $y $orient]
+      }
+    }
+    }
+  }
+  if {$best eq ""} {
+    error "ECO: no free site for [$cell getName] within the window"
+  }
+  lassign $best metal distance x y orient
+  $cell setLocation $x $y
+  $cell setOrient $orient
+  dict lappend taken $y [list $x [expr {$x + $width}]]
+  puts [format "ECO: %s on a site with %.4f um2 of other wire over it, %.2f um from its load" [$cell getName] \
+    [expr {double($metal) / $dbu / $dbu}] [expr {double($distance) / $dbu}]]
+}
 
 # LEGALIZE
 set locked {}
@@ -186,23 +335,11 @@ foreach cell $new_cells {
 }
 
 # ROUTE
-# Only the touched nets lose their wires. The rest of the block keeps its routing.
-set rerouted 0
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    continue
-  }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  incr rerouted
-}
+# The touched nets are routed first and without timing, so that they keep to their guides and
+# shun the wires of other nets. They are short and have hundreds of picoseconds to spare.
 puts "ECO: $rerouted nets to route"
 global_route -end_incremental -congestion_report_file $reports_dir/9_eco1_congestion.rpt
-
-# The router may move wires of neighbouring nets to make way for the new ones (runs/eco1.rst).
-detailed_route -output_drc $reports_dir/9_eco1_drc.rpt -verbose 1
+detailed_route -output_drc $reports_dir/9_eco1_drc.rpt -verbose 1 -no_timing -first_nets [list [dict keys $touched]]
 
 # FILL
 filler_placement $fill_cells
