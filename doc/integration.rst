@@ -13,7 +13,43 @@ The behaviour at the ports is specified in "Interface of the parametric
 measurement engine" (``doc/interface.rst``). These notes cover what the chip
 needs to place, clock, power and test the block. Figures come from the
 whole sign-off run of release 1.1 (commit 017c0fc) unless marked
-planned.
+planned. Release 1.2 is the same block with interface revision B, and where
+its figures differ the section on revision B says so.
+
+Revision B
+----------
+
+Release 1.2 carries interface revision B. ``ID`` reads ``0x504D4502``, and
+``HYST`` and the core's own copy of the hysteresis reset to 8 codes in place
+of 16 (``doc/interface.rst``, Revisions). Software that meets a block which
+has not been configured must expect period and widths to be measured from
+swings of about 16 codes peak to peak, and rise and fall times from about 80.
+Ports, pins, timing budgets, clocks, resets, scan and power are those of
+release 1.1.
+
+The change was made as an ECO on the routed database of release 1.1
+(``runs/eco1.rst``). Six registers have new next-state logic, 29 cells were
+added and 19 removed, and no other cell moved. The outline, pins, pin order,
+clock tree and placement are unchanged, which sign-off's frozen check
+confirms. A chip that has placed and clocked release 1.1 can take release
+1.2 without change.
+
+The hand-off set of release 1.2 is built from the ECO's database into
+``build/pme_eco1/handoff/`` (``make eco1-handoff``, also part of ``make
+signoff``):
+
+* The GDS, the netlist and the SPEF differ from release 1.1's in the edited
+  cones and the 103 nets that were routed again.
+* The LEF abstract is the same file as release 1.1's, since pins, outline
+  and blockages did not change.
+* The Liberty models and the constraints are written again from the ECO's
+  database. No clock net was routed again, yet the extracted clock arrivals
+  at the reference registers moved by up to 0.8 ps, and so did the port
+  delays of the constraints. The models keep their 384 ports and 702
+  arcs. The latest clock-to-output moved by at most 0.1 ps from ``clk_core``
+  and 1.6 ps from ``clk_ring`` (510.4 ps at SS to ``ring_out_valid``).
+* ``make eco1-handoff`` reads the set back as for release 1.1, and it
+  passed in the release run.
 
 Pins
 ----

@@ -51,6 +51,12 @@ slack drift table               endpoint slack file with a line of text       ``
                                 appended
 ECO hold floor                  ECO run with no repair round on a routed      ``after the ECO: hold in slow, hold in fast,
                                 database at +0.4 ps hold                      ...``, the stage fails
+ECO 1 copy of the sources       RTL patch with one context line changed       ``Hunk #1 FAILED``, ``does not apply``, exit 1
+                                (``ADDR_OVERRUNS`` at 0x16)
+ECO 1 logic difference          RTL patch plus a register ``write_seen`` of   ``refused: the change adds registers
+                                the ring writes, read at address 0x08         ['u_regs.write_seen']``, exit 1
+ECO 1 layout stage floor        a plan whose new gates read the ring input    ``after the functional ECO: hold in slow,
+                                ports past their hold cells                   hold in fast, ...`` (-9.0 ps), the stage fails
 =============================== ============================================= ==============================================
 
 Two planted bench faults were not caught where first planted: a missing
@@ -208,3 +214,31 @@ With the run in the bench, sign-off's mutants read 90.0% (27 of 30) and
 95.0% in control logic (19 of 20), and coverage 99.49% of lines and 99.36%
 of branches, against 99.3% and 99.1% before. Windows 4 and 5 change none of
 these figures, and all 15 bench items pass with them.
+
+Interface revision B
+--------------------
+
+The tests that ``eco/2-revision-b-bench.patch`` adds and changes were run
+once on revision A's RTL: a copy of the sources with the bench patch alone,
+through ``signoff run --only bench``. Ten of the twelve runs fail, the new
+one among them. ``edge`` and ``overload`` pass, because they write ``HYST``
+before they measure.
+
+==================== ===========================================================================
+run                  first error on revision A
+==================== ===========================================================================
+workload, flat,      ``record 0 states hysteresis 16, expected 8 or 8``
+stats, backpressure,
+framing
+ring                 ``ID reads 504d4501, expected 504d4502``
+core_reset,          ``dropped record 0 states hysteresis 16, expected 8 or 40``
+config_wait
+ring_reset           ``HYST at edge 4 after the ring reset reads 00000010, expected 00000008``
+reset_hysteresis     ``ID after power-on reads 504d4501, expected 504d4502``; then ``HYST`` reads
+                     0x10 at power-on, and reset case 0 has no crossing against 64 in its
+                     golden file
+==================== ===========================================================================
+
+The same patch on revision B's RTL passes all twelve runs, and the locked
+bench on revision B's RTL fails nine of eleven, on the ID and on the
+hysteresis that records state.

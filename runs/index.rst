@@ -15,9 +15,10 @@ overflow of run 3 is the placer's final figure; a global route estimate of
 the same database ended with no overflow. Run 7 judged slack alone, on the
 layout of run 6 rebuilt to the same DEF, so its other columns are blank.
 
-``signoff.csv`` holds the main figures of the last whole sign-off run. It is
-written by ``signoff run --record`` and not by hand; the check ``record``
-holds later runs to it within 2%.
+``signoff.csv`` holds the main figures of the last whole sign-off run, with
+rows for ``pme`` (release 1.1) and ``pme_eco1`` (ECO 1). It is written by
+``signoff run --record`` and not by hand; the check ``record`` holds later
+runs to it within 2%. ``eco1_region.png`` is made by ``make eco1-picture``.
 
 ``hold_census_1.0.txt`` and ``hold_census_1.1.txt`` are written by
 ``scripts/hold_census.py`` (``make census`` after a sign-off run), and

@@ -15,3 +15,19 @@ pme,setup_slack_ns,0.042363
 pme,synth_cells,52472
 pme,timed_endpoints,63342
 pme,wire_length_um,389175
+pme_eco1,bench_flat_segment_interval,352
+pme_eco1,bench_reread_slack,33
+pme_eco1,bench_segment_interval,352
+pme_eco1,cell_area_um2,8897.88
+pme_eco1,core_area_um2,26985.9
+pme_eco1,die_area_um2,28463.3
+pme_eco1,excepted_endpoints,36884
+pme_eco1,exceptions,10
+pme_eco1,hold_slack_ns,0.006686
+pme_eco1,max_delays_ns,5.941
+pme_eco1,period_ns,0.941
+pme_eco1,power_mw,87.486
+pme_eco1,setup_slack_ns,0.042315
+pme_eco1,synth_cells,52656
+pme_eco1,timed_endpoints,63342
+pme_eco1,wire_length_um,389669

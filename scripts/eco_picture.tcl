@@ -8,8 +8,9 @@ read_lef $platform_dir/lef/fakeram_256x128.lef
 read_def $::env(PICTURE_DEF)
 
 # NEW CELLS AND THEIR NETS
-# Cells are drawn without wires. The new cells are highlighted, and so are the nets that were
-# routed again, those that the router moved to make way in a colour of their own.
+# Cells are drawn without wires, and the nets that were routed again are highlighted, those that
+# the router moved to make way in a colour of their own. The highlight of the new cells does not
+# show at this scale.
 gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Misc/Instances/Names" visible false
