@@ -39,7 +39,8 @@ The hand-off set of release 1.2 is built from the ECO's database into
 signoff``):
 
 * The GDS, the netlist and the SPEF differ from release 1.1's in the edited
-  cones and the 103 nets that were routed again.
+  cones and their nets: 29 new nets, 55 old ones routed again and 19 gone
+  with the removed cells.
 * The LEF abstract is the same file as release 1.1's, since pins, outline
   and blockages did not change.
 * The Liberty models and the constraints are written again from the ECO's

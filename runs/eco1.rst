@@ -161,7 +161,8 @@ cells_added    29      at most 29, the script's cells to add
 cells_removed  19      at most 19, the script's cells to remove
 cells_resized  0       0, since no repair ran
 cells_moved    0       0
-nets_rerouted  103     at most 103, the script's nets touched
+nets_rerouted  103     at most 103, the script's nets touched (29 new,
+                       55 routed again, 19 removed with their cells)
 ============== ======= =============================================
 
 ``equiv`` proved the ECO's netlist equal to the patched copy's synthesized
