@@ -71,7 +71,8 @@
       "+test=stats",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=config_wait"
+      "+test=config_wait",
+      "+test=reset_hysteresis"
     ]
   },
   "spec": "doc/plan.rst",

@@ -6,11 +6,12 @@ from dataclasses import dataclass
 from typing import Callable
 
 from model.pme_model import (
-    L10, L50, L90, OVERSHOOT, SAMPLES_PER_SEGMENT,
+    HYST_RESET, L10, L50, L90, NEGATIVE_WIDTH, OVERSHOOT, PERIOD, POSITIVE_WIDTH, SAMPLES_PER_SEGMENT,
     SegmentResult, measure_segment, readout_words, samples_to_beats,
 )
 
-DEFAULT_FOLDER = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases", "edge")
+CASES_FOLDER = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
+DEFAULT_FOLDER = os.path.join(CASES_FOLDER, "edge")
 MAX_CROSSINGS_PER_BEAT = 6
 
 
@@ -164,6 +165,21 @@ def no_crossings(result: SegmentResult) -> bool:
     return result.crossings == []
 
 
+def widths_only(result: SegmentResult) -> bool:
+    return {unit for unit, _ in result.measurements} == {PERIOD, POSITIVE_WIDTH, NEGATIVE_WIDTH}
+
+
+def small_swing(result: SegmentResult) -> bool:
+    swing = max(result.samples) - min(result.samples)
+    return (17 <= swing <= 31
+            and widths_only(result)
+            and measure_segment(result.samples, 2 * result.hyst).measurements == [])
+
+
+def on_hysteresis_thresholds(result: SegmentResult) -> bool:
+    return result.measurements == [] and widths_only(measure_segment(result.samples, result.hyst - 1))
+
+
 # SEGMENTS
 
 def cases() -> list[Case]:
@@ -255,6 +271,48 @@ def cases() -> list[Case]:
     ]
 
 
+def reset_cases() -> list[Case]:
+    # Codes 2032 to 2063 lie in bins 127 and 128 alone, which puts B, L50 and T at the codes 2040, 2048 and 2056.
+    # No segment reaches code 2063, the least that turns L90 high, or starts above L90, so none measures a rise,
+    # a fall or an overshoot.
+    return [
+        Case("square_18", HYST_RESET, "square wave of period 64 between codes 2039 and 2057",
+             square(2039, 2057, 32), small_swing),
+        Case("pulses_24", HYST_RESET, "pulses of 10 samples at code 2060 every 37 samples on code 2036",
+             repeat([2036] * 27 + [2060] * 10), small_swing),
+        Case("triangle_28", HYST_RESET, "triangle of one code a sample between codes 2034 and 2062",
+             triangle(2034, 2062, 1), small_swing),
+        Case("sine_28", HYST_RESET, "sine, offset 2048, amplitude 14, period 97.3, starting at its minimum",
+             sine(2048, 14, 97.3, -math.pi / 2), small_swing),
+        Case("noisy_square_20", HYST_RESET, "square wave of period 48 between codes 2038 and 2058 with noise of 2 codes",
+             with_noise(square(2038, 2058, 24), 2, 11), small_swing),
+        Case("square_16", HYST_RESET, "square wave of period 64 between codes 2040 and 2056, on both thresholds",
+             square(2040, 2056, 32), on_hysteresis_thresholds),
+    ]
+
+
+@dataclass
+class CaseSet:
+    title: str
+    cases: Callable[[], list[Case]]
+    about: list[str]
+
+
+SETS = {
+    "edge": CaseSet("Crossing and interpolation edge cases", cases, []),
+    "reset_hysteresis": CaseSet("Segments at the reset hysteresis", reset_cases, [
+        "Every segment is measured at the hysteresis that ``HYST`` holds after a",
+        "reset, 8 codes, so the testbench writes no ``HYST`` before them. Their codes",
+        "lie in bins 127 and 128, which gives every segment B = 2040, L50 = 2048 and",
+        "T = 2056 in codes. The L50 state turns on a sample above 2056 or below 2040.",
+        "The swings of 18 to 28 codes give periods and widths and no rise or fall, and",
+        "no measurement at all with 16 codes of hysteresis. The swing of 16 codes lies",
+        "on both thresholds and gives no measurement.",
+        "",
+    ]),
+}
+
+
 # FILES
 
 def crossings_per_beat(result: SegmentResult) -> int:
@@ -264,10 +322,11 @@ def crossings_per_beat(result: SegmentResult) -> int:
     return max(counts)
 
 
-def render() -> dict[str, str]:
+def render(name: str = "edge") -> dict[str, str]:
+    case_set = SETS[name]
     samples_lines, config_lines, expect_lines = [], [], []
     rows = []
-    for number, case in enumerate(cases()):
+    for number, case in enumerate(case_set.cases()):
         assert len(case.samples) == SAMPLES_PER_SEGMENT, case.name
         result = measure_segment(case.samples, case.hyst)
         if not case.check(result):
@@ -286,23 +345,25 @@ def render() -> dict[str, str]:
         "samples.hex": "\n".join(samples_lines) + "\n",
         "config.hex": "\n".join(config_lines) + "\n",
         "expect.hex": "\n".join(expect_lines) + "\n",
-        "README.rst": readme(rows),
+        "README.rst": readme(case_set, name, rows),
     }
 
 
-def readme(rows: list[tuple[int, str, int, int, str]]) -> str:
+def readme(case_set: CaseSet, name: str, rows: list[tuple[int, str, int, int, str]]) -> str:
     widths = [7, max(len(r[1]) for r in rows), 4, 9, max(len(r[4]) for r in rows)]
     rule = " ".join("=" * w for w in widths)
     header = ("segment", "name", "H", "crossings", "waveform")
+    command = "python3 -m model.gen_cases" if name == "edge" else f"python3 -m model.gen_cases --set {name}"
     lines = [
-        "Crossing and interpolation edge cases",
-        "=====================================",
+        case_set.title,
+        "=" * len(case_set.title),
         "",
         "Every file in this folder is generated by ``model/gen_cases.py`` from the",
         "reference model and must not be edited by hand. To regenerate them, run",
-        "``python3 -m model.gen_cases`` from the repository root, and",
-        "``python3 -m model.gen_cases --check`` to compare them with the model.",
+        f"``{command}`` from the repository root, and",
+        f"``{command} --check`` to compare them with the model.",
         "",
+        *case_set.about,
         "``samples.hex`` holds 256 beats a segment (lane 0 in bits 15:0),",
         "``config.hex`` one word a segment (bit 15 set, hysteresis in bits 11:0) and a",
         "closing ``0000``, and ``expect.hex`` 33 words a segment: the three record words",
@@ -321,12 +382,15 @@ def readme(rows: list[tuple[int, str, int, int, str]]) -> str:
 
 def main(argv: list[str] | None = None) -> int:
     parser = argparse.ArgumentParser(prog="python3 -m model.gen_cases",
-                                     description="Write the edge-case segments and their expected words.")
-    parser.add_argument("--out", default=DEFAULT_FOLDER, help="target folder (default tests/cases/edge)")
+                                     description="Write a set of case segments and their expected words.")
+    parser.add_argument("--set", default="edge", choices=sorted(SETS), help="case set (default edge)")
+    parser.add_argument("--out", help="target folder (default tests/cases/SET)")
     parser.add_argument("--check", action="store_true", help="compare the folder with the model and write nothing")
     args = parser.parse_args(argv)
+    if args.out is None:
+        args.out = os.path.join(CASES_FOLDER, args.set)
 
-    files = render()
+    files = render(args.set)
     if args.check:
         stale = []
         for name, text in files.items():

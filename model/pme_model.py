@@ -9,6 +9,8 @@ SAMPLES_PER_SEGMENT = LANES * BEATS_PER_SEGMENT
 BINS = 256
 CODE_MASK = 0xFFF
 
+HYST_RESET = 8
+
 MIN_IDLE_CYCLES = 96
 RESET_IGNORED_EDGES = 3
 FIRST_READY_EDGE = 72
@@ -355,7 +357,7 @@ class Segment:
         return self.flags != 0
 
 
-def frame_stream(cycles: Iterable[tuple[int, int, int]], hyst: int | Sequence[int] = 16,
+def frame_stream(cycles: Iterable[tuple[int, int, int]], hyst: int | Sequence[int] = HYST_RESET,
                  cut_clear_cycles: int = CUT_CLEAR_CYCLES,
                  configured_edge: int = FIRST_READY_EDGE) -> list[Segment]:
     """Apply the marker rules to (valid, first, data) per clk_core cycle, the first entry being edge 1 after a core reset.

@@ -1,8 +1,11 @@
 import os
 import re
 
-from model.gen_cases import DEFAULT_FOLDER, cases, main, on_level_zero_hyst, on_threshold, render
-from model.pme_model import measure_segment
+from model.gen_cases import (
+    CASES_FOLDER, DEFAULT_FOLDER, cases, main, on_hysteresis_thresholds, on_level_zero_hyst, on_threshold, render,
+    reset_cases, small_swing,
+)
+from model.pme_model import HYST_RESET, measure_segment
 
 
 def lines(name):
@@ -14,6 +17,12 @@ def test_committed_cases_match_the_model():
     for name, text in render().items():
         with open(os.path.join(DEFAULT_FOLDER, name)) as handle:
             assert handle.read() == text, f"{name} is stale, run python3 -m model.gen_cases"
+
+
+def test_committed_reset_cases_match_the_model():
+    for name, text in render("reset_hysteresis").items():
+        with open(os.path.join(CASES_FOLDER, "reset_hysteresis", name)) as handle:
+            assert handle.read() == text, f"{name} is stale, run python3 -m model.gen_cases --set reset_hysteresis"
 
 
 def test_check_mode_reports_a_changed_file(tmp_path):
@@ -67,3 +76,22 @@ def test_level_and_threshold_cases_fail_their_checks_at_another_hysteresis():
     assert on_threshold(measure_segment(threshold.samples, 4))
     assert not on_threshold(measure_segment(threshold.samples, 3))
     assert not on_threshold(measure_segment(threshold.samples, 5))
+
+
+def test_reset_cases_depend_on_the_reset_value():
+    # square_18 measures at 8 codes and not at 9, square_16 at 7 and not at 8, and no case measures at 16.
+    by_name = {case.name: case for case in reset_cases()}
+    assert HYST_RESET == 8
+    assert all(case.hyst == HYST_RESET for case in reset_cases())
+    assert small_swing(measure_segment(by_name["square_18"].samples, 8))
+    assert measure_segment(by_name["square_18"].samples, 9).measurements == []
+    assert on_hysteresis_thresholds(measure_segment(by_name["square_16"].samples, 8))
+    assert not on_hysteresis_thresholds(measure_segment(by_name["square_16"].samples, 7))
+    assert all(measure_segment(case.samples, 16).measurements == [] for case in reset_cases())
+
+
+def test_reset_case_files():
+    folder = os.path.join(CASES_FOLDER, "reset_hysteresis")
+    with open(os.path.join(folder, "config.hex")) as handle:
+        config = handle.read().splitlines()
+    assert config == ["8008"] * len(reset_cases()) + ["0000"]

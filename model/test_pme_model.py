@@ -1,7 +1,7 @@
 import pytest
 
 from model.pme_model import (
-    FLAG_GAP, FLAG_NOT_READY, FLAG_SHORT, L10, L50, L90,
+    FLAG_GAP, FLAG_NOT_READY, FLAG_SHORT, HYST_RESET, L10, L50, L90,
     FALL, NEGATIVE_WIDTH, OVERSHOOT, PERIOD, POSITIVE_WIDTH, RISE,
     Levels, Statistics, assemble, find_crossings, find_levels, frame_stream,
     histogram, lane_histograms, levels_from_bins, measure_segment, modes,
@@ -461,7 +461,7 @@ def test_short_segment_then_not_ready_then_accepted():
     stream = idle(71) + burst(100) + idle(96) + burst(256) + idle(96) + burst(256)
     segments = frame_stream(stream)
     assert outcome(segments) == [(0, 72, FLAG_SHORT, False), (1, 268, FLAG_NOT_READY, False), (2, 620, 0, True)]
-    assert segment_record(segments[1]) == [0x0001_0004_0000_0000, 0x0000_0000_0000_0010, 0]
+    assert segment_record(segments[1]) == [0x0001_0004_0000_0000, 0x0000_0000_0000_0008, 0]
 
 
 def test_cutting_marker_without_idle_is_gap_only():
@@ -479,10 +479,10 @@ def test_beats_are_counted_not_cycles():
 
 def test_hysteresis_in_force_at_marker():
     stream = idle(71) + burst(256) + idle(96) + burst(256)
-    hyst = [16] * 423 + [40] * (len(stream) - 423)
+    hyst = [HYST_RESET] * 423 + [40] * (len(stream) - 423)
     segments = frame_stream(stream, hyst)
     # marker edges 72 and 424, the new value is first held at edge 424
-    assert [s.hyst for s in segments] == [16, 40]
+    assert [s.hyst for s in segments] == [HYST_RESET, 40]
 
 
 def test_sequence_number_wraps():

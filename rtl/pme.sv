@@ -71,7 +71,7 @@ module pme #(
 
   pme_bundle_rx #(
     .WIDTH       (12),
-    .RESET_VALUE (12'd16)
+    .RESET_VALUE (12'd8)
   ) u_config_rx (
     .clk     (clk_core),
     .rst     (rst_core),

@@ -33,8 +33,8 @@ module pme_regs (
   localparam logic [7:0]  ADDR_OVERRUNS     = 8'h06;
   localparam logic [7:0]  ADDR_LOST_RECORDS = 8'h07;
 
-  localparam logic [31:0] ID_VALUE     = 32'h504D4501;
-  localparam logic [11:0] HYST_DEFAULT = 12'd16;
+  localparam logic [31:0] ID_VALUE     = 32'h504D4502;
+  localparam logic [11:0] HYST_DEFAULT = 12'd8;
 
   localparam logic [2:0]  WRITE_EXECUTED = 3'd1;
   localparam logic [2:0]  WRITE_BUSY     = 3'd2;

@@ -36,8 +36,8 @@ package pme_ref_pkg;
   localparam bit [1:0] OP_WRITE = 2'd2;
   localparam bit [1:0] OP_RESPONSE = 2'd3;
 
-  localparam bit [31:0] ID_VALUE = 32'h504D_4501;
-  localparam int HYST_RESET = 16;
+  localparam bit [31:0] ID_VALUE = 32'h504D_4502;
+  localparam int HYST_RESET = 8;
   localparam int CMD_CLEAR_STATS = 1;
   localparam int CMD_START_READOUT = 2;
   localparam int STATUS_EXECUTED = 1;

@@ -132,6 +132,7 @@ module pme_tb;
   // framing model of the sample port
   int idle_count;
   record_entry open_entry;
+  record_entry no_entry;           // stands for no open segment
   bit core_in_reset;
   longint core_rise_edge;
   longint ready_edge;
@@ -178,7 +179,14 @@ module pme_tb;
     stream_exact = 1;
     clear_mark = 0;
     idle_count = 1000000;
-    open_entry = null;
+
+    // A closed entry stands in for null, because a coverage build of the
+    // simulator evaluated both sides of "open_entry != null && open_entry.beats"
+    // and read through the null handle.
+    no_entry = new(-1);
+    no_entry.beats = SEGMENT_BEATS;
+    open_entry = no_entry;
+
     core_in_reset = 1;
     core_rise_edge = 0;
     ready_edge = 0;
@@ -240,13 +248,13 @@ module pme_tb;
       record_entry entry;
       bit cut;
       cut = 0;
-      if (open_entry != null && open_entry.beats < SEGMENT_BEATS) begin
+      if (open_entry.beats < SEGMENT_BEATS) begin
         drop_entry(open_entry, FLAG_SHORT);
         open_entry.end_edge = edge_number;
         cut = 1;
         ready_edge = edge_number + 72;
       end
-      open_entry = null;
+      open_entry = no_entry;
       entry = new_entry(edge_number);
       if (idle_count < 96) drop_entry(entry, FLAG_GAP);
       else if (edge_number < ready_edge) drop_entry(entry, FLAG_NOT_READY);
@@ -259,7 +267,7 @@ module pme_tb;
         end
       end
     end
-    if (open_entry != null && open_entry.beats < SEGMENT_BEATS) begin
+    if (open_entry.beats < SEGMENT_BEATS) begin
       for (int lane = 0; lane < LANES; lane++)
         open_entry.segment.sample[LANES * open_entry.beats + lane] = data[16 * lane +: 12];
       open_entry.beats++;
@@ -683,7 +691,7 @@ module pme_tb;
     config_wait = 1;
     config_epoch++;
     end_config_wait(config_epoch, ring_edge + 17);
-    // a dropped record may state 16 until the ring's value has crossed
+    // a dropped record may state the reset value until the ring's value has crossed
     hyst_allowed_a = HYST_RESET;
     hyst_allowed_b = hyst_ring;
     settle_hyst(hyst_ring, ring_edge + 17);
@@ -700,7 +708,7 @@ module pme_tb;
     core_in_reset = 1;
     config_wait = 1;
     config_epoch++;
-    open_entry = null;
+    open_entry = no_entry;
     hyst_allowed_a = HYST_RESET;
     hyst_allowed_b = hyst_ring;
     repeat (3) @(negedge clk_core);
@@ -853,7 +861,7 @@ module pme_tb;
     while (core_edge + 2 < edge_number) drive_idle(1);
   endtask
 
-  // mixed waveforms at most six crossings a beat and 1,024 a segment at H = 16
+  // mixed waveforms at most six crossings a beat and 1,024 a segment at the reset value of HYST
   function automatic pme_ref_segment mixed_wave(int kind);
     pme_ref_segment segment;
     int phase;
@@ -954,68 +962,84 @@ module pme_tb;
   bit [15:0] golden_config [0:64];
   bit [63:0] golden_expect [0:33 * 64 - 1];
 
+  // segments of a case folder, named with its trailing slash
+  function automatic int load_cases(string folder);
+    int segments;
+    foreach (golden_config[k]) golden_config[k] = '0;
+    $readmemh({folder, "config.hex"}, golden_config);
+    $readmemh({folder, "samples.hex"}, golden_samples);
+    $readmemh({folder, "expect.hex"}, golden_expect);
+    segments = 0;
+    while (segments < 64 && golden_config[segments][15]) segments++;
+    if (segments == 0) fail($sformatf("no golden cases in %s", folder));
+    return segments;
+  endfunction
+
+  // golden segment k at the hysteresis in force
+  task automatic measure_case(int k, string label);
+    pme_ref_segment segment;
+    pme_ref_stats stats;
+    record_entry entry;
+    bit [63:0] dut_word;
+    bit [63:0] model_word;
+    bit [63:0] golden_word;
+    int seq;
+    clear_exact();
+    segment = new();
+    for (int n = 0; n < SEGMENT_SAMPLES; n++) segment.sample[n] = golden_samples[256 * k + n / 8][16 * (n % 8) +: 12];
+    seq = next_seq;
+    send_segment(segment, 96, 0);
+    wait_records(3000);
+    if (!entries.exists(seq) || !entries[seq].complete) begin
+      fail($sformatf("%s gave no complete record", label));
+      return;
+    end
+    entry = entries[seq];
+
+    // The SV model takes the golden hysteresis, not the one the record states,
+    // so a wrong HYST shows as DUT errors alone.
+    entry.segment.measure(int'(golden_config[k][11:0]));
+
+    // record against both models
+    for (int w = 0; w < 3; w++) begin
+      dut_word = entry.words[w];
+      if (w == 0) dut_word[63:48] = '0;
+      if (w == 2) dut_word[47:32] = '0;
+      model_word = entry.segment.record_word(w, 0, 0, entry.segment.crossings, 0);
+      golden_word = golden_expect[33 * k + w];
+      if (model_word != golden_word)
+        fail($sformatf("%s: record word %0d of the SV model %016x, golden %016x", label, w, model_word, golden_word));
+      if (dut_word != golden_word)
+        fail($sformatf("%s: record word %0d of the DUT %016x, golden %016x", label, w, dut_word, golden_word));
+    end
+
+    // statistics of this segment alone against both models
+    readout_exact(label);
+    stats = new();
+    stats.add_prefix(entry.segment, entry.segment.crossings);
+    for (int w = 0; w < READOUT_WORDS; w++) begin
+      golden_word = golden_expect[33 * k + 3 + w];
+      if (stats.word(w / 5, w % 5) != golden_word)
+        fail($sformatf("%s: readout word %0d of the SV model %016x, golden %016x", label, w,
+                       stats.word(w / 5, w % 5), golden_word));
+      if (snapshots.size() != 0 && snapshots[snapshots.size() - 1][w] != golden_word)
+        fail($sformatf("%s: readout word %0d of the DUT %016x, golden %016x", label, w,
+                       snapshots[snapshots.size() - 1][w], golden_word));
+    end
+  endtask
+
   task automatic run_edge();
     int segments;
     int hyst;
-    foreach (golden_config[k]) golden_config[k] = '0;
-    $readmemh("tests/cases/edge/config.hex", golden_config);
-    $readmemh("tests/cases/edge/samples.hex", golden_samples);
-    $readmemh("tests/cases/edge/expect.hex", golden_expect);
-    segments = 0;
-    while (segments < 64 && golden_config[segments][15]) segments++;
-    if (segments == 0) fail("no golden edge cases in tests/cases/edge");
+    segments = load_cases("tests/cases/edge/");
     $display("edge cases: %0d segments", segments);
     hyst = HYST_RESET;
     for (int k = 0; k < segments; k++) begin
-      pme_ref_segment segment;
-      pme_ref_stats stats;
-      record_entry entry;
-      bit [63:0] dut_word;
-      bit [63:0] model_word;
-      bit [63:0] golden_word;
-      int seq;
       if (int'(golden_config[k][11:0]) != hyst) begin
         hyst = int'(golden_config[k][11:0]);
         set_hyst(hyst);
       end
-      clear_exact();
-      segment = new();
-      for (int n = 0; n < SEGMENT_SAMPLES; n++) segment.sample[n] = golden_samples[256 * k + n / 8][16 * (n % 8) +: 12];
-      seq = next_seq;
-      send_segment(segment, 96, 0);
-      wait_records(3000);
-      if (!entries.exists(seq) || !entries[seq].complete) begin
-        fail($sformatf("edge case %0d gave no complete record", k));
-        continue;
-      end
-      entry = entries[seq];
-
-      // record against both models
-      for (int w = 0; w < 3; w++) begin
-        dut_word = entry.words[w];
-        if (w == 0) dut_word[63:48] = '0;
-        if (w == 2) dut_word[47:32] = '0;
-        model_word = entry.segment.record_word(w, 0, 0, entry.segment.crossings, 0);
-        golden_word = golden_expect[33 * k + w];
-        if (model_word != golden_word)
-          fail($sformatf("edge case %0d: record word %0d of the SV model %016x, golden %016x", k, w, model_word, golden_word));
-        if (dut_word != golden_word)
-          fail($sformatf("edge case %0d: record word %0d of the DUT %016x, golden %016x", k, w, dut_word, golden_word));
-      end
-
-      // statistics of this segment alone against both models
-      readout_exact($sformatf("edge case %0d", k));
-      stats = new();
-      stats.add_prefix(entry.segment, entry.segment.crossings);
-      for (int w = 0; w < READOUT_WORDS; w++) begin
-        golden_word = golden_expect[33 * k + 3 + w];
-        if (stats.word(w / 5, w % 5) != golden_word)
-          fail($sformatf("edge case %0d: readout word %0d of the SV model %016x, golden %016x", k, w,
-                         stats.word(w / 5, w % 5), golden_word));
-        if (snapshots.size() != 0 && snapshots[snapshots.size() - 1][w] != golden_word)
-          fail($sformatf("edge case %0d: readout word %0d of the DUT %016x, golden %016x", k, w,
-                         snapshots[snapshots.size() - 1][w], golden_word));
-      end
+      measure_case(k, $sformatf("edge case %0d", k));
     end
     end_run(0);
   endtask
@@ -1702,7 +1726,7 @@ module pme_tb;
 
   // Square wave between bins 20 and 220 (L50 at code 1928) with one-sample
   // runts to 28 codes past L50 on both plateaus. They turn the L50 state at
-  // H = 16 but not at H = 40.
+  // the reset value of HYST but not at H = 40.
   function automatic void runt_wave(pme_ref_segment segment);
     foreach (segment.sample[n]) begin
       case (n % 64)
@@ -1827,7 +1851,7 @@ module pme_tb;
     // SHORT RESETS WITH HYST 40
     // Pulses at shifting phases against the ring clock, so that some land
     // while a configuration transfer is in flight. A segment measured with
-    // the reset value 16 counts other crossings on the runts of this wave.
+    // the reset value of HYST counts other crossings on the runts of this wave.
     begin
       pme_ref_segment runts;
       int taken;
@@ -1839,7 +1863,8 @@ module pme_tb;
         int crossings_40;
         crossings_40 = runts.crossings;
         runts.measure(HYST_RESET);
-        if (runts.crossings == crossings_40) fail("bench: the runt wave counts as many crossings at H = 16 as at H = 40");
+        if (runts.crossings == crossings_40)
+          fail($sformatf("bench: the runt wave counts as many crossings at H = %0d as at H = 40", HYST_RESET));
       end
       check_legal_load(runts, "runt wave");
       set_hyst(40);
@@ -1881,7 +1906,7 @@ module pme_tb;
     longint fall;
     longint rise;
     longint at [7];
-    bit [7:0] address [7] = '{ADDR_ID, ADDR_HYST, ADDR_ID, ADDR_ID, ADDR_ID, ADDR_ID, ADDR_HYST};
+    bit [7:0] address [7] = '{ADDR_ID, ADDR_HYST, ADDR_ID, ADDR_ID, ADDR_ID, ADDR_HYST, ADDR_ID};
     bit [31:0] value;
     set_hyst(40);
     fork
@@ -1916,14 +1941,23 @@ module pme_tb;
           while (ring_answers.size() == 0) @(posedge clk_ring);
           answer = ring_answers.pop_front();
           if (answer.taken != (i >= 5)) fail($sformatf("frame at ring edge %0d: taken %0b", at[i] - fall, answer.taken));
-          if (i == 5) expect_value(answer.frame[31:0], ID_VALUE, "ID at edge 4 after the ring reset");
-          if (i == 6) expect_value(answer.frame[31:0], 32'(HYST_RESET), "HYST after the ring reset");
+          if (i == 5) begin
+            expect_value(answer.frame[31:0], 32'(HYST_RESET), "HYST at edge 4 after the ring reset");
+            $display("ring reset: HYST reads %0d at ring edge %0d after the release", answer.frame[31:0],
+                     answer.edge_number - rise);
+          end
+          if (i == 6) expect_value(answer.frame[31:0], ID_VALUE, "ID at edge 5 after the ring reset");
         end
         reg_read(ADDR_STATUS, value);
         expect_value(value, 32'h1, "STATUS after the ring reset");
+        reg_read(ADDR_HYST, value);
+        expect_value(value, 32'(HYST_RESET), "HYST after the ring reset");
       end
     join
     wait_records(3000);
+    if (!entries[next_seq - 1].complete || entries[next_seq - 1].stated_hyst != HYST_RESET)
+      fail($sformatf("the last segment after the ring reset states hysteresis %0d, expected %0d",
+                     entries[next_seq - 1].stated_hyst, HYST_RESET));
     readout_exact("readout after the ring reset");
 
     // TEST MODE
@@ -2197,6 +2231,30 @@ module pme_tb;
     end_run(0);
   endtask
 
+  // RUN 12: RESET HYSTERESIS
+  // HYST is never written, so every segment must be measured with its reset
+  // value. The case folder lies under the root of the sources in use.
+  string root;
+
+  task automatic run_reset_hysteresis();
+    bit [31:0] value;
+    int segments;
+    reg_read(ADDR_ID, value);
+    expect_value(value, ID_VALUE, "ID after power-on");
+    reg_read(ADDR_HYST, value);
+    expect_value(value, 32'(HYST_RESET), "HYST after power-on");
+    segments = load_cases({root, "tests/cases/reset_hysteresis/"});
+    $display("reset hysteresis cases: %0d segments", segments);
+    for (int k = 0; k < segments; k++) begin
+      if (int'(golden_config[k][11:0]) != HYST_RESET)
+        fail($sformatf("bench: reset case %0d is at hysteresis %0d", k, golden_config[k][11:0]));
+      measure_case(k, $sformatf("reset case %0d", k));
+    end
+    reg_read(ADDR_HYST, value);
+    expect_value(value, 32'(HYST_RESET), "HYST after the reset cases");
+    end_run(0);
+  endtask
+
   // END OF RUN
   function automatic void finish_bench();
     $display("%0d records, %0d dropped, %0d with OVERRUN, %0d readouts, %0d ring answers checked, %0.1f us simulated",
@@ -2228,9 +2286,10 @@ module pme_tb;
 
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("root=%s", root)) root = "";
     case (test_name)
       "workload", "flat", "edge", "overload", "framing", "backpressure", "ring", "stats", "core_reset", "ring_reset",
-      "config_wait": ;
+      "config_wait", "reset_hysteresis": ;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_bench();
@@ -2293,5 +2352,10 @@ module pme_tb;
   initial begin
     wait (powered);
     if (test_name == "config_wait") run_config_wait();
+  end
+
+  initial begin
+    wait (powered);
+    if (test_name == "reset_hysteresis") run_reset_hysteresis();
   end
 endmodule
