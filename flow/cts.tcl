@@ -28,7 +28,30 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name==$bank_master || 
 puts "macro clock pins taken off their nets: [llength $macro_clock_pins]"
 
 # CLOCK TREE
-clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew
+# The tree builder sizes its leaf buffers very differently from one sink cluster span to the
+# next, and the clock power follows the buffers' size more than their number. The make rule
+# builds the tree at each span of clock_cluster_spans in a session of its own (CLOCK_TREE_TRIAL
+# names the file for the area of its clock buffers), and the stage then takes the span with the
+# least area (CLOCK_CLUSTER_SPAN; auto is the builder's own choice).
+set span $::env(CLOCK_CLUSTER_SPAN)
+set options [expr {$span eq "auto" ? {} : [list -sink_clustering_max_diameter $span]}]
+clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew {*}$options
+if {[info exists ::env(CLOCK_TREE_TRIAL)]} {
+  set dbu [$block getDbUnitsPerMicron]
+  set area 0.0
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {[$net getSigType] eq "CLOCK" && $driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      set master [[$driver getInst] getMaster]
+      set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+  }
+  set channel [open $::env(CLOCK_TREE_TRIAL) w]
+  puts $channel [format "%s\t%.2f" $span $area]
+  close $channel
+  exit
+}
+puts "clock tree built at a cluster span of $span"
 write_db $results_dir/4_1_tree.odb
 
 # MACRO CLOCK PINS

@@ -42,16 +42,20 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name==$bank_master || 
 set sinks [llength [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock==1"]]
 
 # ALLOWANCE
-# Hold buffers at the macro inputs and the clock tree come after placement, so their
-# area is reserved now.
-set hold_area [expr {$macro_inputs * $hold_buffers_per_macro_input * [master_area [$db findMaster $hold_buffer_master]]}]
-set tree_area [expr {ceil(double($sinks) / $clock_sinks_per_buffer) * [master_area [$db findMaster $clock_buffer_master]]}]
+# Hold cells and the clock tree come after placement, and spare cells with it, so their area is
+# reserved now. The hold and tree figures are those that release 1.1 measured.
+set hold_area [expr {$macro_inputs * $hold_area_per_macro_input}]
+set tree_area [expr {$sinks * $tree_area_per_sink}]
+set spare_area 0.0
+dict for {name count} $spare_mix {
+  set spare_area [expr {$spare_area + $spare_groups * $count * [master_area [$db findMaster $name]]}]
+}
 set tap_share [expr {[master_area [$db findMaster $tap_master]] / ($tap_distance * $row_height)}]
 
 # OUTLINE
 # The outline was sized from the measured cells at RTL freeze and is kept for integration.
 # A netlist whose cells would need more rows at the planned utilization stops here.
-set planned_area [expr {($cell_area + $hold_area + $tree_area + $macro_area) / ($core_utilization - $tap_share)}]
+set planned_area [expr {($cell_area + $hold_area + $tree_area + $spare_area + $macro_area) / ($core_utilization - $tap_share)}]
 set planned_rows [expr {round(sqrt($planned_area / $core_aspect) / $row_height)}]
 if {$planned_rows > $core_rows} {
   error "the cells need $planned_rows rows at [expr {100 * $core_utilization}]% utilization, the fixed outline has $core_rows"
@@ -61,8 +65,8 @@ set core_height [expr {$rows * $row_height}]
 set core_width [expr {round($core_height * $core_aspect / $macro_grid_x) * $macro_grid_x}]
 set die_width [expr {$core_width + 2 * $die_margin}]
 set die_height [expr {$core_height + 2 * $die_margin}]
-puts [format "cells %.1f um2, macros %.1f um2 (%d inputs), hold allowance %.1f um2, tree allowance %.1f um2, taps %.2f%%" \
-  $cell_area $macro_area $macro_inputs $hold_area $tree_area [expr {100 * $tap_share}]]
+puts [format "cells %.1f um2, macros %.1f um2 (%d inputs), hold allowance %.1f um2, tree allowance %.1f um2 (%d sinks), spare cells %.1f um2, taps %.2f%%" \
+  $cell_area $macro_area $macro_inputs $hold_area $tree_area $sinks $spare_area [expr {100 * $tap_share}]]
 puts [format "core %.3f x %.3f um (%d rows, %d planned), die %.3f x %.3f um" $core_width $core_height $rows $planned_rows $die_width $die_height]
 
 initialize_floorplan -site $site_name \

@@ -26,7 +26,7 @@ LAYOUT_ENV := RESULTS_DIR=$(LAYOUT_DIR) REPORTS_DIR=$(LAYOUT_REPORTS) \
 
 FLOORPLAN_SCRIPTS := flow/settings.tcl flow/load.tcl flow/floorplan.tcl flow/taps.tcl \
 	flow/pdn.tcl flow/pins.tcl flow/scan_swap.tcl
-PLACE_SCRIPTS := flow/settings.tcl flow/load.tcl flow/loops.tcl flow/place.tcl flow/scan_stitch.tcl
+PLACE_SCRIPTS := flow/settings.tcl flow/load.tcl flow/loops.tcl flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl
 CTS_SCRIPTS := flow/settings.tcl flow/load.tcl flow/stage.tcl flow/scan_stitch.tcl flow/cts.tcl tools/tools.mk
 ROUTE_SCRIPTS := flow/settings.tcl flow/load.tcl flow/stage.tcl flow/route.tcl tools/tools.mk
 ECO_SCRIPTS := flow/settings.tcl flow/load.tcl flow/stage.tcl flow/loops.tcl flow/eco.tcl tools/tools.mk
@@ -51,9 +51,9 @@ LOOP_REPORT = scripts/loop_report --def $(PLACED_DEF) --sdc $(FUNC_SDC) --out $(
 
 .PHONY: floorplan place cts route eco final loop-report picture
 
-# $(call RUN_LAYOUT,script,log)
+# $(call RUN_LAYOUT,script,log[,more environment])
 RUN_LAYOUT = mkdir -p $(LAYOUT_DIR) $(LAYOUT_REPORTS) $(LAYOUT_LOGS); \
-	$(LAYOUT_ENV) $(PNR) $(1) > $(LAYOUT_LOGS)/$(2) 2>&1 || { tail -30 $(LAYOUT_LOGS)/$(2); exit 1; }; \
+	$(3) $(LAYOUT_ENV) $(PNR) $(1) > $(LAYOUT_LOGS)/$(2) 2>&1 || { tail -30 $(LAYOUT_LOGS)/$(2); exit 1; }; \
 	$(call CHECK_LOG,$(LAYOUT_LOGS)/$(2))
 
 # FLOORPLAN
@@ -81,8 +81,23 @@ cts: $(CTS_ODB)
 $(STAMPS)/cts: $(PLACED_ODB) FORCE
 	@scripts/restamp $@ $(PLACED_ODB) $(SDC_FILES) $(CTS_SCRIPTS)
 
+# The tree is first built once a cluster span, each in a session of its own, and the stage keeps
+# the span whose clock buffers take the least area.
+CLOCK_CLUSTER_SPANS := $(shell sed -n 's/^set clock_cluster_spans {\([^}]*\)}.*/\1/p' flow/settings.tcl)
+TREE_TRIALS := $(LAYOUT_DIR)/tree_trials
+
 $(CTS_ODB) $(CTS_DEF) $(CTS_NETLIST) $(FINAL_CHAINS) &: $(STAMPS)/cts
-	$(call RUN_LAYOUT,flow/cts.tcl,4_cts.log)
+	test -n '$(CLOCK_CLUSTER_SPANS)'
+	rm -rf $(TREE_TRIALS)
+	mkdir -p $(TREE_TRIALS) $(LAYOUT_LOGS)
+	for span in $(CLOCK_CLUSTER_SPANS); do \
+	    CLOCK_CLUSTER_SPAN=$$span CLOCK_TREE_TRIAL=$(TREE_TRIALS)/$$span.txt $(LAYOUT_ENV) $(PNR) flow/cts.tcl \
+	        > $(LAYOUT_LOGS)/4_tree_$$span.log 2>&1 || { tail -30 $(LAYOUT_LOGS)/4_tree_$$span.log; exit 1; }; \
+	    $(call CHECK_LOG,$(LAYOUT_LOGS)/4_tree_$$span.log); \
+	done
+	cat $(TREE_TRIALS)/*.txt | sort -s -g -k2 > $(TREE_TRIALS)/ranked.txt
+	cat $(TREE_TRIALS)/ranked.txt
+	$(call RUN_LAYOUT,flow/cts.tcl,4_cts.log,CLOCK_CLUSTER_SPAN=$$(head -1 $(TREE_TRIALS)/ranked.txt | cut -f1))
 	cat $(LAYOUT_REPORTS)/4_cts.rpt
 
 # ROUTING
@@ -138,8 +153,9 @@ HANDOFF_SPEF := $(HANDOFF_DIR)/pme.spef
 HANDOFF_LEF := $(HANDOFF_DIR)/pme.lef
 HANDOFF_LIBS := $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/pme_%.lib)
 HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/pme_$(mode)_%.sdc))
+HANDOFF_SPARES := $(HANDOFF_DIR)/spares.txt
 HANDOFF_FILES := $(HANDOFF_DIR)/pme.gds $(HANDOFF_LEF) $(HANDOFF_DIR)/pme.v $(HANDOFF_SPEF) \
-	$(HANDOFF_LIBS) $(HANDOFF_SDCS) $(HANDOFF_DIR)/loop.rpt
+	$(HANDOFF_LIBS) $(HANDOFF_SDCS) $(HANDOFF_DIR)/loop.rpt $(HANDOFF_SPARES)
 HANDOFF_ENV := $(LAYOUT_ENV) HANDOFF_DIR=$(HANDOFF_DIR)
 HANDOFF_SDC_SCRIPTS := scripts/handoff_sdc.tcl scripts/handoff_sdc.py scripts/worst_slack.tcl
 
@@ -201,6 +217,13 @@ $(HANDOFF_DIR)/pme.v: $(FINAL_NETLIST)
 	mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
+# The spare cells with their places, for metal-only changes at integration.
+$(HANDOFF_SPARES): $(FINAL_DEF) scripts/handoff_spares.py flow/settings.tcl
+	mkdir -p $(HANDOFF_DIR)
+	python3 scripts/handoff_spares.py --def $(FINAL_DEF) --out $@ \
+		--prefix $$(sed -n 's/^set spare_prefix \([^ ]*\).*/\1/p' flow/settings.tcl) \
+		--groups $$(sed -n 's/^set spare_groups \([0-9]*\).*/\1/p' flow/settings.tcl)
+
 $(HANDOFF_DIR)/loop.rpt: $(FINAL_DEF) $(HANDOFF_SPEF) $(FUNC_SDC) scripts/loop_report scripts/loop_report.tcl flow/loops.tcl
 	THREADS=$(THREADS) scripts/loop_report --def $(FINAL_DEF) --sdc $(FUNC_SDC) --spef $(HANDOFF_SPEF) --clock-tree \
 		--out $@
@@ -226,10 +249,10 @@ handoff-check: $(CHECK_LAYOUT) $(CHECK_LIBERTY) $(CHECK_TIMING)
 		--flow-report $(HANDOFF_FLOW_REPORT) --signoff-record runs/signoff.csv --signoff-name $(SIGNOFF_NAME) \
 		$(if $(SIGNOFF_REPORT),--signoff-report $(SIGNOFF_REPORT)) --out $(CHECK_DIR)/report.txt
 
-$(CHECK_LAYOUT): $(HANDOFF_DIR)/pme.gds $(HANDOFF_LEF) $(FINAL_DEF) scripts/check_layout_views.py
+$(CHECK_LAYOUT): $(HANDOFF_DIR)/pme.gds $(HANDOFF_LEF) $(FINAL_DEF) $(HANDOFF_SPARES) scripts/check_layout_views.py
 	mkdir -p $(CHECK_DIR)
 	klayout -b -r scripts/check_layout_views.py -rd gds=$(HANDOFF_DIR)/pme.gds -rd lef=$(HANDOFF_LEF) \
-		-rd def_file=$(FINAL_DEF) -rd out=$@
+		-rd def_file=$(FINAL_DEF) -rd spares=$(HANDOFF_SPARES) -rd out=$@
 
 $(CHECK_DIR)/liberty_%.txt: $(HANDOFF_DIR)/pme_%.lib scripts/check_liberty.tcl
 	mkdir -p $(CHECK_DIR)

@@ -20,6 +20,9 @@ source $flow_dir/scan_stitch.tcl
 global_placement -incremental -timing_driven -density $place_density
 write_db $results_dir/3_2_scan.odb
 
+# SPARE CELLS
+source $flow_dir/spares.tcl
+
 # REPAIR
 # The func constraints hold scan_en and test_mode by case analysis, which keeps both ports
 # from port buffering and design repair. They are released for these two steps, because the

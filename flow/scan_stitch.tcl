@@ -27,9 +27,11 @@ foreach clock [list $scan_core_clock $scan_ring_clock] {
     dict lappend members $clock $inst
   }
 }
+# Spare flops have their clock pins tied off and stay off the chains.
 set loose {}
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $domain $inst]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $domain $inst]
+      && ![string match $spare_prefix* [$inst getName]]} {
     lappend loose [$inst getName]
   }
 }
@@ -348,7 +350,7 @@ if {$restitch} {
   while {1} {
     set dead {}
     foreach inst [$block getInsts] {
-      if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] || [string match $spare_prefix* [$inst getName]]} {
         continue
       }
       foreach iterm [$inst getITerms] {

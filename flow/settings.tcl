@@ -7,10 +7,8 @@ set core_utilization 0.52
 set core_aspect 1.6
 set core_rows 481                         ;# fixed at RTL freeze (commit 4124e9b)
 set die_margin 2.16                       ;# pin ring, four row pairs
-set hold_buffer_master BUFx2_ASAP7_75t_R
-set hold_buffers_per_macro_input 5
-set clock_buffer_master BUFx12f_ASAP7_75t_R
-set clock_sinks_per_buffer 16
+set hold_area_per_macro_input 0.0213     ;# um2, release 1.1: 449 hold cells of 30.1 um2 over 1,412 inputs
+set tree_area_per_sink 0.01134          ;# um2, release 1.1: 738 clock buffers of 136.5 um2 over 12,033 sinks
 
 # MACROS
 set bank_master fakeregfile_64x64
@@ -72,6 +70,7 @@ set max_fanout 64                          ;# loads of a repaired net, the scan 
 # CLOCK TREE
 set clock_wire_layer M5
 set clock_max_skew 30                      ;# ps, port registers must stay within 30 ps of the mean
+set clock_cluster_spans {auto 20 30 40 60}  ;# um, sink cluster spans tried by the tree stage
 set clock_max_slew 55                      ;# ps at SS, under the 60 ps limit at typical
 set hold_margin_cts 0                      ;# ps each hold repair aims at, derived in doc/plan.rst
 set hold_margin_route 4
@@ -80,6 +79,22 @@ set hold_slack_floor 8                     ;# ps the flow leaves after the ECO
 set eco_rounds 3
 set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set macro_clock_buffer_master BUFx4f_ASAP7_75t_R
+
+# SPARE CELLS
+set spare_prefix spare_
+set spare_groups 48                        ;# derived in doc/plan.rst
+set spare_mix {SDFHx1_ASAP7_75t_R 1 AOI22x1_ASAP7_75t_L 1 OAI22x1_ASAP7_75t_L 1 AO22x1_ASAP7_75t_L 1 NAND2x1_ASAP7_75t_L 2 NOR2x1_ASAP7_75t_L 2 BUFx4_ASAP7_75t_L 1 BUFx2_ASAP7_75t_L 1 INVx2_ASAP7_75t_L 2 TIELOx1_ASAP7_75t_L 1 TIEHIx1_ASAP7_75t_L 1}
+set spare_tie_master TIELOx1_ASAP7_75t_L
+set spare_control_registers {^(u_ring|u_regs|u_status_tx|u_config_rx|u_command_rx|u_ring_reset|u_command|u_core_reset|u_seg_store|u_level|u_assemble)[.] ^stats.[0-9].[.]u_stats[.](p[0-9]_(valid|snap|clear)|snap_valid|snap_ovf|g_acc[.]saturated|g_acc[.]g_slice.*carry_out)}
+set spare_control_exclude _codes
+set spare_reach 20                         ;# um from a control register to the nearest group
+set spare_place_reach 16                   ;# um, leaves room for the later placement steps
+set spare_register_place_reach 36          ;# um from any other register
+set spare_grid_x 4.32
+set spare_grid_y 2.16
+set spare_loop_margin 2.16                 ;# um kept free below the merge loops in the bank gaps
+set spare_slide 10                         ;# sites a group may move off its lattice point
+set spare_spacing 8.0                      ;# um between groups placed for other registers
 
 # FILL
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -113,7 +113,10 @@ class Layout:
         self.macros = [inst for inst in self.insts if inst.getMaster().isBlock()]
         self.cells = [inst for inst in self.insts if not inst.getMaster().isBlock()]
         self.taps = [inst for inst in self.cells if inst.getMaster().getType() == "CORE_WELLTAP"]
-        self.flops = [inst for inst in self.cells if FLOP.match(inst.getMaster().getName())]
+        prefix = settings["spare_prefix"]
+        self.spares = [inst for inst in self.cells if plain(inst.getName()).startswith(prefix)]
+        self.flops = [inst for inst in self.cells if FLOP.match(inst.getMaster().getName())
+                      and not plain(inst.getName()).startswith(prefix)]
         self.sources = {}
 
     def um(self, value):
@@ -428,6 +431,120 @@ def check_chains(report, layout, chains_path, settings):
                 f"{len(faults)} faults {faults[:3]}, {len(unfound)} not found by the stitch {unfound[:3]}")
 
 
+def group_of(inst, prefix):
+    match = re.match(re.escape(prefix) + r"(\d+)_", plain(inst.getName()))
+    return int(match.group(1)) if match else None
+
+
+def centre(box):
+    return ((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2)
+
+
+def check_spares(report, layout, chains_path, settings):
+    prefix = settings["spare_prefix"]
+    planned = int(settings["spare_groups"])
+    words = settings["spare_mix"].split()
+    mix = {words[index]: int(words[index + 1]) for index in range(0, len(words), 2)}
+    tie_master = settings["spare_tie_master"]
+
+    groups = {}
+    for inst in layout.spares:
+        groups.setdefault(group_of(inst, prefix), []).append(inst)
+    unnamed = groups.pop(None, [])
+    report.item(len(groups) == planned and not unnamed, "spare groups",
+                f"{len(groups)} groups named {prefix}NN_* (planned {planned}), {len(layout.spares)} cells, "
+                f"{len(unnamed)} not in a group")
+
+    wrong_mix = []
+    for number, cells in sorted(groups.items()):
+        found = {}
+        for inst in cells:
+            found[inst.getMaster().getName()] = found.get(inst.getMaster().getName(), 0) + 1
+        if found != mix:
+            wrong_mix.append(number)
+    report.item(not wrong_mix, "spare mix", f"each group holds {sum(mix.values())} cells of {len(mix)} masters as "
+                f"planned; {len(wrong_mix)} groups differ {wrong_mix[:5]}")
+
+    unfixed = [plain(inst.getName()) for inst in layout.spares if inst.getPlacementStatus() not in ("FIRM", "FIXED", "LOCKED")]
+    report.item(not unfixed, "spares fixed", f"{len(unfixed)} spare cells movable {unfixed[:3]}")
+
+    # Ties and loads: every signal input on its group's tie-low net, which reaches nothing else,
+    # and every other output unconnected or without a load.
+    open_inputs = []
+    loaded = []
+    for number, cells in sorted(groups.items()):
+        ties = [inst for inst in cells if inst.getMaster().getName() == tie_master]
+        tie_net = None
+        if len(ties) == 1:
+            outputs = [pin for pin in ties[0].getITerms() if pin.isOutputSignal()]
+            tie_net = outputs[0].getNet() if outputs else None
+        members = {inst.getName() for inst in cells}
+        for inst in cells:
+            for pin in inst.getITerms():
+                if pin.getSigType() in ("POWER", "GROUND"):
+                    continue
+                name = f"{plain(inst.getName())}/{pin.getMTerm().getName()}"
+                net = pin.getNet()
+                if pin.isInputSignal():
+                    if tie_net is None or net is None or net.getName() != tie_net.getName():
+                        open_inputs.append(name)
+                elif pin.isOutputSignal() and net is not None:
+                    outside = [load for load in net.getITerms() if load.isInputSignal()
+                               and not (inst in ties and load.getInst().getName() in members)]
+                    if outside or net.getBTerms():
+                        loaded.append(name)
+    report.item(not open_inputs, "spare inputs tied",
+                f"every input on its group's {tie_master} net; {len(open_inputs)} not {open_inputs[:3]}")
+    report.item(not loaded, "spare outputs unloaded",
+                f"no spare output reaches a load outside its group's ties; {len(loaded)} do {loaded[:3]}")
+
+    with open(chains_path) as handle:
+        chained = {name for chain in json.load(handle)["chains"] for name in chain["flops"]}
+    spare_flops = [inst for inst in layout.spares if FLOP.match(inst.getMaster().getName())]
+    on_chain = [plain(inst.getName()) for inst in spare_flops if plain(inst.getName()) in chained]
+    clocked = [plain(inst.getName()) for inst in spare_flops
+               if inst.findITerm("CLK") is None or inst.findITerm("CLK").getNet() is None
+               or not inst.findITerm("CLK").getNet().getName().startswith(prefix)]
+    report.item(spare_flops and not on_chain and not clocked, "spare flops",
+                f"{len(spare_flops)} flops, clock pins tied low and off the chains; {len(clocked)} on a clock "
+                f"{clocked[:3]}, {len(on_chain)} on a chain {on_chain[:3]}")
+
+    # Reach: each control register to the centre of the nearest group.
+    reach = float(settings["spare_reach"]) * layout.dbu
+    patterns = [re.compile(pattern) for pattern in settings["spare_control_registers"].split()]
+    exclude = re.compile(settings["spare_control_exclude"])
+    centres = []
+    for cells in groups.values():
+        points = [centre(inst.getBBox()) for inst in cells]
+        centres.append((sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points)))
+    control = [inst for inst in layout.flops if any(pattern.search(plain(inst.getName())) for pattern in patterns)
+               and not exclude.search(plain(inst.getName()))]
+    worst = 0.0
+    far = []
+    for inst in control:
+        x, y = centre(inst.getBBox())
+        distance = min((abs(x - cx) + abs(y - cy) for cx, cy in centres), default=float("inf"))
+        worst = max(worst, distance)
+        if distance > reach:
+            far.append(plain(inst.getName()))
+    report.item(control and not far, "spare reach",
+                f"{len(control)} control registers, the farthest {layout.um(worst):.1f} um from a group centre "
+                f"(at most {settings['spare_reach']} um); {len(far)} beyond {far[:3]}")
+
+    # Keep-outs: the facing gaps of the bank pairs, where the merge loops lie.
+    halo = float(settings["macro_halo"]) * layout.dbu
+    margin = float(settings["spare_loop_margin"]) * layout.dbu
+    banks = sorted((inst.getBBox() for inst in layout.macros if inst.getMaster().getName() == settings["bank_master"]),
+                   key=lambda box: box.xMin())
+    gaps = [(west.xMax(), west.yMin() - halo - margin, east.xMin(), west.yMax() + halo)
+            for west, east in zip(banks[0::2], banks[1::2])]
+    in_gaps = [plain(inst.getName()) for inst in layout.spares
+               if any(inst.getBBox().xMin() < x2 and x1 < inst.getBBox().xMax() and inst.getBBox().yMin() < y2
+                      and y1 < inst.getBBox().yMax() for x1, y1, x2, y2 in gaps)]
+    report.item(len(gaps) == 4 and not in_gaps, "spares off the merge loops",
+                f"{len(in_gaps)} spare cells in the {len(gaps)} bank gaps {in_gaps[:3]}")
+
+
 def check_layers(report, layout):
     high = set()
     for term in layout.block.getBTerms():
@@ -518,6 +635,7 @@ def main():
     banks, buffers = check_macros(report, layout, settings)
     check_pins(report, layout, banks)
     check_chains(report, layout, args.chains, settings)
+    check_spares(report, layout, args.chains, settings)
     check_layers(report, layout)
     check_slvt(report, layout)
     check_taps(report, layout)

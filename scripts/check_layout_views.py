@@ -3,7 +3,7 @@ import sys
 
 import pya
 
-# KLayout sets gds, lef, def_file and out from its -rd options.
+# KLayout sets gds, lef, def_file, spares and out from its -rd options.
 TOP = "pme"
 
 
@@ -64,6 +64,33 @@ def layout_view(path):
     return cell.name, (box.left, box.bottom, box.right, box.top), labels
 
 
+def spare_places(path, gds_path):
+    """Spare cells of the hand-off list against the top cell's instances in the GDS: each must
+    be an instance of its cell with the listed lower-left corner and orientation."""
+    listed = []
+    with open(path) as source:
+        for line in source:
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 6:
+                raise ValueError(f"{path}: cannot read '{line.strip()}'")
+            listed.append((fields[1], fields[2], round(float(fields[3]) * 1000), round(float(fields[4]) * 1000), fields[5]))
+    layout = pya.Layout()
+    layout.read(gds_path)
+    top = layout.top_cells()[0]
+    scale = 1000 * layout.dbu
+    placed = set()
+    for instance in top.each_inst():
+        box = instance.bbox()
+        mirrored = instance.trans.is_mirror() and instance.trans.angle == 0
+        upright = not instance.trans.is_mirror() and instance.trans.angle == 0
+        orient = "FS" if mirrored else "N" if upright else "other"
+        placed.add((instance.cell.name, round(box.left * scale), round(box.bottom * scale), orient))
+    missing = [name for name, cell, x, y, orient in listed if (cell, x, y, orient) not in placed]
+    return len(listed), missing
+
+
 def main():
     lines = []
     failures = []
@@ -81,6 +108,10 @@ def main():
             missing = sorted(pins - labels)[:5]
             extra = sorted(labels - pins)[:5]
             failures.append(f"{kind}: pins differ from the DEF's, missing {missing}, extra {extra}")
+    count, missing = spare_places(spares, gds)
+    lines.append(f"spares\t{count} listed\t{count - len(missing)} found in the GDS at their place and orientation")
+    if count == 0 or missing:
+        failures.append(f"spares: {len(missing)} of {count} listed cells not found in the GDS as listed {missing[:3]}")
     lines.extend(f"FAIL\t{failure}" for failure in failures)
     text = "\n".join(lines) + "\n"
     print(text, end="")

@@ -97,9 +97,16 @@ def main():
     # NETLIST
     netlist = (Path(arguments.handoff) / "pme.v").read_text()
     fill = len(FILL_AND_TAPS.findall(netlist))
-    lines += [f"Netlist: {fill} fill or tap cells", ""]
+    lines += [f"Netlist: {fill} fill or tap cells"]
     if fill:
         failures.append(f"the netlist holds {fill} fill or tap cells")
+    spares = [line.split("\t") for line in (Path(arguments.handoff) / "spares.txt").read_text().splitlines()
+              if line and not line.startswith("#")]
+    absent = [fields[1] for fields in spares
+              if not re.search(rf"^\s*{re.escape(fields[2])}\s+{re.escape(fields[1])}\s*\(", netlist, re.MULTILINE)]
+    lines += [f"Netlist: {len(spares) - len(absent)} of {len(spares)} listed spare cells present with their cell", ""]
+    if not spares or absent:
+        failures.append(f"{len(absent)} of {len(spares)} listed spare cells are not in the netlist {absent[:3]}")
 
     # LIBERTY MODELS
     lines.append("Liberty models read into the timer, in a wrapper with propagated clocks, 4 fF loads")

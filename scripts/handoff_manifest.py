@@ -30,6 +30,9 @@ ENTRIES = [
     (r"loop\.rpt", "Merge loop report: worst setup slack of each lane at SS with 5% OCV, "
      "propagated clocks and extracted parasitics, and the SLVT share.",
      "make handoff (OpenROAD, scripts/loop_report --clock-tree)", "pme.def and pme.spef"),
+    (r"spares\.txt", "Spare cells for metal-only changes: group, name, cell, lower-left corner (um) and "
+     "orientation of each. Every input is tied to its group's tie-low cell and no output is connected.",
+     "make handoff (scripts/handoff_spares.py)", "pme.def"),
 ]
 
 
@@ -89,6 +92,14 @@ def main():
     for name, size, digest, holds, step, database in rows:
         lines += [f"{name}  {size:,} bytes  sha256 {digest}", f"  {holds}",
                   f"  Written by {step}, from the final {database}.", ""]
+    spares = [line.split("\t") for line in (folder / "spares.txt").read_text().splitlines()
+              if line and not line.startswith("#")]
+    masters = {}
+    for fields in spares:
+        masters[fields[2]] = masters.get(fields[2], 0) + 1
+    lines += [f"Spare cells: {len(spares)} in {len({fields[0] for fields in spares})} groups (spares.txt)"]
+    lines += [f"  {master}  {count}" for master, count in sorted(masters.items())]
+    lines.append("")
     (folder / MANIFEST).write_text("\n".join(lines))
 
     width = max(len(row[0]) for row in rows)

@@ -1,0 +1,56 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+from pathlib import Path
+
+COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+\+\s+(FIXED|PLACED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
+
+
+def parse_arguments():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_path", required=True, help="final DEF")
+    parser.add_argument("--prefix", required=True, help="name prefix of the spare cells")
+    parser.add_argument("--groups", type=int, required=True, help="planned number of groups")
+    parser.add_argument("--out", required=True)
+    return parser.parse_args()
+
+
+def main():
+    arguments = parse_arguments()
+    units = None
+    rows = []
+    inside = False
+    with open(arguments.def_path) as source:
+        for line in source:
+            if units is None and (match := re.match(r"UNITS DISTANCE MICRONS (\d+)", line)):
+                units = int(match.group(1))
+            elif line.startswith("COMPONENTS "):
+                inside = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif inside and (match := COMPONENT.match(line)):
+                name, master, status, x, y, orient = match.groups()
+                if name.startswith(arguments.prefix):
+                    group = re.match(re.escape(arguments.prefix) + r"(\d+)_", name)
+                    if group is None:
+                        sys.exit(f"handoff_spares: {name} carries no group number")
+                    rows.append((int(group.group(1)), name, master, int(x), int(y), orient, status))
+    if units is None or not inside:
+        sys.exit(f"handoff_spares: {arguments.def_path} has no units or no COMPONENTS section")
+    groups = {row[0] for row in rows}
+    if len(groups) != arguments.groups:
+        sys.exit(f"handoff_spares: {len(groups)} groups in the DEF, {arguments.groups} planned")
+    unfixed = [row[1] for row in rows if row[6] != "FIXED"]
+    if unfixed:
+        sys.exit(f"handoff_spares: {len(unfixed)} spare cells are not fixed, such as {unfixed[0]}")
+
+    lines = ["# group\tname\tcell\tx_um\ty_um\torientation"]
+    for group, name, master, x, y, orient, _ in sorted(rows):
+        lines.append(f"{group}\t{name}\t{master}\t{x / units:.3f}\t{y / units:.3f}\t{orient}")
+    Path(arguments.out).write_text("\n".join(lines) + "\n")
+    print(f"{len(rows)} spare cells in {len(groups)} groups written to {arguments.out}")
+
+
+if __name__ == "__main__":
+    main()
