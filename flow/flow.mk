@@ -49,7 +49,7 @@ CTS_CHECK = openroad -python -exit scripts/check_floorplan.py --def $(CTS_DEF) \
 	--chains $(FINAL_CHAINS) --settings flow/settings.tcl
 LOOP_REPORT = scripts/loop_report --def $(PLACED_DEF) --sdc $(FUNC_SDC) --out $(LAYOUT_REPORTS)/loop.rpt
 
-.PHONY: floorplan place cts route eco final loop-report picture
+.PHONY: floorplan place cts route eco final loop-report picture spare-picture
 
 # $(call RUN_LAYOUT,script,log[,more environment])
 RUN_LAYOUT = mkdir -p $(LAYOUT_DIR) $(LAYOUT_REPORTS) $(LAYOUT_LOGS); \
@@ -272,6 +272,14 @@ $(CHECK_DIR)/timing_%.facts: $(HANDOFF_DIR)/pme_%.sdc $(HANDOFF_DIR)/pme.v $(HAN
 # REPORTS
 loop-report: $(PLACED_DEF)
 	$(LOOP_REPORT)
+
+# runs/release_1_3_spares.png is made here from the final layout and its spare list.
+SPARE_PICTURE_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+
+spare-picture: $(FINAL_DEF) $(HANDOFF_SPARES)
+	klayout -zz -rd def_file=$(FINAL_DEF) -rd spares=$(HANDOFF_SPARES) -rd lefs="$(SPARE_PICTURE_LEFS)" \
+		-rd out=runs/release_1_3_spares.png -rd width=900 -r scripts/spare_picture.py
 
 # doc/placed.png is made here from the placed layout.
 picture: $(PLACED_DEF)

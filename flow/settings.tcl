@@ -90,6 +90,7 @@ set spare_control_exclude _codes
 set spare_reach 20                         ;# um from a control register to the nearest group
 set spare_place_reach 16                   ;# um, leaves room for the later placement steps
 set spare_register_place_reach 36          ;# um from any other register
+set spare_spread_reach 8.0                 ;# um from a group spread beyond the cover to a register
 set spare_grid_x 4.32
 set spare_grid_y 2.16
 set spare_loop_margin 2.16                 ;# um kept free below the merge loops in the bank gaps

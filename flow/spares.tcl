@@ -255,11 +255,21 @@ if {$needed > $spare_groups} {
   error "the spare plan has $spare_groups groups, and the registers need $needed"
 }
 
-# The remaining groups go to the places farthest from any group.
+# The remaining groups go to the places farthest from any group, among those near registers.
+set spread_reach [expr {round($spare_spread_reach * $dbu)}]
+set near_registers {}
+foreach place $candidates {
+  foreach point $register_points {
+    if {[manhattan $place $point] <= $spread_reach} {
+      lappend near_registers $place
+      break
+    }
+  }
+}
 while {[llength $chosen] < $spare_groups} {
   set best ""
   set best_distance -1
-  foreach place $candidates {
+  foreach place $near_registers {
     set distance 1e12
     foreach other $chosen {
       set distance [expr {min($distance, [manhattan $place $other])}]
