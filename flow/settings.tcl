@@ -70,7 +70,7 @@ set max_fanout 64                          ;# loads of a repaired net, the scan 
 # CLOCK TREE
 set clock_wire_layer M5
 set clock_max_skew 30                      ;# ps, port registers must stay within 30 ps of the mean
-set clock_cluster_spans {auto 20 30 40 60}  ;# um, sink cluster spans tried by the tree stage
+set clock_cluster_spans {auto 15 20 25 30 35 40 50 60} ;# um, sink cluster spans tried by the tree stage
 set clock_max_slew 55                      ;# ps at SS, under the 60 ps limit at typical
 set hold_margin_cts 0                      ;# ps each hold repair aims at, derived in doc/plan.rst
 set hold_margin_route 4
@@ -85,7 +85,7 @@ set spare_prefix spare_
 set spare_groups 48                        ;# derived in doc/plan.rst
 set spare_mix {SDFHx1_ASAP7_75t_R 1 AOI22x1_ASAP7_75t_L 1 OAI22x1_ASAP7_75t_L 1 AO22x1_ASAP7_75t_L 1 NAND2x1_ASAP7_75t_L 2 NOR2x1_ASAP7_75t_L 2 BUFx4_ASAP7_75t_L 1 BUFx2_ASAP7_75t_L 1 INVx2_ASAP7_75t_L 2 TIELOx1_ASAP7_75t_L 1 TIEHIx1_ASAP7_75t_L 1}
 set spare_tie_master TIELOx1_ASAP7_75t_L
-set spare_control_registers {^(u_ring|u_regs|u_status_tx|u_config_rx|u_command_rx|u_ring_reset|u_command|u_core_reset|u_seg_store|u_level|u_assemble)[.] ^stats.[0-9].[.]u_stats[.](p[0-9]_(valid|snap|clear)|snap_valid|snap_ovf|g_acc[.]saturated|g_acc[.]g_slice.*carry_out)}
+set spare_control_registers {^(u_ring|u_regs|u_status_tx|u_config_rx|u_command_rx|u_ring_reset|u_command|u_core_reset|u_seg_store|u_level|u_assemble)[.] ^stats.[0-9].[.]u_stats[.](p[0-9]_(valid|snap|clear)|snap_valid|snap_ovf|g_acc.*saturated|g_acc.*carry_out)}
 set spare_control_exclude _codes
 set spare_reach 20                         ;# um from a control register to the nearest group
 set spare_place_reach 16                   ;# um, leaves room for the later placement steps
