@@ -1,13 +1,11 @@
 #!/usr/bin/env python3
 import argparse
 import gzip
-import json
 import math
 import os
 import re
 import subprocess
 import sys
-import tempfile
 from collections import defaultdict
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
