@@ -192,7 +192,8 @@ NETLIST_FILES = python3 scripts/netlist_files.py --netlist $(NETLIST) --cells $(
 
 scan-sim: $(NETLIST) $(CHAINS)
 	rm -rf $(SCAN_SIM_DIR)
-	python3 scripts/scan_bench.py --netlist $(NETLIST) --chains $(CHAINS) --out $(SCAN_SIM_DIR)/pme_scan_tb.sv
+	python3 scripts/scan_bench.py --netlist $(NETLIST) --chains $(CHAINS) --spare-prefix '$(SPARE_PREFIX)' \
+		--out $(SCAN_SIM_DIR)/pme_scan_tb.sv
 	$(call NETLIST_FILES,$(SCAN_SIM_DIR),$(SCAN_SIM_DIR)/pme_scan_tb.sv)
 	$(call SIMULATE_NETLIST,pme_scan_tb,$(SCAN_SIM_DIR)/files.f) > $(SCAN_SIM_DIR)/sim.log 2>&1 \
 		|| { tail -30 $(SCAN_SIM_DIR)/sim.log; exit 1; }

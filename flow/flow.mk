@@ -20,6 +20,9 @@ FINAL_DEF := $(FINAL_DIR)/pme.def
 FINAL_NETLIST := $(FINAL_DIR)/pme.v
 FINAL_GDS := $(FINAL_DIR)/pme.gds
 
+SPARE_PREFIX := $(shell sed -n 's/^set spare_prefix \([^ ]*\).*/\1/p' flow/settings.tcl)
+SPARE_GROUPS := $(shell sed -n 's/^set spare_groups \([0-9]*\).*/\1/p' flow/settings.tcl)
+
 LAYOUT_ENV := RESULTS_DIR=$(LAYOUT_DIR) REPORTS_DIR=$(LAYOUT_REPORTS) \
 	SYNTH_NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(FUNC_SDC) SHIFT_SDC_FILE=$(SHIFT_SDC) THREADS=$(THREADS) FINAL_DIR=$(FINAL_DIR) \
 	HOLD_REPAIR_OPTIONS='$(HOLD_REPAIR_OPTIONS)'
@@ -220,9 +223,7 @@ $(HANDOFF_DIR)/pme.v: $(FINAL_NETLIST)
 # The spare cells with their places, for metal-only changes at integration.
 $(HANDOFF_SPARES): $(FINAL_DEF) scripts/handoff_spares.py flow/settings.tcl
 	mkdir -p $(HANDOFF_DIR)
-	python3 scripts/handoff_spares.py --def $(FINAL_DEF) --out $@ \
-		--prefix $$(sed -n 's/^set spare_prefix \([^ ]*\).*/\1/p' flow/settings.tcl) \
-		--groups $$(sed -n 's/^set spare_groups \([0-9]*\).*/\1/p' flow/settings.tcl)
+	python3 scripts/handoff_spares.py --def $(FINAL_DEF) --out $@ --prefix '$(SPARE_PREFIX)' --groups '$(SPARE_GROUPS)'
 
 $(HANDOFF_DIR)/loop.rpt: $(FINAL_DEF) $(HANDOFF_SPEF) $(FUNC_SDC) scripts/loop_report scripts/loop_report.tcl flow/loops.tcl
 	THREADS=$(THREADS) scripts/loop_report --def $(FINAL_DEF) --sdc $(FUNC_SDC) --spef $(HANDOFF_SPEF) --clock-tree \

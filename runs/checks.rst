@@ -38,6 +38,13 @@ Liberty read-back               model with one ``related_pin`` renamed        ``
 SDC read-back                   hand-off SDC with the ``sample_data`` -min    hold 11.5 ps against 31.5 ps with the
                                 delays 20 ps low                              committed SDC, FAIL
 SPEF read-back                  SPEF without the net of ``result_data[0]``    ``leaves out ... which drives loads``, exit 1
+floorplan and scan check,       placed DEF with spare group 5 removed         ``FAIL spare groups: 47 groups``, and
+spare cells                                                                   ``FAIL spare reach``: 51 level finder
+                                                                              registers up to 25.1 um from a group, exit 1
+floorplan and scan check,       placed DEF with input A of                    ``FAIL spare inputs tied``, naming that pin,
+spare cells                     ``spare_07_nand2x1_1`` disconnected           exit 1
+scan shift bench writer         clock tree netlist with the clock pin of      ``1 scan flops are in no chain``, exit 1
+                                ``spare_00_sdfhx1_0`` on a clock leaf net
 hand-off manifest               an empty LEF and a stray file in the folder   both named, exit 1
 hold census                     power table with the 766 rows of ``lane[3]``  ``766 cells and macros of the layout are not
                                 and ``u_seg_store`` left out                  in the power table``, exit 1
@@ -218,7 +225,8 @@ these figures, and all 15 bench items pass with them.
 Interface revision B
 --------------------
 
-The tests that ``eco/2-revision-b-bench.patch`` adds and changes were run
+The tests that ``eco/2-revision-b-bench.patch`` (commit 0254981, applied to
+the sources in release 1.3) adds and changes were run
 once on revision A's RTL: a copy of the sources with the bench patch alone,
 through ``signoff run --only bench``. Ten of the twelve runs fail, the new
 one among them. ``edge`` and ``overload`` pass, because they write ``HYST``

@@ -18,6 +18,8 @@ def parse_arguments():
 
 def main():
     arguments = parse_arguments()
+    if not arguments.prefix:
+        sys.exit("handoff_spares: the spare prefix is empty")
     units = None
     rows = []
     inside = False

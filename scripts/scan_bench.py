@@ -7,6 +7,8 @@ import sys
 from pathlib import Path
 
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_]\w*)\s*\(")
+CLOCK_PIN = re.compile(r"\.CLK\(\s*(\S+?)\s*\)")
+CLOCK_NETS = {}
 PIN = re.compile(r"\.(\w+)\s*\(")
 SCAN_PORTS = 8
 
@@ -18,6 +20,7 @@ def parse_arguments():
     parser.add_argument("--out", required=True, help="testbench to write")
     parser.add_argument("--margin", type=int, default=100, help="cycles shifted beyond the longest chain")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--spare-prefix", required=True, help="name prefix of the spare cells")
     return parser.parse_args()
 
 
@@ -26,7 +29,8 @@ def fail(message):
 
 
 def netlist_instances(path):
-    """Cell and connected pins of every instance, by its name without the escape."""
+    """Cell and connected pins of every instance, by its name without the escape, and the net on
+    each clock pin."""
     instances = {}
     name = None
     with open(path) as handle:
@@ -37,6 +41,8 @@ def netlist_instances(path):
                 instances[name] = (match.group(1), set())
             if name is not None:
                 instances[name][1].update(PIN.findall(line))
+                for net in CLOCK_PIN.findall(line):
+                    CLOCK_NETS[name] = net.lstrip("\\")
                 if ");" in line:
                     name = None
     if not instances:
@@ -69,7 +75,7 @@ def driver_inverts(chain):
     fail(f"chain {chain['index']} has a scan output driver of unknown polarity ({driver})")
 
 
-def load_chains(path, instances):
+def load_chains(path, instances, spare_prefix):
     chains = json.loads(Path(path).read_text()).get("chains")
     if not chains:
         fail(f"{path} lists no chains")
@@ -88,11 +94,15 @@ def load_chains(path, instances):
                 fail(f"{flop} is in chain {seen[flop]} and chain {index}")
             seen[flop] = index
 
-    # Every flop with a scan input must sit in exactly one chain.
+    # Every flop with a scan input must sit in exactly one chain, but for spare flops whose clock
+    # pin is tied to their group's tie cell.
+    spares = sorted(name for name, (cell, pins) in instances.items() if name.startswith(spare_prefix)
+                    and cell.startswith("SDF") and CLOCK_NETS.get(name, "").startswith(spare_prefix))
     loose = sorted(name for name, (cell, pins) in instances.items()
-                   if ("SI" in pins or cell.startswith("SDF")) and name not in seen)
+                   if ("SI" in pins or cell.startswith("SDF")) and name not in seen and name not in spares)
     if loose:
         fail(f"{len(loose)} scan flops are in no chain, the first: {loose[:5]}")
+    print(f"scan_bench: {len(spares)} spare flops with their clock tied are left out of the chains")
     return chains
 
 
@@ -313,8 +323,10 @@ def main():
     arguments = parse_arguments()
     if arguments.margin < 1:
         fail("the margin must be at least one cycle")
+    if not arguments.spare_prefix:
+        fail("the spare prefix is empty")
     instances = netlist_instances(arguments.netlist)
-    chains = load_chains(arguments.chains, instances)
+    chains = load_chains(arguments.chains, instances, arguments.spare_prefix)
     staged = [stages(chain, instances) for chain in chains]
     out = Path(arguments.out)
     out.parent.mkdir(parents=True, exist_ok=True)
