@@ -64,16 +64,32 @@ def layout_view(path):
     return cell.name, (box.left, box.bottom, box.right, box.top), labels
 
 
-def spare_places(path, gds_path):
+def row_step(def_path):
+    """Height of a row in DEF units, from the spacing of the DEF's rows."""
+    heights = set()
+    with open(def_path) as source:
+        for line in source:
+            if line.startswith("ROW "):
+                heights.add(int(line.split()[4]))
+    heights = sorted(heights)
+    steps = {b - a for a, b in zip(heights, heights[1:])}
+    if len(heights) < 2 or len(steps) != 1:
+        raise ValueError(f"{def_path}: rows of no single height")
+    return steps.pop()
+
+
+def spare_places(path, gds_path, def_path):
     """Spare cells of the hand-off list against the top cell's instances in the GDS: each must
-    be an instance of its cell with the listed lower-left corner and orientation."""
+    be an instance of its cell with the listed lower-left corner and orientation. A cell flipped
+    about the x axis (FS) has its origin a row height above that corner."""
+    step = row_step(def_path)
     listed = []
     with open(path) as source:
         for line in source:
             if line.startswith("#") or not line.strip():
                 continue
             fields = line.rstrip("\n").split("\t")
-            if len(fields) != 6:
+            if len(fields) != 6 or fields[5] not in ("N", "FS"):
                 raise ValueError(f"{path}: cannot read '{line.strip()}'")
             listed.append((fields[1], fields[2], round(float(fields[3]) * 1000), round(float(fields[4]) * 1000), fields[5]))
     layout = pya.Layout()
@@ -82,11 +98,15 @@ def spare_places(path, gds_path):
     scale = 1000 * layout.dbu
     placed = set()
     for instance in top.each_inst():
-        box = instance.bbox()
-        mirrored = instance.trans.is_mirror() and instance.trans.angle == 0
-        upright = not instance.trans.is_mirror() and instance.trans.angle == 0
-        orient = "FS" if mirrored else "N" if upright else "other"
-        placed.add((instance.cell.name, round(box.left * scale), round(box.bottom * scale), orient))
+        trans = instance.trans
+        if trans.angle != 0:
+            continue
+        x = round(trans.disp.x * scale)
+        y = round(trans.disp.y * scale)
+        if trans.is_mirror():
+            placed.add((instance.cell.name, x, y - step, "FS"))
+        else:
+            placed.add((instance.cell.name, x, y, "N"))
     missing = [name for name, cell, x, y, orient in listed if (cell, x, y, orient) not in placed]
     return len(listed), missing
 
@@ -108,7 +128,7 @@ def main():
             missing = sorted(pins - labels)[:5]
             extra = sorted(labels - pins)[:5]
             failures.append(f"{kind}: pins differ from the DEF's, missing {missing}, extra {extra}")
-    count, missing = spare_places(spares, gds)
+    count, missing = spare_places(spares, gds, def_file)
     lines.append(f"spares\t{count} listed\t{count - len(missing)} found in the GDS at their place and orientation")
     if count == 0 or missing:
         failures.append(f"spares: {len(missing)} of {count} listed cells not found in the GDS as listed {missing[:3]}")
