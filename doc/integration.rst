@@ -12,45 +12,28 @@ and the block uses nothing above M7.
 The behaviour at the ports is specified in "Interface of the parametric
 measurement engine" (``doc/interface.rst``). These notes cover what the chip
 needs to place, clock, power and test the block. Figures come from the
-whole sign-off run of release 1.1 (commit 017c0fc) unless marked
-planned. Release 1.2 is the same block with interface revision B, and where
-its figures differ the section on revision B says so.
+whole sign-off run of release 1.3 (commit 1a673ef) unless marked planned
+or given for an earlier release.
 
 Revision B
 ----------
 
-Release 1.2 carries interface revision B. ``ID`` reads ``0x504D4502``, and
-``HYST`` and the core's own copy of the hysteresis reset to 8 codes in place
-of 16 (``doc/interface.rst``, Revisions). Software that meets a block which
-has not been configured must expect period and widths to be measured from
-swings of about 16 codes peak to peak, and rise and fall times from about 80.
-Ports, pins, timing budgets, clocks, resets, scan and power are those of
-release 1.1.
+Releases 1.2 and 1.3 carry interface revision B. ``ID`` reads
+``0x504D4502``, and ``HYST`` and the core's own copy of the hysteresis reset
+to 8 codes in place of 16 (``doc/interface.rst``, Revisions). Software that
+meets a block which has not been configured must expect period and widths to
+be measured from swings of about 16 codes peak to peak, and rise and fall
+times from about 80. Ports, pins, timing budgets, clocks, resets, scan and
+power are those of release 1.1.
 
-The change was made as an ECO on the routed database of release 1.1
-(``runs/eco1.rst``). Six registers have new next-state logic, 29 cells were
-added and 19 removed, and no other cell moved. The outline, pins, pin order,
-clock tree and placement are unchanged, which sign-off's frozen check
-confirms. A chip that has placed and clocked release 1.1 can take release
-1.2 without change.
-
-The hand-off set of release 1.2 is built from the ECO's database into
-``build/pme_eco1/handoff/`` (``make eco1-handoff``, also part of ``make
-signoff``):
-
-* The GDS, the netlist and the SPEF differ from release 1.1's in the edited
-  cones and their nets: 29 new nets, 55 old ones routed again and 19 gone
-  with the removed cells.
-* The LEF abstract is the same file as release 1.1's, since pins, outline
-  and blockages did not change.
-* The Liberty models and the constraints are written again from the ECO's
-  database. No clock net was routed again, yet the extracted clock arrivals
-  at the reference registers moved by up to 0.8 ps, and so did the port
-  delays of the constraints. The models keep their 384 ports and 702
-  arcs. The latest clock-to-output moved by at most 0.1 ps from ``clk_core``
-  and 1.6 ps from ``clk_ring`` (510.4 ps at SS to ``ring_out_valid``).
-* ``make eco1-handoff`` reads the set back as for release 1.1, and it
-  passed in the release run.
+Release 1.2 made the change as an ECO on the routed database of release 1.1
+(``runs/eco1.rst``), with the outline, pins, clock tree and placement of
+release 1.1. Release 1.3 has revision B in its RTL and is laid out again with
+spare cells (``runs/release_1_3.rst``). Its outline, pins, pin order, layers
+and macro places are those of release 1.1, so the LEF abstract has the same
+size and pins, but the cells, wiring, fill and clock tree are new. A chip that
+takes release 1.3 must take all of its views, and its Liberty models and
+constraints differ from release 1.2's by the figures given below.
 
 Pins
 ----
@@ -197,28 +180,30 @@ have any phase relation. ``clk_ring`` must not run faster than 50 MHz.
 
 Each clock has its own buffer tree inside the block, built on M4 and above.
 The clock pins are on the north edge (``clk_ring`` at position 1,
-``clk_core`` at 101). Figures of the signed-off run:
+``clk_core`` at 101). Figures of the signed-off run of release 1.3:
 
 =============================== ================ ================ ================
 Figure                          SS               TT               FF
 =============================== ================ ================ ================
-``clk_core`` mean arrival at    348.9 ps         250.8 ps         194.6 ps
+``clk_core`` mean arrival at    357.4 ps         257.2 ps         199.8 ps
 the port registers
-``clk_core`` port register      24.6 ps          23.9 ps          23.4 ps
-spread (234 registers)
-``clk_ring`` mean arrival at    156.2 ps         107.3 ps         79.6 ps
+``clk_core`` port register      22.1 ps          14.1 ps          9.8 ps
+farthest from the mean (243)
+``clk_ring`` mean arrival at    215.9 ps         147.8 ps         109.1 ps
 the port registers
-``clk_ring`` port register      5.9 ps           5.2 ps           5.5 ps
-spread (65 registers)
+``clk_ring`` port register      3.3 ps           2.4 ps           1.5 ps
+farthest from the mean (67)
 =============================== ================ ================ ================
 
-The spread is the latest less the earliest arrival over the registers that a
-stream or ring input reaches, or that reach a stream or ring output. The skew
-between any two registers of the block is at most 37.3 ps, and the latest
-insertion delay is 349 ps at SS. The chip's tree must balance
-``clk_core`` at the pin against the mean arrival, which the Liberty models
-carry as insertion delay, so that the fabric that drives the sample bus
-launches at the block's mean.
+The port registers are those that a stream or ring input reaches, or that
+reach a stream or ring output, in the func mode. Sign-off allows 47.05 ps
+from the mean for ``clk_core``. The skew between any two registers of the
+block is at most 32.6 ps, and the latest insertion delay is 357 ps at SS.
+The chip's tree must balance ``clk_core`` at the pin against the mean
+arrival, which the Liberty models carry as insertion delay, so that the
+fabric that drives the sample bus launches at the block's mean. The
+``clk_ring`` tree is about 60 ps later than in release 1.1 (156.2 ps at SS),
+which its 20 ns period absorbs.
 
 Resets
 ------
@@ -248,7 +233,8 @@ that a tester controls them.
 Scan
 ----
 
-The block has eight scan chains, with every flop on a chain.
+The block has eight scan chains, with every flop on a chain but the 48 spare
+flops, whose clock and scan pins are tied low (Spare cells, below).
 
 ======== ============ ==================== ==========================
 Chain    Clock        Pins                 Length
@@ -293,12 +279,48 @@ Macro power       1.5 mW for each of the 8 banks and 4 mW for each of the 2
 The block's 2% is measured from its M7 pins. Static drops add through the
 hierarchy, so the drop of the chip grid on M8 and M9 down to those pins comes
 on top and must fit in the chip's budget beside the block's share. On the
-workload run the block draws 87.5 mW, of which 72.8 mW is the macro power
-above, and its own drop from the M7 pins is 1.41% (9.9 mV) on ``VDD`` and
-1.12% (7.8 mV) on ``VSS``, worst at the bank of lane 6. The drop is static,
+workload run the block draws 87.3 mW, of which 72.8 mW is the macro power
+above, and its own drop from the M7 pins is 1.41% (9.9 mV) on ``VDD``, worst
+at the bank of lane 6, and 1.20% (8.4 mV) on ``VSS``, worst at the clock
+buffer of the lane 3 bank. The drop is static,
 with ideal supplies at the 19 ``VDD`` and 20 ``VSS`` pin shapes on M7, and
 with the activity of the sustained workload at TT. Both figures rest on the
 SRAMs' stated power, so they are estimates.
+
+Spare cells
+-----------
+
+The block carries 48 groups of spare cells for changes of function that are
+made in metal alone, without new base layers. Each group is 14 cells in two
+rows of 2.86 um: one SDFHx1 scan flop (RVT), one each of AOI22x1, OAI22x1 and
+AO22x1, two each of NAND2x1, NOR2x1 and INVx2, one BUFx2 and one BUFx4 (all
+LVT), a TIELOx1 that ties every input of the group, and a TIEHIx1 for a
+constant one. The cells are named ``spare_NN_*`` with NN the group, are fixed
+in place, and drive nothing. The spare flops are off the clock tree and the
+scan chains, with their clock, data, scan input and scan enable pins tied low.
+Every register of the control logic (ring node, register file, sequencer,
+level finder, assembler and the statistics units' flags, 1,635 registers)
+stands within 20 um of a group's centre. ``doc/plan.rst`` (Spare cells) gives
+the derivation.
+
+The hand-off lists every spare cell in ``spares.txt`` with its group, name,
+cell, lower-left corner in die coordinates (um) and orientation (``N`` or
+``FS``). A metal-only change uses it as follows.
+
+* Pick cells from the nearest groups by their place in the list. A group's
+  cells lie within about 3 um of each other.
+* Take each input that the change needs off the group's tie-low net
+  (``spare_NN_low``) and route it to its source. Inputs that the change leaves
+  unused stay tied, and an unused output stays open.
+* For a spare flop, join the clock pin to the nearest leaf net of its clock
+  domain, and, if the change must be tested by scan, put the flop into a chain
+  by its scan input and output with ``scan_en`` on its scan enable. The chain
+  order in ``build/pme/layout/scan_chains_cts.json`` then changes.
+* Route the change on M2 to M4, keep it out of the M7 supply straps, and leave
+  the base layers (cells, places and fill) as they are. Sign-off's frozen check
+  with ``base_layers`` confirms that only metal and vias changed.
+* Write the netlist and views again from the changed database and run the
+  block's sign-off on it.
 
 Hand-off
 --------
@@ -328,6 +350,8 @@ SDC         ``pme_func_slow.sdc`` and so    Constraints of each mode at each cor
             on, six files
 Report      ``loop.rpt``                    Merge loop slack of each lane at SS and
                                             the SLVT share
+Spare list  ``spares.txt``                  Group, name, cell, lower-left corner and
+                                            orientation of each spare cell
 =========== =============================== ============================================
 
 The platform's extraction rules hold a single RC corner, so the one SPEF
@@ -338,8 +362,9 @@ because with two corners loaded the fast model took the slow
 clock-to-output. The clocks are propagated, so every arc carries the
 insertion delay from the clock pin, and the constraints are read without
 their driving cell, whose delay would otherwise enter every arc. The latest
-clock-to-output is 642 ps at SS, 335 ps at FF and 439 ps at TT, from
-``clk_core`` to a scan output at a 4 fF load.
+clock-to-output is 647 ps at SS, 339 ps at FF and 444 ps at TT, from
+``clk_core`` to a scan output (at FF a readout output) at a 4 fF load, and
+555 ps at SS from ``clk_ring`` to ``ring_out_valid``.
 
 The committed constraints count the port budgets from the mean clock arrival
 at the block's registers, through a procedure of the sign-off command, so
@@ -352,38 +377,40 @@ output delay subtracts it. These arrivals are a property of the corner:
 Corner      ``clk_core``, ps        ``clk_ring``, ps
             early / late            early / late
 =========== ======================= =======================
-SS          319.4 / 372.8           142.9 / 169.9
-TT          229.4 / 267.2           97.7 / 115.6
-FF          178.3 / 206.4           72.8 / 85.5
+SS          326.0 / 383.1           197.8 / 235.3
+TT          236.0 / 273.4           135.8 / 160.5
+FF          182.1 / 212.8           100.5 / 118.1
 =========== ======================= =======================
 
 A corner's file therefore holds for that corner alone. The 380 ps input
-budget of the sample bus is written as 752.8 ps at SS, for example. Clocks
+budget of the sample bus is written as 763.1 ps at SS, for example. Clocks
 are propagated, every exception keeps the reason of the committed SDC as a
 comment above it, and times are in ps and loads in fF. The crossings are
 bounded with ``set_max_delay -ignore_clock_latency``, which is an OpenSTA
 option. The timer that sign-off runs counts an output's ``-max`` budget
 from the late arrival, and the numbers follow it. Counted from the early
-arrival, output setup would lose up to 53.4 ps at SS, against a worst output
-setup slack of 160 ps.
+arrival, output setup would lose up to 57.1 ps at SS, against a worst output
+setup slack of 143 ps.
 
 ``make handoff-check`` reads each view back once and fails if a read-back
-fails. In the release run of commit 017c0fc it gave:
+fails. In the release run of commit 1a673ef it gave:
 
 * GDS and LEF in KLayout: cell ``pme``, 212.112 x 134.190 um as the DEF's
   die, and the DEF's 386 pins.
+* The spare list: all 672 cells found in the GDS as instances of their cell
+  at the listed corner and orientation, and in the netlist with their cell.
 * Each Liberty model in the timer: the 384 signal ports and all 702 timing
   groups of the file as arcs.
 * Each SDC in the timer with the hand-off netlist, the SPEF, the platform's
   Liberty of the corner and the SRAMs' views: the same worst slack as the
   committed SDC on the same layout in every mode and corner. Setup is
-  +33.1 ps at SS and hold +9.6 ps at FF in the func mode.
+  +32.4 ps at SS and hold +9.3 ps at FF in the func mode.
 
 Sign-off extracts its own parasitics, with less capacitance than the flow's
-extraction, and reads +42.4 ps and +7.7 ps on the same layout. Its hold is
-the lower one, on a scan hop at FF and on the sample inputs at SS, whose port
-reference register it takes 6.6 ps earlier (``runs/recovery.rst``). On the
-earlier layout of commit 2a947b0, read with sign-off's SS parasitics, the
+extraction, and reads +38.1 ps of setup at SS and +8.9 ps of hold at FF on the
+same layout (+8.5 ps at TT). In release 1.1 the hand-off SDC read +33.1 ps
+and +9.6 ps, and sign-off +42.4 ps and +7.7 ps (``runs/recovery.rst``). On
+the earlier layout of commit 2a947b0, read with sign-off's SS parasitics, the
 hand-off SDC gave sign-off's +32.2 ps on the same path (``runs/handoff.rst``,
 ``runs/release.rst``).
 

@@ -424,7 +424,8 @@ Revisions
 ---------
 
 Revision A is the interface of releases 1.0 and 1.1, and revision B that of
-release 1.2. This document states revision B. Revision A differs in three
+releases 1.2 and 1.3. Release 1.2 made the change as an ECO on release 1.1's
+layout, and release 1.3 has it in the RTL. This document states revision B. Revision A differs in three
 reset values and nothing else.
 
 ============================================== ============== ==============

@@ -407,7 +407,8 @@ Chain    Clock        Planned contents
 ======== ============ ============================================
 
 No chain crosses a domain, so no lockup latch is needed. No chain ends on the
-first stage of a synchronizer. ``scan_en`` is distributed by a buffer tree.
+first stage of a synchronizer. ``scan_en`` is distributed by a buffer tree. The
+spare flops stay off the chains (Spare cells, below).
 
 Clock gates are ICG cells behind ``pme_clock_gate``, with SE on ``scan_en``,
 on each register bank that has a common enable: the input pipeline, the
@@ -514,11 +515,26 @@ a die of 212.112 x 134.190 um (28,463.3 um2). The final DEF
 ``DIEAREA`` is (0 0) (212112 134190), and its rows stand at 481 heights from
 (2160, 2160) to a top of 132030, with 3,848 sites of 54 units in a full row.
 
-The release 1.1 netlist needs 480 of the 481 rows. Its floorplan log
-(``build/pme/layout/logs/2_floorplan.log``) reads::
+The release 1.1 netlist needed 480 of the 481 rows. Its floorplan log
+(``build/pme/layout/logs/2_floorplan.log``) read::
 
   cells 8489.3 um2, macros 4681.6 um2 (1412 inputs), hold allowance 514.7 um2, tree allowance 197.6 um2, taps 0.43%
   core 207.792 x 129.870 um (481 rows, 480 planned), die 212.112 x 134.190 um
+
+Revision B's netlist (7.5 um2 more) needed all 481 with those allowances,
+and the spare cells would have taken it past the outline. From release 1.3 the
+estimate counts the spare cells, and the hold and tree allowances are the
+areas that release 1.1 measured in its final layout. There were 449 hold cells
+of 30.1 um2 for 1,412 macro inputs (0.0213 um2 an input, against 0.365 um2
+for five BUFx2) and 738 clock buffers of 136.5 um2 for 12,033 sinks (0.01134
+um2 a sink, against one BUFx12f for 16 sinks). The release 1.3 log reads::
+
+  cells 8496.8 um2, macros 4681.6 um2 (1412 inputs), hold allowance 30.1 um2, tree allowance 136.5 um2 (12033 sinks), spare cells 72.8 um2, taps 0.43%
+  core 207.792 x 129.870 um (481 rows, 472 planned), die 212.112 x 134.190 um
+
+The measured allowances leave less room for a run whose repair or tree comes
+out larger than release 1.1's. A run that takes more shows in the utilization
+of the floorplan check and in the area goal, not here.
 
 Utilization counts cells, taps and macros over the core of the routed
 layout.
@@ -529,7 +545,11 @@ Layout           RTL        Placed cells Cell um2  Utilization  Source
 Freeze, run 4    4124e9b    63,793       9,490.7   52.9%        ``runs/first_signoff.rst``
 Release 1.0      9d20dc9    64,568       9,523.1   53.1%        ``runs/recovery.rst``
 Release 1.1      9d20dc9    56,639       8,897.1   50.7%        ``runs/recovery.rst``
+Release 1.2      ECO 1      56,649       8,897.9   50.7%        ``runs/eco1.rst``
+Release 1.3      5b9e93c    57,943       8,989.6   51.1%        ``runs/release_1_3.rst``
 ================ ========== ============ ========= ============ =========================
+
+Release 1.3's cells include the 672 spare cells (72.8 um2).
 
 The hold allowance proved generous. Release 1.1 has 189 hold-repair cells at
 SRAM pins and 449 in all, 30.1 um2 together (``runs/recovery.rst``).
@@ -594,6 +614,113 @@ rows, forty sites). The rows between facing banks are 7.624 um wide once
 the halos are taken off, narrower than the stock tap insertion serves, and
 the floorplan script places their taps. The placement check must show each
 cell within 30 um of a tap.
+
+Spare cells
+-----------
+
+From release 1.3 the block carries 48 groups of spare cells, so that a later
+fix of function can be made in metal alone. Each group holds one cell of state
+and enough gates for a small change of control logic, with both polarities of
+the common two-level forms and a mux.
+
+======================= ===== ============================================
+Cell                    Count Use
+======================= ===== ============================================
+SDFHx1 (RVT)            1     State, the flop that most of the design uses
+AOI22x1, OAI22x1 (LVT)  1 + 1 Two-level logic of either polarity
+AO22x1 (LVT)            1     2:1 mux, with a spare inverter for the select
+                              (the kit has no mux cell)
+NAND2x1, NOR2x1 (LVT)   2 + 2 Gates and enables
+INVx2 (LVT)             2     Polarity, mux select
+BUFx2, BUFx4 (LVT)      1 + 1 Drive for a longer route or a larger fan-out
+TIELOx1 (LVT)           1     Ties every input of the group
+TIEHIx1 (LVT)           1     A constant one for the change
+======================= ===== ============================================
+
+A group is 14 cells and 1.516 um2 in two rows of 2.862 um, so the 48 groups
+take 672 cells and 72.8 um2, 0.8% of the cell area. The gates are LVT because
+a change usually lands on a path that already works at speed, and the leakage
+is small either way (6.8 nW a group at TT). The gates have x1 drive and the
+buffers x2 and x4, which carry a route across the reach below.
+
+Control registers are those of the ring node, register file and bundles
+(``u_ring``, ``u_regs``, ``u_status_tx``, ``u_config_rx``, ``u_command_rx``,
+``u_ring_reset``), of the sequencer (``u_seg_store`` without its sample codes,
+``u_command``, ``u_core_reset``), of the level finder (``u_level``) and the
+assembler (``u_assemble``), and the control flags of the statistics units (the
+valid, snapshot and clear flags of the squarer pipeline, ``snap_valid``, the
+overflow and saturation flags and the slice carries). There are 1,635 of
+them. The histogram lanes, the sample codes, the crossing detector, queue and
+interpolators and the accumulators are datapath.
+
+Every control register must stand within 20 um (Manhattan) of a group's
+centre. A change then routes at most about 20 um into a spare gate and as much
+out of it. On M2 to M4 that is 3.1 to 3.8 fF and 0.4 to 0.9 kOhm
+(``setRC.tcl``). A NAND2x1 (LVT) at SS slows by 3.35 ps a fF, so each such
+route costs 10 to 13 ps, and the wire's own delay adds 1 to 2 ps. A spare
+gate with both routes costs about 40 ps with its own delay. Of the 1,622 timed
+D pins of control registers, 56 have less than 100 ps of setup slack at SS
+and the worst has 45 ps, on the flow's extraction of the release 1.3 layout,
+so such a change fits at each of them.
+
+The stage ``flow/spares.tcl`` runs after the first global placement, with
+the scan chains already stitched. It looks at free places on a lattice of
+4.32 by 2.16 um (80 sites by 8 rows), takes each group as a block of two rows
+clear of taps, and chooses places greedily in three passes.
+
+* Control registers within 16 um of a group. The 4 um short of the 20 um rule
+  leave room for the moves of the later placement steps. This takes 35 groups.
+* Every other register within 36 um of a group, which puts a few groups over
+  the datapaths. This takes 4 more.
+* The remaining 9 groups go where they are farthest from any group, among
+  places within 8 um of a register.
+
+The plan holds 48 groups, the 39 that the rules need on this netlist and
+about a quarter more, so that a later placement whose cover needs a few more
+groups still fits. The stage stops if the rules need more than 48. No group
+goes into the facing gaps of the bank pairs, from 2.16 um below the banks'
+halos to their tops, where the merge loops and their hold buffers stand, nor
+into the reread channel between the segment buffers. Groups are placed FIRM
+with ``dont_touch``, so that no later repair, legalization or tree step
+removes, resizes or moves them, and they are named ``spare_NN_*``.
+
+The spare flops are off the clock tree and off the scan chains. Their clock,
+scan enable, scan input and data pins are tied low like every other input.
+On the tree each would add 0.48 fF of clock pin and about 0.6 fJ of internal
+energy a cycle at TT, together about 0.9 uW at 1.0625 GHz, or 43 uW for 48
+flops before the buffers that carry them. That is about a fifth of the 0.23
+mW that release 1.1 left under the power goal. On the chains they would add
+seven flops to each of the seven core chains (0.4% more shift cycles) and
+make every spare flop drive a load. A change that uses a spare flop joins its
+clock pin to the nearest leaf net of its domain, which adds one sink to a
+leaf of 20 or so, and stitches it into a chain if the change has to be tested
+by scan.
+
+The floorplan and scan check holds the placed and the final layout to this
+plan: 48 groups of the mix above, fixed, every input on its group's tie-low
+net, no spare output on a load, spare flops off the tree and the chains, every
+control register within 20 um of a group, and none in the bank gaps.
+
+Clock tree
+----------
+
+The tree builder is given a skew limit of 30 ps, so that the port registers
+stay near the mean arrival, and a slew of 55 ps at SS (sign-off allows 60 ps
+at TT, where release 1.1 measured 35 ps). The SRAM clock pins are taken off
+before the tree is built and fed after it by a buffer each.
+
+How the builder sizes its leaf buffers changes from one span of its sink
+clusters to the next. On the first layout of revision B with spare cells, the
+builder's own span gave 877 clock buffers of 156 um2, 179 of them BUFx12f at
+leaves, and sign-off read 87.80 mW against the goal of 87.72 mW. Release 1.1
+had 136.5 um2. Over ten trees at several spans and slews, OpenROAD's estimate
+of the clock network's power at TT followed the buffers' total size (6.14 to
+7.09 mW) and hardly their number, and a slew of 70 or 80 ps changed neither.
+The tree stage therefore builds the tree at the builder's own span and at
+eight spans from 15 to 60 um, each in a session of its own, and keeps the
+span with the least clock buffer area. In release 1.3 the spans gave 142 to
+188 um2, and the stage kept 35 um with an estimated 6.48 mW (release 1.1:
+6.55 mW).
 
 Pin plan
 --------
@@ -762,7 +889,11 @@ routed block at 53.1% (``runs/closure.rst``, ``runs/release.rst``). Release
 1.1, commit 017c0fc, keeps the RTL, constraints and outline and takes the
 hold-repair cells from 8,371 to 449 and the cells' area from 9,523.1 to
 8,897.1 um2 (50.7% routed), again with SIGNOFF PASS (``runs/recovery.rst``,
-``runs/release_1_1.rst``).
+``runs/release_1_1.rst``). Release 1.2 made interface revision B as an ECO on
+that layout (``runs/eco1.rst``). Release 1.3 takes revision B into the RTL
+(commit 5b9e93c, the second change after freeze, whose reason is the
+interface revision) and lays the block out again with 48 groups of spare
+cells, with SIGNOFF PASS (``runs/release_1_3.rst``).
 
 The points that the first reading of the interface left open are settled in
 ``doc/interface.rst``: the overrun promise covers segments of up to 1,024

@@ -45,6 +45,10 @@ floorplan and scan check,       placed DEF with input A of                    ``
 spare cells                     ``spare_07_nand2x1_1`` disconnected           exit 1
 scan shift bench writer         clock tree netlist with the clock pin of      ``1 scan flops are in no chain``, exit 1
                                 ``spare_00_sdfhx1_0`` on a clock leaf net
+spare list read-back, GDS       ``spares.txt`` with ``spare_10_nand2x1_1``    ``671 found``, ``FAIL spares: 1 of 672``,
+                                one site (0.054 um) east                      exit 1
+spare list read-back, netlist   ``spares.txt`` naming ``spare_20_invx2_99``   ``FAIL 1 of 672 listed spare cells are not
+                                in place of ``spare_20_invx2_4``              in the netlist``, exit 1
 hand-off manifest               an empty LEF and a stray file in the folder   both named, exit 1
 hold census                     power table with the 766 rows of ``lane[3]``  ``766 cells and macros of the layout are not
                                 and ``u_seg_store`` left out                  in the power table``, exit 1

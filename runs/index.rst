@@ -13,15 +13,21 @@ cells without taps, macros apart (4,586.5 um2 for the ten).
 Synthesis figures are the synthesizer's own estimate of the layout. The
 overflow of run 3 is the placer's final figure; a global route estimate of
 the same database ended with no overflow. Run 7 judged slack alone, on the
-layout of run 6 rebuilt to the same DEF, so its other columns are blank.
+layout of run 6 rebuilt to the same DEF, so its other columns are blank. The
+overflow of run 12 is one track on one M6 gcell edge at the mouth of segment
+buffer A, over the router's adjusted capacity but with free tracks; detailed
+routing ended with no violation.
 
-``signoff.csv`` holds the main figures of the last whole sign-off run, with
-rows for ``pme`` (release 1.1) and ``pme_eco1`` (ECO 1). It is written by
-``signoff run --record`` and not by hand; the check ``record`` holds later
-runs to it within 2%. ``eco1_region.png`` is made by ``make eco1-picture``.
+``signoff.csv`` holds the main figures of the last whole sign-off run of each
+configuration: ``pme`` from release 1.3 and ``pme_eco1`` from release 1.2,
+whose configuration stays at commit 0254981. It is written by ``signoff run
+--record`` and not by hand; the check ``record`` holds later runs to it within
+2%. ``eco1_region.png`` was made
+by ``make eco1-picture`` at commit 0254981, and ``release_1_3_spares.png`` is
+made by ``make spare-picture``.
 
-``hold_census_1.0.txt`` and ``hold_census_1.1.txt`` are written by
-``scripts/hold_census.py`` (``make census`` after a sign-off run), and
-``slack_drift_1.0.txt`` and ``slack_drift_1.1.txt`` by
+``hold_census_1.0.txt``, ``hold_census_1.1.txt`` and ``hold_census_1.3.txt``
+are written by ``scripts/hold_census.py`` (``make census`` after a sign-off
+run), and ``slack_drift_1.0.txt`` and ``slack_drift_1.1.txt`` by
 ``scripts/slack_drift.py`` (``make slack-drift``), each from the release run
 that its name gives.
