@@ -12,7 +12,7 @@ and the block uses nothing above M7.
 The behaviour at the ports is specified in "Interface of the parametric
 measurement engine" (``doc/interface.rst``). These notes cover what the chip
 needs to place, clock, power and test the block. Figures come from the
-whole sign-off run of release 1.3 (commit 1a673ef) unless marked planned
+whole sign-off run of release 1.3 (commit 40883d2) unless marked planned
 or given for an earlier release.
 
 Revision B
@@ -393,7 +393,7 @@ arrival, output setup would lose up to 57.1 ps at SS, against a worst output
 setup slack of 143 ps.
 
 ``make handoff-check`` reads each view back once and fails if a read-back
-fails. In the release run of commit 1a673ef it gave:
+fails. In the release run of commit 40883d2 it gave:
 
 * GDS and LEF in KLayout: cell ``pme``, 212.112 x 134.190 um as the DEF's
   die, and the DEF's 386 pins.

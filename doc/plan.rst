@@ -640,7 +640,9 @@ TIEHIx1 (LVT)           1     A constant one for the change
 A group is 14 cells and 1.516 um2 in two rows of 2.862 um, so the 48 groups
 take 672 cells and 72.8 um2, 0.8% of the cell area. The gates are LVT because
 a change usually lands on a path that already works at speed, and the leakage
-is small either way (6.8 nW a group at TT). The gates have x1 drive and the
+is small either way. Liberty's mean over input states gives 6.8 nW a group at
+TT (0.33 uW for 48), and the power run of release 1.3 read 0.53 uW with every
+input held low. The gates have x1 drive and the
 buffers x2 and x4, which carry a route across the reach below.
 
 Control registers are those of the ring node, register file and bundles

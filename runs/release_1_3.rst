@@ -123,7 +123,7 @@ Sign-off
 --------
 
 ``make signoff THREADS=8 RECORD=--record`` on a clean checkout of commit
-1a673ef rebuilt the block from RTL to GDS and ran the whole sign-off, which
+40883d2 rebuilt the block from RTL to GDS and ran the whole sign-off, which
 ended as follows (lines of the run's output)::
 
   PASS  structure    7 of 7 items passed
@@ -144,7 +144,7 @@ The goals read::
   setup_slack_func_SS_ns | 0.038077 (at least 0.025)
 
 ``runs/signoff.csv`` is that run's ``--record`` output. The same run then
-passed every own check on the same layout, in 46 minutes in all:
+passed every own check on the same layout, in 53 minutes in all (beside a CI run that shared the cores):
 
 * the scan shift simulation through all eight chains of the final netlist,
   ``SCAN PASS``, with the 48 spare flops left out as tied;
@@ -158,10 +158,10 @@ passed every own check on the same layout, in 46 minutes in all:
 * ``make handoff`` and ``make handoff-check``, ``handoff check: PASS``, with
   all 672 spare cells found in the GDS and the netlist.
 
-An earlier clean run of commit 9459ce9 built the same final DEF (md5
-``9b577d7e...``) and passed the whole sign-off with the same figures. Its
-own checks stopped at the scan shift bench and at the GDS read-back of the
-spare list, which 1a673ef mends (below).
+An earlier clean run of the sources of commit a3fd0e5 built the same final
+DEF (md5 ``9b577d7e...``) and passed the whole sign-off with the same
+figures. Its own checks stopped at the scan shift bench and at the GDS
+read-back of the spare list, which bebad40 and 40883d2 mend (below).
 
 Before and after
 ----------------
