@@ -326,6 +326,9 @@ addr register          access content
 0x07 ``LOST_RECORDS``  R      records lost to a full result buffer
 ==== ================= ====== =============================================
 
+This table is revision B's. Revision C changes ``ID``, adds ``STATUS`` bit 3
+and leaves ``NOT_READY`` drops out of ``DROPS`` (see Revisions).
+
 The four counters are 32 bits and wrap, kept in ``clk_core``, cleared by a core reset,
 and copied to the ring at least every 16 ``clk_ring`` cycles. From 12
 ``clk_ring`` cycles after ``rst_core_n`` rises the copies show the cleared
@@ -423,10 +426,13 @@ Where requests meet
 Revisions
 ---------
 
-Revision A is the interface of releases 1.0 and 1.1, and revision B that of
-releases 1.2 and 1.3. Release 1.2 made the change as an ECO on release 1.1's
-layout, and release 1.3 has it in the RTL. This document states revision B. Revision A differs in three
-reset values and nothing else.
+Revision A is the interface of releases 1.0 and 1.1, revision B that of
+releases 1.2 and 1.3, and revision C that of release 1.4. Release 1.2 made
+revision B as an ECO on release 1.1's layout, and release 1.3 has it in the
+RTL. Release 1.4 makes revision C as a metal-only change on release 1.3, so the
+sources of this repository stay at revision B. This document states revision
+B, and revision C below as its difference from revision B. Revision A differs
+from revision B in three reset values and nothing else.
 
 ============================================== ============== ==============
 value                                          revision A     revision B
@@ -449,3 +455,86 @@ swings above 80 codes, where revision A needs 32 and 160. Base and top are
 the centres of 16-code histogram bins, so these figures hold to a bin: a
 square wave within bins 127 and 128 turns L50 at ``H`` = 8 from a swing of 18
 codes.
+
+Revision C differs from revision B in ``ID``, in ``STATUS`` bit 3 and in what
+``DROPS`` counts, and in nothing else. Records and their flags, ``SEGMENTS``,
+``OVERRUNS``, ``LOST_RECORDS``, the write statuses, the commands and all
+timing are as above.
+
+============================================== ============== ==============
+value                                          revision B     revision C
+============================================== ============== ==============
+``ID``                                         ``0x504D4502`` ``0x504D4503``
+``STATUS`` bit 3                               0              ``rejected``
+dropped segments counted in ``DROPS``          all            all but
+                                                              ``NOT_READY``
+============================================== ============== ==============
+
+Software tells revision C from revision B by ``ID``.
+
+``STATUS`` in revision C:
+
+===== ============ ====== ====================================================
+bit   name         access content
+===== ============ ====== ====================================================
+0     ready        R      the ring's synchronized copy of the core's ready
+                          flag
+1     pending      R      a command is pending
+2     aborted      R,W1C  sticky; set when a core reset withdraws a pending
+                          command
+3     rejected     R,W1C  sticky; set when a write to ``CMD`` is answered busy
+                          (revision C; bit 3 reads 0 in revision B)
+31:4               R      0
+===== ============ ====== ====================================================
+
+Rejected commands. ``rejected`` is set at the ``clk_ring`` edge at which the
+node answers a write to ``CMD`` with write status 2, busy, for either cause:
+a command is pending, or the ring's synchronized copy of the core's ready flag
+is 0. Only the busy answer sets it. A write answered executed, a write answered
+4 (a value other than 1 and 2, also while busy), a read and a frame passed on
+to another node leave it. A read of ``STATUS`` in the frame after the busy
+write shows it. Writing 1 to bit 3 of ``STATUS`` clears it, and writing 0
+there leaves it. Bits 2 and 3 are cleared independently: ``0x8`` clears
+``rejected`` alone, ``0x4`` ``aborted`` alone and ``0xC`` both. A ring reset
+clears it. A core reset keeps it; a write to ``CMD`` during a core reset or in
+the wait after it, while bit 0 reads 0, is answered busy and so sets it. A
+set bit therefore tells software that a write to ``CMD`` executed nothing
+since it last cleared the bit.
+
+A set and a clear cannot meet in one ring cycle. The node takes one frame a
+cycle and one write carries one address, ``CMD`` for a set and ``STATUS`` for
+a clear. If they could meet, the set would win and the bit would read 1.
+
+Dropped segments. ``DROPS`` in revision C counts the dropped segments flagged
+``GAP`` or ``SHORT``, those whose record was lost included. A segment dropped
+with ``NOT_READY`` is not counted, whether its record was written or lost.
+Its record is written or lost, and counted in ``SEGMENTS`` or
+``LOST_RECORDS``, as in revision B. A marker that fails both the gap rule and
+the ready rule is flagged ``GAP`` and so is counted.
+
+Example. After a core reset, with the configuration arrived by edge 72 and
+``result_ready`` held at 0, the sample port brings markers at edges 40 and
+41, a marker at edge 138 and 99 beats after it, markers at edges 334 and
+335, a marker at edge 432 and 99 beats after it, and a marker at edge 628.
+``sample_valid`` is 0 in all other cycles. The buffer takes the
+first four records and loses the other three. Once the counter copies have
+reached the ring, ``SEGMENTS`` reads 4 and ``LOST_RECORDS`` 3 in both
+revisions, and ``DROPS`` reads as in the last two columns.
+
+======== ====== ============= ======= ============== ==============
+sequence marker flag          record  ``DROPS``, B   ``DROPS``, C
+======== ====== ============= ======= ============== ==============
+0        40     ``NOT_READY`` written 1              0
+1        41     ``GAP``       written 2              1
+2        138    ``SHORT``     written 3              2
+3        334    ``NOT_READY`` written 4              2
+4        335    ``GAP``       lost    5              3
+5        432    ``SHORT``     lost    6              4
+6        628    ``NOT_READY`` lost    7              4
+======== ====== ============= ======= ============== ==============
+
+Segment 0 comes before the banks are clear, segment 1 without a gap. Segments
+2 and 5 are cut short after 100 beats by the markers of segments 3 and 6,
+which come after a full gap and find the banks holding the cut segment's
+counts. Segment 4 follows segment 3 without a gap, and the banks are clear
+again before segment 5, 98 cycles after segment 3.
