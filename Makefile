@@ -122,7 +122,7 @@ signoff-release: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) vie
 	$(MAKE) --no-print-directory handoff handoff-check SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json \
 	    || failed="$$failed handoff"; \
 	openroad -python -exit scripts/check_floorplan.py --def $(FINAL_DEF) --chains $(FINAL_CHAINS) \
-	    --settings flow/settings.tcl || failed="$$failed floorplan-check"; \
+	    --settings flow/settings.tcl $(if $(ECO_SPARES),--eco-spares $(ECO_SPARES)) || failed="$$failed floorplan-check"; \
 	if [ -n "$$failed" ]; then echo "signoff-release: failed:$$failed"; exit 1; fi
 
 # HOLD CENSUS

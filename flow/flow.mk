@@ -220,10 +220,15 @@ $(HANDOFF_DIR)/pme.v: $(FINAL_NETLIST)
 	mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
-# The spare cells with their places, for metal-only changes at integration.
-$(HANDOFF_SPARES): $(FINAL_DEF) scripts/handoff_spares.py flow/settings.tcl
+# The spare cells with their places, for metal-only changes at integration. ECO_SPARES may name
+# the list of spare cells that such a change used, with the net on each signal pin; the hand-off
+# list then marks them, and the read-back checks them against it and against the release's list.
+ECO_SPARES ?=
+
+$(HANDOFF_SPARES): $(FINAL_DEF) scripts/handoff_spares.py flow/settings.tcl $(ECO_SPARES)
 	mkdir -p $(HANDOFF_DIR)
-	python3 scripts/handoff_spares.py --def $(FINAL_DEF) --out $@ --prefix '$(SPARE_PREFIX)' --groups '$(SPARE_GROUPS)'
+	python3 scripts/handoff_spares.py --def $(FINAL_DEF) --out $@ --prefix '$(SPARE_PREFIX)' --groups '$(SPARE_GROUPS)' \
+		$(if $(ECO_SPARES),--eco-spares $(ECO_SPARES))
 
 $(HANDOFF_DIR)/loop.rpt: $(FINAL_DEF) $(HANDOFF_SPEF) $(FUNC_SDC) scripts/loop_report scripts/loop_report.tcl flow/loops.tcl
 	THREADS=$(THREADS) scripts/loop_report --def $(FINAL_DEF) --sdc $(FUNC_SDC) --spef $(HANDOFF_SPEF) --clock-tree \
@@ -248,12 +253,15 @@ SIGNOFF_NAME ?= pme
 handoff-check: $(CHECK_LAYOUT) $(CHECK_LIBERTY) $(CHECK_TIMING)
 	python3 scripts/handoff_check.py --handoff $(HANDOFF_DIR) --work $(HANDOFF_WORK) --check $(CHECK_DIR) \
 		--flow-report $(HANDOFF_FLOW_REPORT) --signoff-record runs/signoff.csv --signoff-name $(SIGNOFF_NAME) \
-		$(if $(SIGNOFF_REPORT),--signoff-report $(SIGNOFF_REPORT)) --out $(CHECK_DIR)/report.txt
+		$(if $(SIGNOFF_REPORT),--signoff-report $(SIGNOFF_REPORT)) $(if $(ECO_SPARES),--eco-spares $(ECO_SPARES)) \
+		--out $(CHECK_DIR)/report.txt
 
-$(CHECK_LAYOUT): $(HANDOFF_DIR)/pme.gds $(HANDOFF_LEF) $(FINAL_DEF) $(HANDOFF_SPARES) scripts/check_layout_views.py
+$(CHECK_LAYOUT): $(HANDOFF_DIR)/pme.gds $(HANDOFF_LEF) $(FINAL_DEF) $(HANDOFF_SPARES) scripts/check_layout_views.py \
+		$(ECO_SPARES)
 	mkdir -p $(CHECK_DIR)
 	klayout -b -r scripts/check_layout_views.py -rd gds=$(HANDOFF_DIR)/pme.gds -rd lef=$(HANDOFF_LEF) \
-		-rd def_file=$(FINAL_DEF) -rd spares=$(HANDOFF_SPARES) -rd out=$@
+		-rd def_file=$(FINAL_DEF) -rd spares=$(HANDOFF_SPARES) -rd out=$@ \
+		$(if $(ECO_SPARES),-rd eco_spares=$(ECO_SPARES) -rd release_spares=$(BUILD)/handoff/spares.txt)
 
 $(CHECK_DIR)/liberty_%.txt: $(HANDOFF_DIR)/pme_%.lib scripts/check_liberty.tcl
 	mkdir -p $(CHECK_DIR)

@@ -68,7 +68,61 @@ ECO 1 logic difference          RTL patch plus a register ``write_seen`` of   ``
                                 the ring writes, read at address 0x08         ['u_regs.write_seen']``, exit 1
 ECO 1 layout stage floor        a plan whose new gates read the ring input    ``after the functional ECO: hold in slow,
                                 ports past their hold cells                   hold in fast, ...`` (-9.0 ps), the stage fails
+floorplan check, used spares    test edit with ``spare_43_invx2_4`` left out  ``FAIL spare inputs tied`` and ``FAIL spare
+                                of its used list                              outputs unloaded``, naming its A and Y pins,
+                                                                              exit 1
+floorplan check, used spares    test edit with the spare flop left out of its ``spare inputs tied``, ``spare outputs
+                                used list                                     unloaded``, ``spare flops`` and ``every flop
+                                                                              on one chain`` fail, exit 1
+floorplan check, used spares    used list giving pin B of                     ``FAIL used spares as listed``, ``B on
+                                ``spare_43_nand2x1_1`` the net of its pin A   _011969_, listed _011970_``, exit 1
+floorplan check, used spares    test edit with the spare flop on a clock leaf ``FAIL used spare flops``, ``behind the clock
+                                behind the clock gate of ``u_status_rx``      gate``, exit 1
+scan shift bench writer         the test edit's chain file with chain 7 one   ``1 scan flops are in no chain``, exit 1; a
+                                flop short (``spare_43_sdfhx1_0`` left out)   bench written past that check ends in ``SCAN
+                                                                              FAIL`` with 49322 wrong checks on chain 7
+scan shift bench writer         release netlist with the test edit's chain    ``1 chained flops have their clock pin open
+                                file                                          or tied``, exit 1
+chain tracer                    release DEF with the QN of ``out[124]`` of    the scan input of ``out[123]`` ``is reached
+                                ``u_status_rx`` moved onto the net of         twice``, 198 flops on no chain, exit 1 and
+                                ``out[125]``                                  no chain file written
+chain tracer                    release DEF with the last flop of chain 7     ``chain 7 ends after ... at no port, not at
+                                cut from its port buffer                      scan_out[7]``, exit 1
+chain tracer                    release DEF with ``spare_43_sdfhx1_0`` on a   ``1 scan flops are on no chain``, exit 1
+                                clock leaf and left out of the chains
+spare list read-back, netlist   used list giving pin B of                     ``FAIL spare_43_nand2x1_1/B on _011969_ in
+                                ``spare_43_nand2x1_1`` the net of its pin A   the netlist, _011970_ in the used list``
+spare list read-back, netlist   hand-off netlist of the test edit with pin SE ``FAIL spare_43_sdfhx1_0/SE on spare_43_low
+                                of the spare flop on ``spare_43_low``         in the netlist, net717 in the used list``
+spare list read-back, GDS       the test edit's ``spares.txt`` with           ``671 found``, and the cell ``differs from
+                                ``spare_43_nand2x1_1`` one site (0.054 um)    the release list`` and is ``not where the
+                                east                                          release has them``, exit 1
+spare list read-back, GDS       the test edit's ``spares.txt`` without its    ``3 cells are marked used, and no used list
+                                used list                                     is given``, exit 1
+hand-off spare list             used list naming ``spare_43_invx2_4`` as an   ``1 used cells are no spare cell of that
+                                INVx4                                         master in the DEF``, exit 1
 =============================== ============================================= ==============================================
+
+The rows on used spare cells come from a test edit of the release 1.3
+database, made outside the repository with the router's database commands.
+In it ``spare_43_nand2x1_1`` and ``spare_43_invx2_4`` drive the D pin of
+``u_ring.ring_out_data[33]``, and ``spare_43_sdfhx1_0`` joins chain 7 between
+``u_regs.u_config_tx.u_ack_sync.q`` and that flop, on
+``clknet_leaf_8_clk_ring`` and ``net717``. Its used list gives the net on
+every signal pin of these three cells. With that list and the chains traced
+from its DEF, the floorplan check passes all 44 items, ``make
+scan-sim`` passes with 226 flops on chain 7, and the hand-off list, GDS and
+netlist read-backs pass. The edit is not routed, so the router extracts no
+parasitics from it: the GDS read-back ran on its streamed GDS with the
+release's LEF, and the netlist read-back with the timing results of release
+1.3.
+
+On release 1.3 the changed checks still pass as before: the floorplan check
+42 of 42, ``make scan-sim`` on the final netlist and
+``scan_chains_cts.json``, ``make handoff-check`` into a scratch hand-off
+(the spare list written there equals the frozen one byte for byte), and the
+chain tracer, which writes ``scan_chains_cts.json`` again from the final DEF,
+byte for byte.
 
 Two planted bench faults were not caught where first planted: a missing
 measurement in the ``stats`` run, which can only bound where a clear falls

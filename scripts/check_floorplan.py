@@ -48,6 +48,7 @@ NORTH_PINS = (
 )
 
 PASS_THROUGH = re.compile(r"^(BUF|INV|HB|CKINV)")
+USED_HEADER = "# name\tcell\tpin\tnet"
 FLOP = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC)")
 
 
@@ -97,7 +98,7 @@ def within(value, target):
 
 
 class Layout:
-    def __init__(self, def_path, settings):
+    def __init__(self, def_path, settings, used=()):
         lef_dir = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
         self.db = odb.dbDatabase.create()
         lefs = ["asap7_tech_1x_201209.lef"] + [f"asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("R", "L", "SL")]
@@ -113,10 +114,10 @@ class Layout:
         self.macros = [inst for inst in self.insts if inst.getMaster().isBlock()]
         self.cells = [inst for inst in self.insts if not inst.getMaster().isBlock()]
         self.taps = [inst for inst in self.cells if inst.getMaster().getType() == "CORE_WELLTAP"]
-        prefix = settings["spare_prefix"]
+        prefix = self.prefix = settings["spare_prefix"]
         self.spares = [inst for inst in self.cells if plain(inst.getName()).startswith(prefix)]
         self.flops = [inst for inst in self.cells if FLOP.match(inst.getMaster().getName())
-                      and not plain(inst.getName()).startswith(prefix)]
+                      and (not plain(inst.getName()).startswith(prefix) or plain(inst.getName()) in used)]
         self.sources = {}
 
     def um(self, value):
@@ -354,9 +355,11 @@ def check_chains(report, layout, chains_path, settings):
     duplicates = len(listed) - len(set(listed))
     missing = sorted(set(flops_by_name) - set(listed))
     unknown = sorted(set(listed) - set(flops_by_name))
+    spares = [name for name in unknown if name.startswith(layout.prefix)]
     report.item(not duplicates and not missing and not unknown, "every flop on one chain",
                 f"{len(listed)} listed, {duplicates} twice, {len(missing)} on no chain {missing[:3]}, "
-                f"{len(unknown)} not in the layout {unknown[:3]}")
+                f"{len(unknown)} not in the layout {unknown[:3]}"
+                + (f", {len(spares)} of them spare flops that no used list names" if spares else ""))
 
     traced_ok = True
     for chain in chains:
@@ -440,7 +443,134 @@ def centre(box):
     return ((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2)
 
 
-def check_spares(report, layout, chains_path, settings):
+def release_faults(inst, tie_net, is_tie, members):
+    """Input pins off the group's tie-low net and output pins with a load, of one spare cell."""
+    inputs = []
+    outputs = []
+    for pin in inst.getITerms():
+        if pin.getSigType() in ("POWER", "GROUND"):
+            continue
+        name = f"{plain(inst.getName())}/{pin.getMTerm().getName()}"
+        net = pin.getNet()
+        if pin.isInputSignal():
+            if tie_net is None or net is None or net.getName() != tie_net.getName():
+                inputs.append(name)
+        elif pin.isOutputSignal() and net is not None:
+            outside = [load for load in net.getITerms() if load.isInputSignal()
+                       and not (is_tie and load.getInst().getName() in members)]
+            if outside or net.getBTerms():
+                outputs.append(name)
+    return inputs, outputs
+
+
+def read_used_spares(path):
+    """{cell: (master, {pin: net or None})} from the list of spare cells that an edit used."""
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    if not lines or lines[0] != USED_HEADER:
+        raise SystemExit(f"{path}: the first line is not '{USED_HEADER}'")
+    used = {}
+    for number, line in enumerate(lines[1:], 2):
+        if not line.strip():
+            continue
+        fields = [plain(field.strip()) for field in line.split("\t")]
+        if len(fields) != 4 or not all(fields):
+            raise SystemExit(f"{path}:{number}: cannot read '{line}'")
+        name, master, pin, net = fields
+        cell = used.setdefault(name, (master, {}))
+        if cell[0] != master:
+            raise SystemExit(f"{path}:{number}: {name} is listed as {cell[0]} and as {master}")
+        if pin in cell[1]:
+            raise SystemExit(f"{path}:{number}: {name}/{pin} is listed twice")
+        cell[1][pin] = None if net == "-" else net
+    if not used:
+        raise SystemExit(f"{path} lists no cell")
+    return used
+
+
+def leaf_source(layout, net):
+    """Clock port of a clock-tree leaf net and None, or None and the reason it is no such leaf.
+    A leaf is driven by a buffer or inverter of the tree, reached from the port through buffers
+    and inverters alone, and drives no further cell of the tree."""
+    if net is None:
+        return None, "clock pin open"
+    name = plain(net.getName())
+    inner = [pin for pin in net.getITerms() if pin.isInputSignal()
+             and re.match(r"(BUF|INV|HB|CKINV|ICG)", pin.getInst().getMaster().getName())]
+    if inner:
+        return None, f"{name} drives {plain(inner[0].getInst().getName())}, so it is no leaf"
+    driver = net.getFirstOutput()
+    if driver is None or not PASS_THROUGH.match(driver.getInst().getMaster().getName()) \
+            or plain(driver.getInst().getName()).startswith(layout.prefix):
+        return None, f"{name} is not driven by a buffer of the clock tree"
+    seen = set()
+    while driver is not None:
+        inst = driver.getInst()
+        master = inst.getMaster().getName()
+        if master.startswith("ICG"):
+            return None, f"{name} is behind the clock gate {plain(inst.getName())}"
+        if not PASS_THROUGH.match(master) or inst.getName() in seen:
+            return None, f"{name} comes from {master} {plain(inst.getName())}"
+        seen.add(inst.getName())
+        net = next(pin for pin in inst.getITerms() if pin.isInputSignal()).getNet()
+        if net is None:
+            return None, f"{name} comes from {plain(inst.getName())}, whose input is open"
+        driver = net.getFirstOutput()
+    ports = [term.getName() for term in net.getBTerms()]
+    if len(ports) != 1:
+        return None, f"{name} comes from no port"
+    return ports[0], None
+
+
+def check_used_spares(report, layout, used, chains, unchanged, settings):
+    spares = {plain(inst.getName()): inst for inst in layout.spares}
+    faults = [f"{name} is listed but keeps the spare rules" for name in unchanged]
+    checked = 0
+    for name, (master, listed) in sorted(used.items()):
+        inst = spares.get(name)
+        if inst is None:
+            faults.append(f"{name} is no spare cell of the layout")
+            continue
+        if inst.getMaster().getName() != master:
+            faults.append(f"{name} is a {inst.getMaster().getName()}, listed as {master}")
+            continue
+        pins = {pin.getMTerm().getName(): pin for pin in inst.getITerms()
+                if pin.getSigType() not in ("POWER", "GROUND")}
+        faults += [f"{name}/{pin} is listed but the cell has no such pin" for pin in sorted(set(listed) - set(pins))]
+        for pin_name, pin in sorted(pins.items()):
+            if pin_name not in listed:
+                faults.append(f"{name}/{pin_name} is not listed")
+                continue
+            checked += 1
+            net = plain(pin.getNet().getName()) if pin.getNet() is not None else None
+            if net != listed[pin_name]:
+                faults.append(f"{name}/{pin_name} on {net or 'no net'}, listed {listed[pin_name] or 'open'}")
+            elif net is None and pin.isInputSignal():
+                faults.append(f"{name}/{pin_name} is an open input")
+    report.item(not faults, "used spares as listed", f"{len(used)} cells with {checked} signal pins checked against "
+                f"the list; {len(faults)} faults {faults[:3]}")
+
+    position = {name: chain["index"] for chain in chains for name in chain["flops"]}
+    clocks = (settings["scan_core_clock"], settings["scan_ring_clock"])
+    flops = [inst for inst in layout.spares if plain(inst.getName()) in used and FLOP.match(inst.getMaster().getName())]
+    faults = []
+    for inst in flops:
+        name = plain(inst.getName())
+        port, reason = leaf_source(layout, inst.findITerm("CLK").getNet())
+        if reason:
+            faults.append(f"{name}: {reason}")
+        elif port not in clocks:
+            faults.append(f"{name}: clocked from {port}")
+        if name not in position:
+            faults.append(f"{name} is on no chain")
+        enable = inst.findITerm("SE")
+        if enable is None or layout.source_of(enable.getNet()) != settings["scan_enable_port"]:
+            faults.append(f"{name}: scan enable not from {settings['scan_enable_port']}")
+    report.item(not faults, "used spare flops", f"{len(flops)} flops, each on a clock-tree leaf with no clock gate "
+                f"ahead, on a chain and enabled from {settings['scan_enable_port']}; {len(faults)} faults {faults[:3]}")
+
+
+def check_spares(report, layout, chains_path, settings, used=None):
     prefix = settings["spare_prefix"]
     planned = int(settings["spare_groups"])
     words = settings["spare_mix"].split()
@@ -469,9 +599,12 @@ def check_spares(report, layout, chains_path, settings):
     report.item(not unfixed, "spares fixed", f"{len(unfixed)} spare cells movable {unfixed[:3]}")
 
     # Ties and loads: every signal input on its group's tie-low net, which reaches nothing else,
-    # and every other output unconnected or without a load.
+    # and every other output unconnected or without a load. Cells of the used list answer to it
+    # alone, and one that still keeps these rules is listed in error.
+    used = used or {}
     open_inputs = []
     loaded = []
+    unchanged = []
     for number, cells in sorted(groups.items()):
         ties = [inst for inst in cells if inst.getMaster().getName() == tie_master]
         tie_net = None
@@ -480,34 +613,32 @@ def check_spares(report, layout, chains_path, settings):
             tie_net = outputs[0].getNet() if outputs else None
         members = {inst.getName() for inst in cells}
         for inst in cells:
-            for pin in inst.getITerms():
-                if pin.getSigType() in ("POWER", "GROUND"):
-                    continue
-                name = f"{plain(inst.getName())}/{pin.getMTerm().getName()}"
-                net = pin.getNet()
-                if pin.isInputSignal():
-                    if tie_net is None or net is None or net.getName() != tie_net.getName():
-                        open_inputs.append(name)
-                elif pin.isOutputSignal() and net is not None:
-                    outside = [load for load in net.getITerms() if load.isInputSignal()
-                               and not (inst in ties and load.getInst().getName() in members)]
-                    if outside or net.getBTerms():
-                        loaded.append(name)
+            inputs, outputs = release_faults(inst, tie_net, inst in ties, members)
+            if plain(inst.getName()) in used:
+                if not inputs and not outputs:
+                    unchanged.append(plain(inst.getName()))
+                continue
+            open_inputs += inputs
+            loaded += outputs
     report.item(not open_inputs, "spare inputs tied",
                 f"every input on its group's {tie_master} net; {len(open_inputs)} not {open_inputs[:3]}")
     report.item(not loaded, "spare outputs unloaded",
                 f"no spare output reaches a load outside its group's ties; {len(loaded)} do {loaded[:3]}")
 
     with open(chains_path) as handle:
-        chained = {name for chain in json.load(handle)["chains"] for name in chain["flops"]}
-    spare_flops = [inst for inst in layout.spares if FLOP.match(inst.getMaster().getName())]
+        chains = json.load(handle)["chains"]
+    chained = {name for chain in chains for name in chain["flops"]}
+    spare_flops = [inst for inst in layout.spares if FLOP.match(inst.getMaster().getName())
+                   and plain(inst.getName()) not in used]
     on_chain = [plain(inst.getName()) for inst in spare_flops if plain(inst.getName()) in chained]
     clocked = [plain(inst.getName()) for inst in spare_flops
                if inst.findITerm("CLK") is None or inst.findITerm("CLK").getNet() is None
                or not inst.findITerm("CLK").getNet().getName().startswith(prefix)]
     report.item(spare_flops and not on_chain and not clocked, "spare flops",
-                f"{len(spare_flops)} flops, clock pins tied low and off the chains; {len(clocked)} on a clock "
-                f"{clocked[:3]}, {len(on_chain)} on a chain {on_chain[:3]}")
+                f"{len(spare_flops)} {'unused ' if used else ''}flops, clock pins tied low and off the chains; "
+                f"{len(clocked)} on a clock {clocked[:3]}, {len(on_chain)} on a chain {on_chain[:3]}")
+    if used:
+        check_used_spares(report, layout, used, chains, unchanged, settings)
 
     # Reach: each control register to the centre of the nearest group.
     reach = float(settings["spare_reach"]) * layout.dbu
@@ -625,17 +756,19 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--chains", required=True)
     parser.add_argument("--settings", required=True)
+    parser.add_argument("--eco-spares", help="spare cells that an edit used, with the net on each signal pin")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
-    layout = Layout(args.def_path, settings)
+    used = read_used_spares(args.eco_spares) if args.eco_spares else None
+    layout = Layout(args.def_path, settings, used or ())
     report = Report()
     check_settings(report, settings)
     check_outline(report, layout)
     banks, buffers = check_macros(report, layout, settings)
     check_pins(report, layout, banks)
     check_chains(report, layout, args.chains, settings)
-    check_spares(report, layout, args.chains, settings)
+    check_spares(report, layout, args.chains, settings, used)
     check_layers(report, layout)
     check_slvt(report, layout)
     check_taps(report, layout)

@@ -1,10 +1,16 @@
+import os
 import re
 import sys
 
 import pya
 
-# KLayout sets gds, lef, def_file, spares and out from its -rd options.
+# KLayout sets gds, lef, def_file, spares and out from its -rd options, and eco_spares and
+# release_spares for an edit that used spare cells.
 TOP = "pme"
+SPARE_COLUMNS = ["group", "name", "cell", "x_um", "y_um", "orientation"]
+USED_HEADER = "# name\tcell\tpin\tnet"
+used_path = globals().get("eco_spares", "")
+release_path = globals().get("release_spares", "")
 
 
 def die_and_pins(path):
@@ -78,20 +84,51 @@ def row_step(def_path):
     return steps.pop()
 
 
-def spare_places(path, gds_path, def_path):
+def spare_list(path):
+    """Columns and rows by cell name of a hand-off spare list, with or without its use column."""
+    with open(path) as source:
+        lines = source.read().splitlines()
+    columns = lines[0][1:].strip().split("\t") if lines and lines[0].startswith("#") else []
+    if columns not in (SPARE_COLUMNS, SPARE_COLUMNS + ["use"]):
+        raise ValueError(f"{path}: no header of the spare list")
+    rows = {}
+    for line in lines[1:]:
+        if line.startswith("#") or not line.strip():
+            continue
+        fields = line.split("\t")
+        if (len(fields) != len(columns) or fields[5] not in ("N", "FS") or fields[1] in rows
+                or (len(fields) == 7 and fields[6] not in ("free", "used"))):
+            raise ValueError(f"{path}: cannot read '{line.strip()}'")
+        rows[fields[1]] = fields
+    return columns, rows
+
+
+def used_list(path):
+    """{cell: master} of the list of spare cells that an edit used."""
+    with open(path) as source:
+        lines = source.read().splitlines()
+    if not lines or lines[0] != USED_HEADER:
+        raise ValueError(f"{path}: the first line is not the used list's header")
+    used = {}
+    for line in lines[1:]:
+        if not line.strip():
+            continue
+        fields = line.split("\t")
+        if len(fields) != 4 or not all(fields):
+            raise ValueError(f"{path}: cannot read '{line}'")
+        used[fields[0].replace("\\", "").strip()] = fields[1]
+    if not used:
+        raise ValueError(f"{path} lists no cell")
+    return used
+
+
+def spare_places(rows, gds_path, def_path):
     """Spare cells of the hand-off list against the top cell's instances in the GDS: each must
     be an instance of its cell with the listed lower-left corner and orientation. A cell flipped
     about the x axis (FS) has its origin a row height above that corner."""
     step = row_step(def_path)
-    listed = []
-    with open(path) as source:
-        for line in source:
-            if line.startswith("#") or not line.strip():
-                continue
-            fields = line.rstrip("\n").split("\t")
-            if len(fields) != 6 or fields[5] not in ("N", "FS"):
-                raise ValueError(f"{path}: cannot read '{line.strip()}'")
-            listed.append((fields[1], fields[2], round(float(fields[3]) * 1000), round(float(fields[4]) * 1000), fields[5]))
+    listed = [(fields[1], fields[2], round(float(fields[3]) * 1000), round(float(fields[4]) * 1000), fields[5])
+              for fields in rows.values()]
     layout = pya.Layout()
     layout.read(gds_path)
     top = layout.top_cells()[0]
@@ -111,6 +148,43 @@ def spare_places(path, gds_path, def_path):
     return len(listed), missing
 
 
+def used_spares(columns, rows, missing):
+    """Report lines and failures for the cells that an edit used: the list marks exactly those of
+    its used list, and each stands in the GDS where the release list places it."""
+    marked = {name for name, fields in rows.items() if len(fields) == 7 and fields[6] == "used"}
+    if not used_path:
+        failures = [f"spares: {len(marked)} cells are marked used, and no used list is given"] if marked else []
+        return [], failures
+    if "use" not in columns:
+        return [], ["spares: the hand-off list has no use column, while an edit's used list is given"]
+    used = used_list(used_path)
+    failures = []
+    unmarked = sorted(set(used) - marked)
+    stray = sorted(marked - set(used))
+    if unmarked or stray:
+        failures.append(f"spares: {len(unmarked)} used cells not marked {unmarked[:3]}, {len(stray)} marked "
+                        f"but not in the used list {stray[:3]}")
+    masters = sorted(name for name in used if name in rows and rows[name][2] != used[name])
+    if masters:
+        failures.append(f"spares: {len(masters)} used cells of another master in the hand-off list {masters[:3]}")
+
+    # Places are compared with the release's list, which the frozen hand-off keeps.
+    if not release_path or os.path.realpath(release_path) == os.path.realpath(spares):
+        return [], failures + ["spares: the release spare list is not given, or is the hand-off's own"]
+    _, release = spare_list(release_path)
+    moved = sorted(name for name in set(rows) | set(release)
+                   if name not in rows or name not in release or rows[name][:6] != release[name][:6])
+    if moved:
+        failures.append(f"spares: {len(moved)} cells differ from the release list in place, orientation, "
+                        f"master or presence {moved[:3]}")
+    astray = sorted(name for name in used if name in moved or name in missing or name not in rows)
+    lines = [f"used\t{len(used)} used cells\t{len(used) - len(astray)} in the GDS where the release list "
+             f"{release_path} has them"]
+    if astray:
+        failures.append(f"spares: {len(astray)} used cells not where the release has them {astray[:3]}")
+    return lines, failures
+
+
 def main():
     lines = []
     failures = []
@@ -128,10 +202,14 @@ def main():
             missing = sorted(pins - labels)[:5]
             extra = sorted(labels - pins)[:5]
             failures.append(f"{kind}: pins differ from the DEF's, missing {missing}, extra {extra}")
-    count, missing = spare_places(spares, gds, def_file)
+    columns, rows = spare_list(spares)
+    count, missing = spare_places(rows, gds, def_file)
     lines.append(f"spares\t{count} listed\t{count - len(missing)} found in the GDS at their place and orientation")
     if count == 0 or missing:
         failures.append(f"spares: {len(missing)} of {count} listed cells not found in the GDS as listed {missing[:3]}")
+    used_lines, used_failures = used_spares(columns, rows, missing)
+    lines += used_lines
+    failures += used_failures
     lines.extend(f"FAIL\t{failure}" for failure in failures)
     text = "\n".join(lines) + "\n"
     print(text, end="")

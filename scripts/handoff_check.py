@@ -15,6 +15,8 @@ FLOW_SCENES = {("func", "slow"): "slow", ("func", "fast"): "fast",
 # so on the same netlist and parasitics both must give the same slack, to rounding.
 SLACK_TOLERANCE_PS = 0.01
 FILL_AND_TAPS = re.compile(r"^\s*(FILLER\w*|TAPCELL\w*)\s", re.M)
+PIN_NET = re.compile(r"\.(\w+)\s*\(\s*(\\\S+|[^\s()]*)\s*\)")
+USED_HEADER = "# name\tcell\tpin\tnet"
 
 
 def parse_arguments():
@@ -26,8 +28,69 @@ def parse_arguments():
     parser.add_argument("--signoff-record", required=True, help="runs/signoff.csv")
     parser.add_argument("--signoff-name", default="pme", help="the configuration's rows in the record")
     parser.add_argument("--signoff-report", help="report.json of a sign-off run on the same database, if any")
+    parser.add_argument("--eco-spares", help="spare cells that an edit used, with the net on each signal pin")
     parser.add_argument("--out", required=True)
     return parser.parse_args()
+
+
+def used_list(path):
+    """{cell: (master, {pin: net or None})} of the list of spare cells that an edit used."""
+    lines = Path(path).read_text().splitlines()
+    if not lines or lines[0] != USED_HEADER:
+        raise ValueError(f"{path}: the first line is not '{USED_HEADER}'")
+    used = {}
+    for line in lines[1:]:
+        if not line.strip():
+            continue
+        fields = [field.replace("\\", "").strip() for field in line.split("\t")]
+        if len(fields) != 4 or not all(fields):
+            raise ValueError(f"{path}: cannot read '{line}'")
+        name, master, pin, net = fields
+        cell = used.setdefault(name, (master, {}))
+        if cell[0] != master or pin in cell[1]:
+            raise ValueError(f"{path}: {name} is listed twice as {master} or on {pin}")
+        cell[1][pin] = None if net == "-" else net
+    if not used:
+        raise ValueError(f"{path} lists no cell")
+    return used
+
+
+def instance_pins(netlist, name, cell):
+    """{pin: net} of the connected pins of one instance of the netlist, or None if it is absent."""
+    match = re.search(rf"^\s*{re.escape(cell)}\s+\\?{re.escape(name)}\s*\(", netlist, re.MULTILINE)
+    if match is None:
+        return None
+    body = netlist[match.end():netlist.index(";", match.end())]
+    return {pin: net.lstrip("\\") for pin, net in PIN_NET.findall(body) if net}
+
+
+def used_faults(netlist, spares, columns, used):
+    """Faults of the used spare cells: the hand-off list marks exactly those of the used list,
+    and each is connected in the netlist as that list gives, pin by pin."""
+    marked = {fields[1] for fields in spares if len(fields) == 7 and fields[6] == "used"}
+    if used is None:
+        return 0, [f"the spare list marks {len(marked)} cells used, and no used list is given"] if marked else []
+    if columns[-1:] != ["use"]:
+        return 0, ["the spare list has no use column, while an edit's used list is given"]
+    faults = []
+    if marked != set(used):
+        faults.append(f"the spare list marks {sorted(marked - set(used))[:3]} used beyond the used list, and leaves "
+                      f"{sorted(set(used) - marked)[:3]} of it unmarked")
+    matched = 0
+    for name, (master, listed) in sorted(used.items()):
+        pins = instance_pins(netlist, name, master)
+        if pins is None:
+            faults.append(f"used spare cell {name} ({master}) is not in the netlist")
+            continue
+        for pin in sorted(set(pins) | set(listed)):
+            if pin not in listed:
+                faults.append(f"{name}/{pin} on {pins[pin]} in the netlist is not in the used list")
+            elif pins.get(pin) != listed[pin]:
+                faults.append(f"{name}/{pin} on {pins.get(pin, 'no net')} in the netlist, "
+                              f"{listed[pin] or 'open'} in the used list")
+            else:
+                matched += 1
+    return matched, faults
 
 
 def read_facts(path):
@@ -100,13 +163,22 @@ def main():
     lines += [f"Netlist: {fill} fill or tap cells"]
     if fill:
         failures.append(f"the netlist holds {fill} fill or tap cells")
-    spares = [line.split("\t") for line in (Path(arguments.handoff) / "spares.txt").read_text().splitlines()
-              if line and not line.startswith("#")]
+    spare_lines = (Path(arguments.handoff) / "spares.txt").read_text().splitlines()
+    columns = spare_lines[0][1:].strip().split("\t") if spare_lines and spare_lines[0].startswith("#") else []
+    spares = [line.split("\t") for line in spare_lines if line and not line.startswith("#")]
     absent = [fields[1] for fields in spares
               if not re.search(rf"^\s*{re.escape(fields[2])}\s+{re.escape(fields[1])}\s*\(", netlist, re.MULTILINE)]
-    lines += [f"Netlist: {len(spares) - len(absent)} of {len(spares)} listed spare cells present with their cell", ""]
+    lines += [f"Netlist: {len(spares) - len(absent)} of {len(spares)} listed spare cells present with their cell"]
     if not spares or absent:
         failures.append(f"{len(absent)} of {len(spares)} listed spare cells are not in the netlist {absent[:3]}")
+    used = used_list(arguments.eco_spares) if arguments.eco_spares else None
+    matched, faults = used_faults(netlist, spares, columns, used)
+    if used is not None:
+        pins = sum(len(listed) for _, listed in used.values())
+        lines += [f"Netlist: {len(used)} used spare cells, {matched} of their {pins} listed signal pins on the "
+                  f"listed nets"]
+    lines.append("")
+    failures += faults
 
     # LIBERTY MODELS
     lines.append("Liberty models read into the timer, in a wrapper with propagated clocks, 4 fF loads")

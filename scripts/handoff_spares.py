@@ -4,6 +4,7 @@ import re
 import sys
 from pathlib import Path
 
+USED_HEADER = "# name\tcell\tpin\tnet"
 COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+\+\s+(FIXED|PLACED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
 
 
@@ -13,7 +14,28 @@ def parse_arguments():
     parser.add_argument("--prefix", required=True, help="name prefix of the spare cells")
     parser.add_argument("--groups", type=int, required=True, help="planned number of groups")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--eco-spares", help="spare cells that an edit used, which the list marks as used")
     return parser.parse_args()
+
+
+def used_cells(path):
+    """{cell: master} of the list of spare cells that an edit used."""
+    lines = Path(path).read_text().splitlines()
+    if not lines or lines[0] != USED_HEADER:
+        sys.exit(f"handoff_spares: the first line of {path} is not '{USED_HEADER}'")
+    used = {}
+    for number, line in enumerate(lines[1:], 2):
+        if not line.strip():
+            continue
+        fields = line.split("\t")
+        if len(fields) != 4 or not all(fields):
+            sys.exit(f"handoff_spares: {path}:{number}: cannot read '{line}'")
+        name = fields[0].replace("\\", "").strip()
+        if used.setdefault(name, fields[1]) != fields[1]:
+            sys.exit(f"handoff_spares: {path}:{number}: {name} is listed as {used[name]} and as {fields[1]}")
+    if not used:
+        sys.exit(f"handoff_spares: {path} lists no cell")
+    return used
 
 
 def main():
@@ -47,11 +69,24 @@ def main():
     if unfixed:
         sys.exit(f"handoff_spares: {len(unfixed)} spare cells are not fixed, such as {unfixed[0]}")
 
-    lines = ["# group\tname\tcell\tx_um\ty_um\torientation"]
+    # Cells an edit used
+    used = used_cells(arguments.eco_spares) if arguments.eco_spares else None
+    if used is not None:
+        masters = {row[1]: row[2] for row in rows}
+        strangers = sorted(name for name in used if masters.get(name) != used[name])
+        if strangers:
+            sys.exit(f"handoff_spares: {len(strangers)} used cells are no spare cell of that master in the DEF, "
+                     f"such as {strangers[0]}")
+
+    lines = ["# group\tname\tcell\tx_um\ty_um\torientation" + ("\tuse" if used is not None else "")]
     for group, name, master, x, y, orient, _ in sorted(rows):
-        lines.append(f"{group}\t{name}\t{master}\t{x / units:.3f}\t{y / units:.3f}\t{orient}")
+        line = f"{group}\t{name}\t{master}\t{x / units:.3f}\t{y / units:.3f}\t{orient}"
+        if used is not None:
+            line += "\tused" if name in used else "\tfree"
+        lines.append(line)
     Path(arguments.out).write_text("\n".join(lines) + "\n")
-    print(f"{len(rows)} spare cells in {len(groups)} groups written to {arguments.out}")
+    marked = f", {len(used)} of them marked used" if used is not None else ""
+    print(f"{len(rows)} spare cells in {len(groups)} groups written to {arguments.out}{marked}")
 
 
 if __name__ == "__main__":

@@ -7,9 +7,7 @@ import sys
 from pathlib import Path
 
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_]\w*)\s*\(")
-CLOCK_PIN = re.compile(r"\.CLK\(\s*(\S+?)\s*\)")
-CLOCK_NETS = {}
-PIN = re.compile(r"\.(\w+)\s*\(")
+PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+|[^\s()]*)\s*\)")
 SCAN_PORTS = 8
 
 
@@ -29,8 +27,8 @@ def fail(message):
 
 
 def netlist_instances(path):
-    """Cell and connected pins of every instance, by its name without the escape, and the net on
-    each clock pin."""
+    """Cell and the net on each connected pin of every instance, all by their names without the
+    escape."""
     instances = {}
     name = None
     with open(path) as handle:
@@ -38,16 +36,18 @@ def netlist_instances(path):
             match = INSTANCE.match(line)
             if match and match.group(1) not in ("module", "input", "output", "wire"):
                 name = match.group(2).lstrip("\\")
-                instances[name] = (match.group(1), set())
+                instances[name] = (match.group(1), {})
             if name is not None:
-                instances[name][1].update(PIN.findall(line))
-                for net in CLOCK_PIN.findall(line):
-                    CLOCK_NETS[name] = net.lstrip("\\")
+                instances[name][1].update((pin, net.lstrip("\\")) for pin, net in PIN.findall(line) if net)
                 if ");" in line:
                     name = None
     if not instances:
         fail(f"no instances found in {path}")
     return instances
+
+
+def tied_clock(pins, ties):
+    return pins.get("CLK") in ties or pins.get("CLK", "").startswith(("1'b", "1'h"))
 
 
 def flop_output(name, instances):
@@ -95,14 +95,21 @@ def load_chains(path, instances, spare_prefix):
             seen[flop] = index
 
     # Every flop with a scan input must sit in exactly one chain, but for spare flops whose clock
-    # pin is tied to their group's tie cell.
+    # pin is tied to a tie cell. A spare flop that an edit clocked is shifted like any other.
+    ties = {net for cell, pins in instances.values() if cell.startswith("TIE") for net in pins.values()}
     spares = sorted(name for name, (cell, pins) in instances.items() if name.startswith(spare_prefix)
-                    and cell.startswith("SDF") and CLOCK_NETS.get(name, "").startswith(spare_prefix))
+                    and cell.startswith("SDF") and tied_clock(pins, ties))
     loose = sorted(name for name, (cell, pins) in instances.items()
                    if ("SI" in pins or cell.startswith("SDF")) and name not in seen and name not in spares)
     if loose:
         fail(f"{len(loose)} scan flops are in no chain, the first: {loose[:5]}")
-    print(f"scan_bench: {len(spares)} spare flops with their clock tied are left out of the chains")
+    unclocked = sorted(name for name in seen if name in instances
+                       and ("CLK" not in instances[name][1] or tied_clock(instances[name][1], ties)))
+    if unclocked:
+        fail(f"{len(unclocked)} chained flops have their clock pin open or tied, the first: {unclocked[:5]}")
+    used = sorted(name for name in seen if name.startswith(spare_prefix))
+    print(f"scan_bench: {len(spares)} spare flops with their clock tied are left out of the chains, "
+          f"{len(used)} clocked ones are shifted {used[:5]}")
     return chains
 
 
