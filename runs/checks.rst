@@ -101,6 +101,16 @@ spare list read-back, GDS       the test edit's ``spares.txt`` without its    ``
                                 used list                                     is given``, exit 1
 hand-off spare list             used list naming ``spare_43_invx2_4`` as an   ``1 used cells are no spare cell of that
                                 INVx4                                         master in the DEF``, exit 1
+ECO 2 mapping, reach            a cone of five NAND2s for the register file,  ``no free NAND2 within 20 um of (112.8,
+                                where the two groups in reach hold four       130.1) for status_write_n, the nearest 24.8
+                                                                              um away``, exit 1, no plan written
+ECO 2 mapping, proof            the counter's loads of ``drop_valid`` sought  ``32 edited end points differ from the
+                                12 levels deep, which missed the carry        patched netlist``, exit 1
+                                chain's load
+ECO 2 proof of the written      release 1.3's final netlist given as the      ``35 edited end points differ from the
+netlist                         edited one                                    patched netlist``, exit 1
+ECO 2 timing table              the edit's slacks against a hold floor of 12  ``2 misses, the edit is not committed``
+                                ps                                            (``ring_out_data[27]`` at 11.4 ps, FF), exit 1
 =============================== ============================================= ==============================================
 
 The rows on used spare cells come from a test edit of the release 1.3

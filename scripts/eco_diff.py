@@ -179,10 +179,12 @@ def is_buffer(master):
 
 # COMPARISON
 class Comparison:
-    def __init__(self, old, new, library):
+    def __init__(self, old, new, library, added=()):
         self.old = old
         self.new = new
         self.library = library
+        self.allowed = set(added)
+        self.added = {}
         self.registers = self.match_registers()
         self.hashes = {id(old): {}, id(new): {}}
         self.leaf_words = {}
@@ -193,6 +195,12 @@ class Comparison:
             for name in netlist.cells:
                 if netlist.kind(name) == "state":
                     pairs.setdefault(register_name(name), {})[side] = name
+        for key in sorted(self.allowed):
+            if key in pairs and set(pairs[key]) == {"new"}:
+                self.added[key] = pairs.pop(key)["new"]
+        missing = sorted(self.allowed - set(self.added))
+        if missing:
+            raise Refused(f"the new registers {missing} are not in the patched netlist")
         added = sorted(key for key, pair in pairs.items() if "old" not in pair)
         removed = sorted(key for key, pair in pairs.items() if "new" not in pair)
         if added or removed:
@@ -707,7 +715,10 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--prefix", default="eco1")
     parser.add_argument("--conflicts", type=int, default=100000)
-    parser.add_argument("--plan", required=True, help="Tcl file of the edits for the layout stage")
+    parser.add_argument("--added", nargs="*", default=[], help="registers that the patch adds")
+    parser.add_argument("--difference-only", action="store_true",
+                        help="name the changed end points and stop, for a stage that builds its own cones")
+    parser.add_argument("--plan", help="Tcl file of the edits for the layout stage")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
@@ -725,7 +736,7 @@ def main():
     report = []
 
     try:
-        comparison = Comparison(old, new, library)
+        comparison = Comparison(old, new, library, args.added)
         renamed = sorted((pair["old"], pair["new"]) for pair in comparison.registers.values()
                          if pair["old"] != pair["new"])
 
@@ -749,6 +760,26 @@ def main():
         Path(args.report).write_text(f"REFUSED: {refusal}\n")
         print(f"eco_diff: refused: {refusal}", file=sys.stderr)
         sys.exit(1)
+
+    if args.difference_only:
+        report.append(f"end points compared: {len(points)}")
+        report.append(f"end points proved equal: {len(points) - len(changed)}")
+        report.append(f"end points whose next state changed (shown by a solution): {len(changed)}")
+        report.extend(f"  {point}" for point in changed)
+        report.append(f"registers added: {len(comparison.added)}")
+        for key, name in sorted(comparison.added.items()):
+            cone = set()
+            for pin, direction, net in new.cells[name][1]:
+                if direction == "input" and pin not in comparison.clock_pins(new, name):
+                    cone_cells(new, comparison, net, cone)
+            clock = next((net for pin, _, net in new.cells[name][1] if pin in comparison.clock_pins(new, name)), "")
+            report.append(f"  {key} ({new.master(name)}, clock {' '.join(comparison.clock_source(new, clock))}, "
+                          f"next state from {len(cone)} cells)")
+        Path(args.report).write_text("\n".join(report) + "\n")
+        print("\n".join(report))
+        return
+    if not args.plan:
+        parser.error("--plan is required unless --difference-only is given")
 
     # CONES
     locations = read_locations(args.def_path, None)

@@ -33,13 +33,21 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--start", required=True, help="DEF before the ECO")
     parser.add_argument("--final", required=True, help="DEF after the ECO")
-    parser.add_argument("--difference", required=True, help="report of the logic difference, with its touched nets")
+    parser.add_argument("--difference", help="report of the logic difference, with its touched nets")
+    parser.add_argument("--touched", help="list of the nets that the edit touched, one a line")
     parser.add_argument("--which", choices=["touched", "moved"], required=True)
     args = parser.parse_args()
 
-    lines = open(args.difference).read().splitlines()
-    start = lines.index(next(line for line in lines if line.startswith("nets touched:")))
-    touched = {line.strip() for line in lines[start + 1:] if line.startswith("  ")}
+    if args.touched:
+        touched = {line.strip() for line in open(args.touched) if line.strip()}
+    elif args.difference:
+        lines = open(args.difference).read().splitlines()
+        start = lines.index(next(line for line in lines if line.startswith("nets touched:")))
+        touched = {line.strip() for line in lines[start + 1:] if line.startswith("  ")}
+    else:
+        sys.exit("eco_nets: give --touched or --difference")
+    if not touched:
+        sys.exit("eco_nets: no touched net is listed")
     before = routing(args.start)
     after = routing(args.final)
     changed = {name for name in before.keys() | after.keys() if before.get(name) != after.get(name)}

@@ -15,7 +15,9 @@ gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Misc/Instances/Names" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
-select -type Inst -name $::env(PICTURE_CELLS) -highlight 0
+foreach cell $::env(PICTURE_CELLS) {
+  select -type Inst -name $cell -highlight 0
+}
 foreach net $::env(PICTURE_NETS) {
   select -type Net -name $net -highlight 5
 }
