@@ -232,3 +232,92 @@ own clock, which made the other order legal at power-on as well.
      - Four-state check of the routed netlist in six legal orders, two of
        them single resets in traffic, and one run of the excluded order
        (``runs/reset_orders.rst``)
+
+Revision C as a metal-only change
+---------------------------------
+
+Revision C is made on release 1.3's routed database with its spare cells
+alone. Its plan was reviewed by a reader who had no part in it, tracing
+cones in the release's netlist by hand. The five findings and the runs that
+cover them are below. The runs are those of release 1.4
+(``runs/eco2.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 7 34 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix in the plan
+     - Covered by
+   * - RC-1
+     - High
+     - The logic difference refused an added register and built each new
+       cone from new cells of any master, as ECO 1 did with 29 cells (AO21,
+       OR3, OR2, AND2), none of them in the spare mix. Sign-off pairs
+       registers by name, and the flop that takes ``rejected`` is named
+       ``spare_NN_*``.
+     - The difference names the new register and stops there. A mapping
+       step builds each changed cone from spare cells within 20 um, finds
+       every input net by its function, and stops when a cell or a net is
+       missing. It assigns the new register to a spare flop in a name map,
+       which the proof of the edit and sign-off's equivalence both use (the
+       patched netlist's register takes the spare flop's name).
+     - The edit's sign-off run: frozen base layers and placement, cells
+       added, removed, moved and resized 0, ``equiv`` against the renamed
+       patched netlist and ``rtl`` against the patched RTL. The stage's own
+       proof of all 35 changed end points.
+   * - RC-2
+     - High
+     - 155 of the 225 ``clk_ring`` flops sit behind the four clock gates of
+       the register file. A spare flop on the nearest leaf can land behind
+       the ``HYST`` gate, which opens only on a ring reset or a ``HYST``
+       write: a ring reset still clears ``rejected``, a busy ``CMD`` write
+       never sets it, and scan shift still passes.
+     - The flop takes the leaf of ``aborted`` (``clknet_leaf_13_clk_ring``).
+       The stage walks that leaf's driver chain back to ``clk_ring`` and
+       stops if any cell on it is not a buffer or inverter. The flop joins
+       chain 7 between two flops of the same leaf.
+     - The ``ring``, ``core_reset`` and ``ring_reset`` runs of the patched
+       bench; the mapping report names the leaf and its driver; the scan
+       shift simulation of the edited netlist with chain 7 at 226 flops.
+   * - RC-3
+     - Medium
+     - The clear term reads ``ring_in_data[3]``, a port with a minimum input
+       delay of 0, a few gates from the new D pin. No delay cell may be
+       added, and the two new scan hops are of the kind that needed most hold
+       repair in release 1.3.
+     - No hold chain sits on ``aborted``'s clear, so there is none to share.
+       A spare buffer stands in series on the port-fed branch and on each new
+       scan hop, and one ahead of ``command[0]``, a sink of the same leaf
+       whose port-fed hold the new sink took under 8 ps. The changed end
+       points, the new flop and the leaf's sinks are timed with extracted
+       parasitics at SS, TT and FF in both modes before the edit is
+       committed.
+     - The stage's timing table of 48 end points in 6 scenes, and the edit's
+       sign-off run.
+   * - RC-4
+     - Medium
+     - The floorplan and scan check's spare items (flops tied and off the
+       chains, inputs tied, outputs unloaded) fail by design once a spare
+       flop is clocked, stitched and read, and the scan bench with the
+       release's chain file refuses the new flop or shifts one bit short.
+     - The stage writes the list of spare cells it used with the net on each
+       pin. The check holds those cells to the list and every other spare
+       cell to the release's rules, and the chain file is traced from the
+       edited layout.
+     - Floorplan and scan check and scan shift simulation on the edited
+       layout, and each once on a bad input (``runs/checks.rst``).
+   * - RC-5
+     - Low
+     - The result unit is not among the control registers, so its cover is
+       the 36 um rule, applied at the first global placement and not held by
+       the check. At 36 um the plan's figures give 19 to 23 ps a route,
+       against about 40 ps for a gate with two 20 um routes, on a path that
+       timing repair already fed through an SLVT inverter.
+     - Measure the distance and routed length on the edited layout and the
+       setup and hold of the ``DROPS`` counter before and after, then decide
+       in the plan whether the stream control joins the control registers.
+     - ``runs/eco2.rst`` (distance, routed length, slack before and after)
+       and the plan's decision (``doc/plan.rst``, Spare cells).

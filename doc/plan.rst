@@ -640,9 +640,12 @@ TIEHIx1 (LVT)           1     A constant one for the change
 A group is 14 cells and 1.516 um2 in two rows of 2.862 um, so the 48 groups
 take 672 cells and 72.8 um2, 0.8% of the cell area. The gates are LVT because
 a change usually lands on a path that already works at speed, and the leakage
-is small either way. Liberty's mean over input states gives 6.8 nW a group at
-TT (0.33 uW for 48), and the power run of release 1.3 read 0.53 uW with every
-input held low. The gates have x1 drive and the
+is small either way. Every input of an unused group is held low, so its
+leakage is Liberty's figure for that state at TT (the flop's stored value
+averaged): 11.1 nW a group and 0.53 uW for 48 (``make spare-leakage``). The
+power run of release 1.3 read 0.53 uW. The buffers and the NOR2 and INV
+leak most when their inputs are low, which is why Liberty's mean over all
+input states, 6.8 nW a group, was too low. The gates have x1 drive and the
 buffers x2 and x4, which carry a route across the reach below.
 
 Control registers are those of the ring node, register file and bundles
@@ -702,6 +705,34 @@ The floorplan and scan check holds the placed and the final layout to this
 plan: 48 groups of the mix above, fixed, every input on its group's tie-low
 net, no spare output on a load, spare flops off the tree and the chains, every
 control register within 20 um of a group, and none in the bank gaps.
+
+A metal-only change takes its cells from the release's spare list
+(``spares.txt`` of the hand-off), each the nearest free cell of its function
+within 20 um of what it drives, and lists the cells it used with the net on
+each pin. The check then holds those cells to that list and every other spare
+cell to the rules above. Release 1.4 made interface revision C this way with
+20 cells of three groups (``runs/eco2.rst``).
+
+That change showed a limit of the reach rule. The ``DROPS`` counter of the
+result unit stands in the north, beside the ring node that reads it, while
+the capture unit's ``NOT_READY`` flag that gates its increment stands in the
+south. The spare NOR2 stood 5 um from the counter's loads, well inside the
+reach, but the flag had to come 109 um through a spare BUFx4, and the
+counter's worst setup slack at SS fell from 187 to 62 ps. A rule on the
+distance from registers to groups bounds only the last route of a change,
+not the route from a second source across the block.
+
+Stream control joins the control registers at the next base-layer
+revision. These are the registers of the result, readout and capture units
+without their data words (records, output words, sample codes and segment
+context), 859 registers. On release 1.3's first placement the cover of the
+enlarged set within 16 um needs 39 groups where the present set needs 37
+(``make spare-cover``, a greedy cover on the lattice without the stage's
+free-site test; the stage itself placed 35 for the present set). The 2
+groups come out of the 9 spread groups, so the total stays 48. A change
+that, like ``DROPS``, joins signals of two units far apart still needs a
+buffer on the long route, and the plan's 40 ps for a gate with two 20 um
+routes does not hold for it.
 
 Clock tree
 ----------

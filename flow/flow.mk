@@ -52,7 +52,7 @@ CTS_CHECK = openroad -python -exit scripts/check_floorplan.py --def $(CTS_DEF) \
 	--chains $(FINAL_CHAINS) --settings flow/settings.tcl
 LOOP_REPORT = scripts/loop_report --def $(PLACED_DEF) --sdc $(FUNC_SDC) --out $(LAYOUT_REPORTS)/loop.rpt
 
-.PHONY: floorplan place cts route eco final loop-report picture spare-picture
+.PHONY: floorplan place cts route eco final loop-report picture spare-picture spare-leakage spare-cover
 
 # $(call RUN_LAYOUT,script,log[,more environment])
 RUN_LAYOUT = mkdir -p $(LAYOUT_DIR) $(LAYOUT_REPORTS) $(LAYOUT_LOGS); \
@@ -289,6 +289,20 @@ SPARE_PICTURE_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(v
 spare-picture: $(FINAL_DEF) $(HANDOFF_SPARES)
 	klayout -zz -rd def_file=$(FINAL_DEF) -rd spares=$(HANDOFF_SPARES) -rd lefs="$(SPARE_PICTURE_LEFS)" \
 		-rd out=runs/release_1_3_spares.png -rd width=900 -r scripts/spare_picture.py
+
+# Groups that the control registers need at the first placement, and with the stream control's
+# registers (result, readout and capture units, without their data words) added, for the plan.
+STREAM_CONTROL := '^(u_result|u_readout|u_capture)[.]'
+STREAM_DATA := '_codes|_data|[.]store[.]|seg_ctx'
+
+spare-cover: $(PLACED_DEF)
+	python3 scripts/spare_cover.py --def $(PLACED_DEF) --settings flow/settings.tcl
+	python3 scripts/spare_cover.py --def $(PLACED_DEF) --settings flow/settings.tcl --more $(STREAM_CONTROL) \
+		--more-exclude $(STREAM_DATA)
+
+# The spare cells' leakage at TT with every input held low, for the plan.
+spare-leakage:
+	python3 scripts/spare_leakage.py --settings flow/settings.tcl --liberty $(call corner_libs,typical)
 
 # doc/placed.png is made here from the placed layout.
 picture: $(PLACED_DEF)
