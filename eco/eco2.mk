@@ -1,7 +1,4 @@
-# ECO 2: INTERFACE REVISION C ON THE SPARE CELLS OF RELEASE 1.3
-# Release 1.3 stays the frozen design. The patches go into a copy of its sources, and the copy is
-# synthesized with the frozen script for the logic difference. The layout stage edits the frozen
-# final database with spare cells alone.
+# ECO 2 FOLDERS
 ECO2 := pme_eco2
 ECO2_BUILD := build/$(ECO2)
 ECO2_STAMPS := $(ECO2_BUILD)/stamps
@@ -32,11 +29,18 @@ eco2-bench: $(ECO2_SRC)/design.json
 eco2-bench-full: $(ECO2_SRC)/design.json
 	$(ECO2_SIGNOFF) --only design,bench,mutants,coverage --out build/signoff/$(ECO2)-bench-full
 
-# The revision C bench on revision B's RTL, which must fail in the runs that test the change.
-# The configuration takes the copy's design.json by its variable.
+# The revision C bench on revision B's RTL, whose bench check must fail in the runs that test the
+# change while the design check passes. The configuration takes the copy by its variable.
+ECO2_REVB_LOG := build/signoff/$(ECO2)-revb.log
+
 eco2-bench-revb:
 	python3 scripts/eco_source.py --out $(ECO2_REVB_SRC) $(ECO2_BENCH_PATCHES)
-	! $(ECO2_SIGNOFF) -D source=$(ECO2_REVB_SRC) --only design,bench --out build/signoff/$(ECO2)-revb
+	mkdir -p build/signoff
+	$(ECO2_SIGNOFF) -D source=$(ECO2_REVB_SRC) --only design,bench --out build/signoff/$(ECO2)-revb \
+		> $(ECO2_REVB_LOG) 2>&1 || true
+	grep -q '^PASS  design' $(ECO2_REVB_LOG)
+	grep -q '^FAIL  bench' $(ECO2_REVB_LOG)
+	grep -E '^ +fail' $(ECO2_REVB_LOG)
 
 # SYNTHESIS
 ECO2_SYNTH_DIR := $(ECO2_BUILD)/synth
@@ -72,9 +76,8 @@ $(ECO2_STAMPS)/diff: $(ECO2_SYNTH_NETLIST) $(SYNTH_NETLIST) FORCE
 	@scripts/restamp $@ $(ECO2_SYNTH_NETLIST) $(SYNTH_NETLIST) scripts/eco_diff.py scripts/netlist_dump.tcl
 
 $(ECO2_DIFFERENCE): $(ECO2_STAMPS)/diff
-	python3 scripts/eco_diff.py --old $(SYNTH_NETLIST) --new $(ECO2_SYNTH_NETLIST) --layout $(SYNTH_NETLIST) \
-		--def /dev/null --liberty $(ECO2_LIBERTY) --work $(ECO2_DIFF_DIR) --added $(ECO2_NEW_REGISTERS) \
-		--difference-only --report $@
+	python3 scripts/eco_diff.py --old $(SYNTH_NETLIST) --new $(ECO2_SYNTH_NETLIST) --liberty $(ECO2_LIBERTY) \
+		--work $(ECO2_DIFF_DIR) --added $(ECO2_NEW_REGISTERS) --difference-only --report $@
 
 eco2-diff: $(ECO2_DIFFERENCE)
 	cat $(ECO2_DIFFERENCE)
@@ -86,8 +89,10 @@ ECO2_MAP_DIR := $(ECO2_BUILD)/map
 ECO2_PLAN := $(ECO2_MAP_DIR)/plan.tcl
 ECO2_NAMES := $(ECO2_MAP_DIR)/names.txt
 ECO2_ENDPOINTS := $(ECO2_MAP_DIR)/endpoints.txt
+SPARE_REACH := $(shell sed -n 's/^set spare_reach \([0-9.]*\).*/\1/p' flow/settings.tcl)
 ECO2_MAP = python3 scripts/eco_map.py --layout $(FINAL_NETLIST) --def $(FINAL_DEF) --liberty $(ECO2_LIBERTY) \
-	--work $(ECO2_MAP_DIR) --new $(ECO2_SYNTH_NETLIST) --difference $(ECO2_DIFFERENCE) --names $(ECO2_NAMES)
+	--work $(ECO2_MAP_DIR) --new $(ECO2_SYNTH_NETLIST) --difference $(ECO2_DIFFERENCE) --names $(ECO2_NAMES) \
+	--reach $(SPARE_REACH)
 
 .PHONY: eco2 eco2-map eco2-timing eco2-handoff eco2-picture signoff-eco2
 

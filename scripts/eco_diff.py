@@ -709,8 +709,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--old", required=True, help="synthesized netlist of the frozen design")
     parser.add_argument("--new", required=True, help="synthesized netlist of the patched copy")
-    parser.add_argument("--layout", required=True, help="netlist of the frozen final database")
-    parser.add_argument("--def", dest="def_path", required=True, help="DEF of the frozen final database")
+    parser.add_argument("--layout", help="netlist of the frozen final database, for the patch")
+    parser.add_argument("--def", dest="def_path", help="DEF of the frozen final database, for the patch")
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--prefix", default="eco1")
@@ -724,15 +724,18 @@ def main():
 
     os.makedirs(args.work, exist_ok=True)
     library = read_liberty(args.liberty)
-    dumps = {key: os.path.join(args.work, f"{key}.cells") for key in ("old", "new", "layout")}
+    if not args.difference_only and not (args.plan and args.layout and args.def_path):
+        parser.error("--plan, --layout and --def are required unless --difference-only is given")
+    sources = [("old", args.old), ("new", args.new)] + ([] if args.difference_only else [("layout", args.layout)])
+    dumps = {key: os.path.join(args.work, f"{key}.cells") for key, _ in sources}
     with ThreadPoolExecutor(3) as pool:
         jobs = [pool.submit(dump, path, dumps[key], os.path.join(args.work, f"{key}.log"))
-                for key, path in (("old", args.old), ("new", args.new), ("layout", args.layout))]
+                for key, path in sources]
         for job in jobs:
             job.result()
     old = Netlist(dumps["old"], library)
     new = Netlist(dumps["new"], library)
-    layout = Netlist(dumps["layout"], library)
+    layout = None if args.difference_only else Netlist(dumps["layout"], library)
     report = []
 
     try:
@@ -778,8 +781,6 @@ def main():
         Path(args.report).write_text("\n".join(report) + "\n")
         print("\n".join(report))
         return
-    if not args.plan:
-        parser.error("--plan is required unless --difference-only is given")
 
     # CONES
     locations = read_locations(args.def_path, None)

@@ -12,7 +12,6 @@ from eco_diff import Netlist, read_liberty, read_locations, register_name, dump 
 
 WORDS = 4096
 FULL = (1 << WORDS) - 1
-REACH_UM = 20.0
 
 
 class Stop(Exception):
@@ -323,12 +322,12 @@ CHANGE = [
 
 # MAPPING
 class Mapping:
-    def __init__(self, layout, library, locations, spares, values, terms, report):
+    def __init__(self, layout, library, locations, spares, values, terms, reach, report):
         self.layout = layout
+        self.reach_um = reach
         self.library = library
         self.locations = locations
         self.free = {spare["name"]: spare for spare in spares}
-        self.tie_low = {}
         self.values = values
         self.terms = terms
         self.report = report
@@ -358,10 +357,10 @@ class Mapping:
         wanted = change["cell"]
         candidates = [spare for spare in self.free.values() if function_of(spare["cell"]) == wanted]
         candidates.sort(key=lambda spare: (distance((spare["x"], spare["y"]), near), spare["name"]))
-        if not candidates or distance((candidates[0]["x"], candidates[0]["y"]), near) > REACH_UM:
+        if not candidates or distance((candidates[0]["x"], candidates[0]["y"]), near) > self.reach_um:
             found = f", the nearest {distance((candidates[0]['x'], candidates[0]['y']), near):.1f} um away" \
                 if candidates else ""
-            raise Stop(f"no free {wanted} within {REACH_UM:.0f} um of ({near[0]:.1f}, {near[1]:.1f}) for "
+            raise Stop(f"no free {wanted} within {self.reach_um:g} um of ({near[0]:.1f}, {near[1]:.1f}) for "
                        f"{change['name']}{found}")
         spare = candidates[0]
         del self.free[spare["name"]]
@@ -776,6 +775,7 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--seed", type=int, default=11)
+    parser.add_argument("--reach", type=float, default=20.0, help="um from a spare cell to what it drives")
     parser.add_argument("--explore", action="store_true", help="list the nets of every term and stop")
     parser.add_argument("--spares", help="spare list of the frozen release")
     parser.add_argument("--new", help="synthesized netlist of the patched copy")
@@ -804,7 +804,7 @@ def main():
             values = Simulation(layout, library, stimulus).run()
             terms = Functions(stimulus).terms()
             mapping = Mapping(layout, library, read_locations(args.def_path, None), read_spares(args.spares),
-                              values, terms, report)
+                              values, terms, args.reach, report)
             gates = mapping.build()
             unloaded = mapping.unloaded()
             flop = gates["rejected"]["spare"]["name"]
