@@ -48,10 +48,10 @@ ECO2_SYNTH_NETLIST := $(ECO2_SYNTH_DIR)/pme.v
 
 .PHONY: eco2-synth eco2-diff
 
-$(ECO2_STAMPS)/synth: $(ECO2_SRC)/design.json FORCE
+$(ECO2_STAMPS)/patched_synth: $(ECO2_SRC)/design.json FORCE
 	@scripts/restamp $@ $(ECO2_STAMPS)/source $(SDC_FILES) tools/synth.tcl
 
-$(ECO2_SYNTH_NETLIST): $(ECO2_STAMPS)/synth
+$(ECO2_SYNTH_NETLIST): $(ECO2_STAMPS)/patched_synth
 	rm -rf $(ECO2_SYNTH_DIR)
 	mkdir -p $(ECO2_SYNTH_DIR)
 	$(call SYNTHESIZE,$(ECO2_SYNTH_DIR),$(FUNC_SDC),$$(python3 scripts/eco_source.py --files $(ECO2_SRC)/design.json))
@@ -153,7 +153,7 @@ $(ECO2_TIMING_DIR)/%.tsv: $(ECO2_ROUTED_DIR)/pme.odb $(ECO2_ENDPOINTS) $(HANDOFF
 
 $(ECO2_TIMING_DIR)/table.txt: $(ECO2_TIMING_RUNS:%=$(ECO2_TIMING_DIR)/%.tsv) scripts/eco_timing_table.py
 	python3 scripts/eco_timing_table.py --dir $(ECO2_TIMING_DIR) --hold-floor $(HOLD_SLACK_FLOOR) \
-		--setup-floor $(ECO2_SETUP_FLOOR) --out $@
+		--setup-floor $(ECO2_SETUP_FLOOR) --out $@ --stage-report $(ECO2_TIMING_DIR)/stage.rpt
 
 eco2-timing: $(ECO2_TIMING_DIR)/table.txt
 	cat $<
@@ -164,7 +164,7 @@ eco2-timing: $(ECO2_TIMING_DIR)/table.txt
 ECO2_MAKE := $(MAKE) --no-print-directory -o $(ECO2_ODB) -o $(ECO2_DEF) -o $(ECO2_NETLIST) \
 	FINAL_DIR=$(ECO2_FINAL_DIR) STAMPS=$(ECO2_STAMPS) LAYOUT_LOGS=$(ECO2_LAYOUT_DIR)/logs \
 	HANDOFF_DIR=$(ECO2_BUILD)/handoff HANDOFF_WORK=$(ECO2_BUILD)/handoff_work CHECK_DIR=$(ECO2_BUILD)/handoff_check \
-	HANDOFF_FLOW_REPORT=$(ECO2_TIMING_DIR)/table.txt SIGNOFF_NAME=$(ECO2) ECO_SPARES=$(ECO2_SPARES) \
+	HANDOFF_FLOW_REPORT=$(ECO2_TIMING_DIR)/stage.rpt SIGNOFF_NAME=$(ECO2) ECO_SPARES=$(ECO2_SPARES) \
 	NETSIM_DIR=$(ECO2_BUILD)/netsim SIGNOFF_OUT=$(ECO2_SIGNOFF_OUT) ECO2_NESTED=1
 
 # COMMIT

@@ -109,6 +109,10 @@ ECO 2 mapping, proof            the counter's loads of ``drop_valid`` sought  ``
                                 chain's load
 ECO 2 proof of the written      release 1.3's final netlist given as the      ``35 edited end points differ from the
 netlist                         edited one                                    patched netlist``, exit 1
+ECO 2 mapping, clock leaf       the new flop's leaf taken from                ``the clock of u_regs.hyst[0] passes
+                                ``u_regs.hyst[0]``, behind the ``HYST`` gate  u_regs.u_hyst_gate.u_icg
+                                (the stage's leaf search called alone)        (ICGx1_ASAP7_75t_R), so a new sink there
+                                                                              would be gated``
 ECO 2 timing table              the edit's slacks against a hold floor of 12  ``2 misses, the edit is not committed``
                                 ps                                            (``ring_out_data[27]`` at 11.4 ps, FF), exit 1
 =============================== ============================================= ==============================================

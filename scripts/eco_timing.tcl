@@ -31,6 +31,13 @@ while {[gets $source line] >= 0} {
 close $source
 close $out
 
+# WHOLE BLOCK
+# The worst setup and hold of the block in this scene, as the flow's stage reports give them.
+set design [open $::env(TIMING_OUT).design w]
+puts $design [format "setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps, TNS %.1f ps" \
+  [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
+close $design
+
 # PATHS
 # The worst setup and hold path to each end point, for the record.
 if {$count > 0} {

@@ -21,6 +21,8 @@ def main():
     parser.add_argument("--hold-floor", type=float, required=True, help="ps")
     parser.add_argument("--setup-floor", type=float, required=True, help="ps")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--stage-report", required=True,
+                        help="the whole block's worst slack in each scene after the edit, as a stage report")
     args = parser.parse_args()
 
     tables = {}
@@ -31,6 +33,17 @@ def main():
                 if not path.exists():
                     sys.exit(f"eco_timing_table: {path} is missing")
                 tables[(state, corner, mode)] = read(path)
+    # WHOLE BLOCK
+    report = ["after the metal-only ECO, extracted"]
+    for mode in MODES:
+        for corner in CORNERS:
+            path = Path(args.dir) / f"after_{corner}_{mode}.tsv.design"
+            if not path.exists():
+                sys.exit(f"eco_timing_table: {path} is missing")
+            scene = corner if mode == "func" else f"{mode}_{corner}"
+            report.append(f"{scene}: {path.read_text().strip()}")
+    Path(args.stage_report).write_text("\n".join(report) + "\n")
+
     pins = sorted(set().union(*(table.keys() for key, table in tables.items() if key[0] == "after")))
     if not pins:
         sys.exit("eco_timing_table: no end point was timed")
