@@ -216,7 +216,7 @@ eco2-handoff: $(ECO2_GDS)
 # runs/eco2_region.png is made here: the used spare cells, the nets routed again and, in a colour
 # of their own, the nets that the router moved to make way. The area spans the capture unit's
 # flags in the south and the ring node in the north.
-ECO2_PICTURE_AREA := 100 10 140 135
+ECO2_PICTURE_AREA := 88 10 140 135
 
 eco2-picture: $(ECO2_DEF)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO2_DEF) \
