@@ -107,12 +107,11 @@ ECO 2 mapping, reach            a cone of five NAND2s for the register file,  ``
 ECO 2 mapping, proof            the counter's loads of ``drop_valid`` sought  ``32 edited end points differ from the
                                 12 levels deep, which missed the carry        patched netlist``, exit 1
                                 chain's load
-ECO 2 proof of the written      release 1.3's final netlist given as the      ``35 edited end points differ from the
-netlist                         edited one                                    patched netlist``, exit 1
-ECO 2 mapping, clock leaf       the new flop's leaf taken from                ``the clock of u_regs.hyst[0] passes
-                                ``u_regs.hyst[0]``, behind the ``HYST`` gate  u_regs.u_hyst_gate.u_icg
-                                (the stage's leaf search called alone)        (ICGx1_ASAP7_75t_R), so a new sink there
-                                                                              would be gated``
+ECO 2 proof of the netlist      release 1.3's final netlist given as the      ``35 edited end points differ from the
+                                edited one                                    patched netlist``, exit 1
+ECO 2 mapping, clock leaf       the new flop's leaf taken from                the clock of ``u_regs.hyst[0]`` passes
+                                ``u_regs.hyst[0]``, behind the ``HYST`` gate  ``u_regs.u_hyst_gate.u_icg``, ``so a new
+                                (the stage's leaf search called alone)        sink there would be gated``
 ECO 2 timing table              the edit's slacks against a hold floor of 12  ``2 misses, the edit is not committed``
                                 ps                                            (``ring_out_data[27]`` at 11.4 ps, FF), exit 1
 =============================== ============================================= ==============================================
@@ -176,7 +175,7 @@ repository, and once with a power-on bound below the rule.
 ===================================== ============================================= ================================================
 check                                 bad input                                     result
 ===================================== ============================================= ================================================
-control outputs known after reset     the reset term of ``readout_last``'s          ``readout_last`` unknown from core edge 4 in all
+control outputs known after reset     the reset term of the ``readout_last``        ``readout_last`` unknown from core edge 4 in all
                                       register tied off (its AND gate input at 1)   six legal orders, ``make xcheck`` exits 2
 quiet during a reset                  the reset term of ``readout_valid`` tied off  unknown at core edge 3 in every order, and 1 at
                                                                                     edge 3 of the core reset in ``core_reset``

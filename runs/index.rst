@@ -19,15 +19,16 @@ buffer A, over the router's adjusted capacity but with free tracks; detailed
 routing ended with no violation.
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of each
-configuration: ``pme`` from release 1.3 and ``pme_eco1`` from release 1.2,
-whose configuration stays at commit 0254981. It is written by ``signoff run
---record`` and not by hand; the check ``record`` holds later runs to it within
-2%. ``eco1_region.png`` was made
-by ``make eco1-picture`` at commit 0254981, and ``release_1_3_spares.png`` is
-made by ``make spare-picture``.
+configuration: ``pme`` (release 1.3, rebuilt) and ``pme_eco2`` from the run of
+release 1.4, and ``pme_eco1`` from release 1.2, whose configuration stays at
+commit 0254981. It is written by ``signoff run --record`` and not by hand;
+the check ``record`` holds later runs to it within 2%. ``eco1_region.png``
+was made by ``make eco1-picture`` at commit 0254981, ``release_1_3_spares.png``
+is made by ``make spare-picture`` and ``eco2_region.png`` by ``make
+eco2-picture``.
 
-``hold_census_1.0.txt``, ``hold_census_1.1.txt`` and ``hold_census_1.3.txt``
-are written by ``scripts/hold_census.py`` (``make census`` after a sign-off
-run), and ``slack_drift_1.0.txt`` and ``slack_drift_1.1.txt`` by
+``hold_census_1.0.txt``, ``hold_census_1.1.txt``, ``hold_census_1.3.txt`` and
+``hold_census_1.4.txt`` are written by ``scripts/hold_census.py`` (``make
+census`` after a sign-off run), and ``slack_drift_1.0.txt`` and ``slack_drift_1.1.txt`` by
 ``scripts/slack_drift.py`` (``make slack-drift``), each from the release run
 that its name gives.

@@ -11,3 +11,4 @@ run,stage reached,RTL commit,WNS ps,TNS ps,hold ps,overflow,DRC,area um2,cells,r
 10,"hold-repair recovery: chains stitched again by clock leaf, delay cells, derived margins, ECO rounds; release 1.1, whole sign-off and hand-off, SIGNOFF PASS",9d20dc9,+42.4,0,+7.7 (FF),0,0,"8,897.1","56,639",recovery.rst and release_1_1.rst
 11,"ECO 1, interface revision B on the final database of release 1.1: six cones rebuilt, 29 cells in, 19 out, 103 nets touched (29 new, 55 routed again, 19 removed); whole sign-off of both levels and hand-off, SIGNOFF PASS",9d20dc9 and eco/1-revision-b-rtl.patch,+42.3,0,+6.7 (FF),0,0,"8,897.9","56,649",eco1.rst
 12,"revision B in the RTL; 48 spare cell groups (672 cells) after the first placement; clock tree kept at the sink cluster span of least buffer area (35 um of nine); release 1.3, whole sign-off and hand-off, SIGNOFF PASS",5b9e93c,+38.1,0,+8.5 (TT),1,0,"8,989.6","57,943",release_1_3.rst
+13,"ECO 2, interface revision C in metal on the spare cells of release 1.3: 20 spare cells, 64 pins moved, 41 nets routed again, no cell added, removed, moved or resized; release 1.4, whole sign-off of both configurations and hand-off, SIGNOFF PASS",5b9e93c and eco/1-revision-c-rtl.patch,+38.1,0,+8.5 (TT),0,0,"8,989.6","57,943",eco2.rst

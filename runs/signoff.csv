@@ -31,3 +31,19 @@ pme_eco1,setup_slack_ns,0.042315
 pme_eco1,synth_cells,52656
 pme_eco1,timed_endpoints,63342
 pme_eco1,wire_length_um,389669
+pme_eco2,bench_flat_segment_interval,352
+pme_eco2,bench_reread_slack,33
+pme_eco2,bench_segment_interval,352
+pme_eco2,cell_area_um2,8989.63
+pme_eco2,core_area_um2,26985.9
+pme_eco2,die_area_um2,28463.3
+pme_eco2,excepted_endpoints,36887
+pme_eco2,exceptions,10
+pme_eco2,hold_slack_ns,0.008529
+pme_eco2,max_delays_ns,5.941
+pme_eco2,period_ns,0.941
+pme_eco2,power_mw,87.2897
+pme_eco2,setup_slack_ns,0.03808
+pme_eco2,synth_cells,52730
+pme_eco2,timed_endpoints,63347
+pme_eco2,wire_length_um,369432
