@@ -35,6 +35,43 @@ size and pins, but the cells, wiring, fill and clock tree are new. A chip that
 takes release 1.3 must take all of its views, and its Liberty models and
 constraints differ from release 1.2's by the figures given below.
 
+Revision C
+----------
+
+Release 1.4 carries interface revision C, made in metal alone on release
+1.3's routed block with its spare cells (``runs/eco2.rst``). At the ports
+nothing changes: the pins, their order and layers, the outline, the timing
+budgets, clocks, resets and power are those of release 1.3. Software sees
+three changes (``doc/interface.rst``, Revisions):
+
+============== ================================== ==================================
+register       release 1.4 (revision C)           release 1.3 (revision B)
+============== ================================== ==================================
+``ID``         ``0x504D4503``                     ``0x504D4502``
+``STATUS``     bit 3 ``rejected``, set by a busy  bit 3 reads 0
+               answer to a ``CMD`` write, W1C,
+               cleared by a ring reset
+``DROPS``      leaves out ``NOT_READY`` drops     counts every dropped segment
+============== ================================== ==================================
+
+The base layers are release 1.3's: no cell was added, removed, moved or
+resized, and fill is unchanged. The edit used 20 spare cells of groups 9, 43,
+44 and 45 and routed 41 nets again. A chip that takes release 1.4 takes its
+GDS, netlist, SPEF, Liberty models, constraints and spare list in place of
+release 1.3's. Its LEF abstract is release 1.3's, byte for byte. In the
+constraints only the clock arrivals at the reference registers move, and the
+port delays written from them, by under 1 ps at every corner (at SS
+``clk_core`` 326.4 / 382.7 ps early and late, ``clk_ring`` 198.4 / 236.0
+ps). The hand-off SDC reads +32.4 ps of setup at SS and +9.2 ps
+of hold at FF on the edited block, and sign-off +38.1 ps and +8.9 ps.
+
+Scan chain 7 holds 226 flops in release 1.4, since the flop of ``rejected``
+joins it between ``u_ring.ring_out_data[27]`` and ``u_regs.aborted``, and
+the chain file is traced from the edited layout
+(``build/pme_eco2/final/scan_chains.json``). The hand-off spare list marks
+the 20 used cells in its ``use`` column, and a later change picks only from
+the cells marked ``free``.
+
 Pins
 ----
 
@@ -241,7 +278,7 @@ Chain    Clock        Pins                 Length
 ======== ============ ==================== ==========================
 0 to 6   ``clk_core`` ``scan_in[6:0]``,     1,684 or 1,685 flops
                       ``scan_out[6:0]``
-7        ``clk_ring`` ``scan_in[7]``,       225 flops
+7        ``clk_ring`` ``scan_in[7]``,       225 flops (226 in release 1.4)
                       ``scan_out[7]``
 ======== ============ ==================== ==========================
 
@@ -322,6 +359,18 @@ cell, lower-left corner in die coordinates (um) and orientation (``N`` or
 * Write the netlist and views again from the changed database and run the
   block's sign-off on it.
 
+Release 1.4 followed this procedure with a script (``eco/eco2.mk``,
+``scripts/eco_map.py``, ``flow/eco2.tcl``). It takes each cell as the
+nearest free one of its function within 20 um of what it drives, writes the
+cells it used with the net on each pin (``eco_spares.tsv``), and times the
+changed end points and the sinks of any clock leaf it touched before the edit
+is committed. Two points showed up on that change. A tie-high cell that
+gains a connection counted as an added cell in sign-off's frozen check, so
+the change used AO22 and AOI22 cells with their B inputs left tied low in
+place of tie-high. A new sink on a clock leaf delays its other sinks by a few
+picoseconds, which took one port-fed hold path under the flow's 8 ps floor
+until a spare buffer was put ahead of it.
+
 Hand-off
 --------
 
@@ -350,8 +399,10 @@ SDC         ``pme_func_slow.sdc`` and so    Constraints of each mode at each cor
             on, six files
 Report      ``loop.rpt``                    Merge loop slack of each lane at SS and
                                             the SLVT share
-Spare list  ``spares.txt``                  Group, name, cell, lower-left corner and
-                                            orientation of each spare cell
+Spare list  ``spares.txt``                  Group, name, cell, lower-left corner,
+                                            orientation and use (``free`` or
+                                            ``used``, from release 1.4) of each spare
+                                            cell
 =========== =============================== ============================================
 
 The platform's extraction rules hold a single RC corner, so the one SPEF

@@ -708,10 +708,10 @@ control register within 20 um of a group, and none in the bank gaps.
 
 A metal-only change takes its cells from the release's spare list
 (``spares.txt`` of the hand-off), each the nearest free cell of its function
-within 20 um of what it drives, and lists the cells it used with the net on
-each pin. The check then holds those cells to that list and every other spare
+within 20 um of the registers or gates that its cone drives, and lists the
+cells it used with the net on each pin. The check then holds those cells to that list and every other spare
 cell to the rules above. Release 1.4 made interface revision C this way with
-20 cells of three groups (``runs/eco2.rst``).
+20 cells of four groups (``runs/eco2.rst``).
 
 That change showed a limit of the reach rule. The ``DROPS`` counter of the
 result unit stands in the north, beside the ring node that reads it, while
