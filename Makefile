@@ -29,7 +29,7 @@ need = @test -n '$($(1))' || { echo '$(1) is not defined (flow/flow.mk)'; exit 1
 
 # CONTINUOUS INTEGRATION
 # Steps run in this order and the first failure ends the run.
-CI_STEPS := test-model test-units bench eco2-bench synth eco2-diff check loop-report cts-check scan-sim xcheck early equiv
+CI_STEPS := test-model test-units bench synth check loop-report cts-check scan-sim xcheck early equiv
 
 ci:
 	@passed=0; \
@@ -104,18 +104,13 @@ cts-check: cts
 	$(CTS_CHECK)
 
 # SIGN-OFF
-# The whole run and the project's own checks of the final layout, for release 1.3 and for the ECO
-# on it. Every step runs, and the target fails at the end if any of them did. RECORD=--record
-# renews runs/signoff.csv.
+# The whole run and the project's own checks of the final layout. Every step runs, and the target
+# fails at the end if any of them did. RECORD=--record renews runs/signoff.csv.
 SIGNOFF_OUT := build/signoff/pme
 RECORD ?=
 
-signoff:
-	@failed=""; \
-	$(MAKE) --no-print-directory signoff-release || failed="$$failed release"; \
-	$(MAKE) --no-print-directory signoff-eco2 || failed="$$failed eco2"; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: release 1.3, ECO 2 and their own checks passed"
+signoff: signoff-release
+	@echo "signoff: the block and its own checks passed"
 
 signoff-release: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) views
 	@failed=""; \
@@ -235,4 +230,3 @@ xcheck: $(XCHECK_RUNS)
 	if [ -n "$$failed" ]; then echo "xcheck: failed:$$failed"; exit 1; fi; \
 	echo "xcheck: $(words $(XCHECK_ORDERS)) orders passed, $(XCHECK_EXCLUDED) reported"
 
-include eco/eco2.mk

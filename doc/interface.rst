@@ -314,20 +314,22 @@ with no register returns 0.
 ==== ================= ====== =============================================
 addr register          access content
 ==== ================= ====== =============================================
-0x00 ``ID``            R      ``0x504D4502``
+0x00 ``ID``            R      ``0x504D4503``
 0x01 ``HYST``          RW     bits 11:0, hysteresis in codes; reset 8
 0x02 ``CMD``           RW     write 1 ``CLEAR_STATS`` or 2 ``START_READOUT``;
                               reads the pending command (0 when none)
 0x03 ``STATUS``        R,W1C  bit 0 core ready, bit 1 command pending,
-                              bit 2 aborted (sticky; writing 1 clears it)
+                              bit 2 aborted, bit 3 rejected (both sticky;
+                              writing 1 clears them)
 0x04 ``SEGMENTS``      R      records written to the result buffer
-0x05 ``DROPS``         R      dropped segments, with those whose record was lost
+0x05 ``DROPS``         R      dropped segments flagged ``GAP`` or ``SHORT``,
+                              with those whose record was lost
 0x06 ``OVERRUNS``      R      rereads stopped at their deadline, with those whose record was lost
 0x07 ``LOST_RECORDS``  R      records lost to a full result buffer
 ==== ================= ====== =============================================
 
-This table is revision B's. Revision C changes ``ID``, adds ``STATUS`` bit 3
-and leaves ``NOT_READY`` drops out of ``DROPS`` (see Revisions).
+This table is revision C's, the interface of these sources. ``STATUS`` and
+``DROPS`` are set out under Revisions.
 
 The four counters are 32 bits and wrap, kept in ``clk_core``, cleared by a core reset,
 and copied to the ring at least every 16 ``clk_ring`` cycles. From 12
@@ -427,11 +429,12 @@ Revisions
 ---------
 
 Revision A is the interface of releases 1.0 and 1.1, revision B that of
-releases 1.2 and 1.3, and revision C that of release 1.4. Release 1.2 made
-revision B as an ECO on release 1.1's layout, and release 1.3 has it in the
-RTL. Release 1.4 makes revision C as a metal-only change on release 1.3, so the
-sources of this repository stay at revision B. This document states revision
-B, and revision C below as its difference from revision B. Revision A differs
+releases 1.2 and 1.3, and revision C that of release 1.4 and of these
+sources. Release 1.2 made revision B as an ECO on release 1.1's layout, and
+release 1.3 has it in the RTL. Release 1.4 made revision C as a metal-only
+change on release 1.3, and the sources have held it since (release 2.0, the
+1.2 GHz grade). This document states revision C, and revision B below as its
+difference from revision C. Revision A differs
 from revision B in three reset values and nothing else.
 
 ============================================== ============== ==============
@@ -457,7 +460,8 @@ square wave within bins 127 and 128 turns L50 at ``H`` = 8 from a swing of 18
 codes.
 
 Revision C differs from revision B in ``ID``, in ``STATUS`` bit 3 and in what
-``DROPS`` counts, and in nothing else. Records and their flags, ``SEGMENTS``,
+``DROPS`` counts, and in nothing else. The rest of this section states both
+as they differ. Records and their flags, ``SEGMENTS``,
 ``OVERRUNS``, ``LOST_RECORDS``, the write statuses, the commands and all
 timing are as above.
 

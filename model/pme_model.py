@@ -409,6 +409,27 @@ def segment_record(segment: Segment) -> list[int]:
     return result.record(segment.sequence)
 
 
+# DROPS COUNTER
+
+def counts_as_drop(flags: int) -> bool:
+    """Whether DROPS counts the segment of a record with these flags (interface revision C).
+
+    A dropped segment counts unless it is flagged NOT_READY. The count does not depend on whether the
+    segment's record was written or lost, so LOST and OVERRUN play no part.
+    """
+    dropped = flags & (FLAG_GAP | FLAG_SHORT | FLAG_NOT_READY)
+    return bool(dropped) and not flags & FLAG_NOT_READY
+
+
+def drop_count(segments: Iterable[Segment]) -> int:
+    """DROPS over the segments framed after a core reset, those whose record was lost included.
+
+    The model does not keep the result buffer, so it counts from the segments and not from the records.
+    The register wraps at 32 bits, which no stream of the tests reaches.
+    """
+    return sum(counts_as_drop(segment.flags) for segment in segments)
+
+
 # HEX FILES
 
 def read_hex(path: str) -> list[int]:

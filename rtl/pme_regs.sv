@@ -33,7 +33,7 @@ module pme_regs (
   localparam logic [7:0]  ADDR_OVERRUNS     = 8'h06;
   localparam logic [7:0]  ADDR_LOST_RECORDS = 8'h07;
 
-  localparam logic [31:0] ID_VALUE     = 32'h504D4502;
+  localparam logic [31:0] ID_VALUE     = 32'h504D4503;
   localparam logic [11:0] HYST_DEFAULT = 12'd8;
 
   localparam logic [2:0]  WRITE_EXECUTED = 3'd1;
@@ -52,11 +52,14 @@ module pme_regs (
   // WRITE DECODE
   logic [1:0] command;  // pending command, 0 when none
   logic       aborted;
+  logic       rejected;
   logic       known_command;
   logic       command_free;
   logic       hyst_write;
   logic       command_write;
   logic       aborted_clear;
+  logic       rejected_set;
+  logic       rejected_clear;
 
   assign known_command = write_data == 32'd1 || write_data == 32'd2;
   assign command_free = command == 2'd0 && ready;
@@ -78,6 +81,11 @@ module pme_regs (
   assign hyst_write = write && address == ADDR_HYST;
   assign command_write = write && address == ADDR_CMD && known_command && command_free;
   assign aborted_clear = write && address == ADDR_STATUS && write_data[2];
+
+  // A write to CMD answered busy sets rejected. One write carries one address,
+  // so a set and a clear never meet; if they did, the set would win.
+  assign rejected_set = write && address == ADDR_CMD && known_command && !command_free;
+  assign rejected_clear = write && address == ADDR_STATUS && write_data[3];
 
   // HYSTERESIS
   logic [11:0] hyst;
@@ -114,6 +122,7 @@ module pme_regs (
       command <= 2'd0;
       carried <= 1'b0;
       aborted <= 1'b0;
+      rejected <= 1'b0;
     end else begin
       if (withdraw)
         command <= 2'd0;
@@ -131,6 +140,11 @@ module pme_regs (
         aborted <= 1'b1;
       else if (aborted_clear)
         aborted <= 1'b0;
+
+      if (rejected_set)
+        rejected <= 1'b1;
+      else if (rejected_clear)
+        rejected <= 1'b0;
     end
   end
 
@@ -189,7 +203,7 @@ module pme_regs (
       ADDR_ID:           read_data = ID_VALUE;
       ADDR_HYST:         read_data = {20'd0, hyst};
       ADDR_CMD:          read_data = {30'd0, command};
-      ADDR_STATUS:       read_data = {29'd0, aborted, command != 2'd0, ready};
+      ADDR_STATUS:       read_data = {28'd0, rejected, aborted, command != 2'd0, ready};
       ADDR_SEGMENTS:     read_data = counters[31:0];
       ADDR_DROPS:        read_data = counters[63:32];
       ADDR_OVERRUNS:     read_data = counters[95:64];

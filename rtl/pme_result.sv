@@ -38,6 +38,7 @@ module pme_result (
 );
 
   localparam logic [3:0] BUFFER_WORDS = 4'd12;
+  localparam int NOT_READY = 2;  // drop_flags bit of FLAG_NOT_READY in pme_capture
 
   // ROOM CHECK
   // Room is counted in words, including the two output registers, and a
@@ -268,6 +269,8 @@ module pme_result (
   assign result_valid = out_valid && !rst;
 
   // COUNTERS
+  // DROPS leaves out segments dropped with NOT_READY, also when their record
+  // was lost, and counts every other drop.
   always_ff @(posedge clk) begin
     if (rst) begin
       segments <= 32'd0;
@@ -276,7 +279,7 @@ module pme_result (
       lost_records <= 32'd0;
     end else begin
       segments <= segments + {31'd0, done_admit} + {31'd0, drop_admit};
-      drops <= drops + {31'd0, drop_valid};
+      drops <= drops + {31'd0, drop_valid && !drop_flags[NOT_READY]};
       overruns <= overruns + {31'd0, end_valid && ((await && await_overrun) || end_overrun)};
       lost_records <= lost_records + {31'd0, done_valid && !done_admit}
                       + {31'd0, drop_valid && !drop_admit};

@@ -36,13 +36,19 @@ package pme_ref_pkg;
   localparam bit [1:0] OP_WRITE = 2'd2;
   localparam bit [1:0] OP_RESPONSE = 2'd3;
 
-  localparam bit [31:0] ID_VALUE = 32'h504D_4502;
+  localparam bit [31:0] ID_VALUE = 32'h504D_4503;
   localparam int HYST_RESET = 8;
   localparam int CMD_CLEAR_STATS = 1;
   localparam int CMD_START_READOUT = 2;
   localparam int STATUS_EXECUTED = 1;
   localparam int STATUS_BUSY = 2;
-  localparam int STATUS_REJECTED = 4;
+  localparam int STATUS_REFUSED = 4;
+
+  // bits of the STATUS register
+  localparam bit [31:0] STATUS_BIT_READY = 32'h1;
+  localparam bit [31:0] STATUS_BIT_PENDING = 32'h2;
+  localparam bit [31:0] STATUS_BIT_ABORTED = 32'h4;
+  localparam bit [31:0] STATUS_BIT_REJECTED = 32'h8;
 
   // Crossings that found no straddling pair, which can't happen on a correct
   // model. The bench fails on any.
