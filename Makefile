@@ -18,7 +18,7 @@ FINAL_DIR := $(BUILD)/final
 include tools/tools.mk
 include flow/flow.mk
 
-SIGNOFF := signoff run signoff/pme.toml -j $(THREADS)
+SIGNOFF := signoff run signoff/pme_1200.toml -j $(THREADS)
 
 # The last netlist through placement is proved against the RTL, or the synthesized one until placement exists.
 EQUIV_NETLIST := $(or $(PLACED_NETLIST),$(SYNTH_NETLIST))
@@ -134,7 +134,7 @@ CENSUS := $(FINAL_DIR)/hold_census.txt
 census: $(FINAL_DEF) $(CTS_DEF) $(ROUTED_DEF) $(ECO_DEF)
 	openroad -python -exit scripts/hold_census.py --def $(FINAL_DEF) --stage cts=$(CTS_DEF) \
 		--stage route=$(ROUTED_DEF) --stage eco=$(ECO_DEF) --power $(SIGNOFF_OUT)/power/instances.tsv \
-		--report $(SIGNOFF_OUT)/report.json --stated-power signoff/pme.limits.toml \
+		--report $(SIGNOFF_OUT)/report.json --stated-power signoff/pme_1200.limits.toml \
 		--max-hold-cells $(HOLD_CELLS_MAX) --cells $(FINAL_DIR)/hold_cells.tsv --out $(CENSUS)
 
 # SLACK DRIFT

@@ -28,8 +28,8 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 0.941,
-      "target_ns": 0.941
+      "period_ns": 0.833,
+      "target_ns": 0.833
     },
     {
       "port": "clk_ring",

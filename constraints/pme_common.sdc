@@ -58,10 +58,10 @@ set_output_delay {*}$ring_outside -max 200 [get_ports {scan_out[7]}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[7]}]
 
 # CLOCK CROSSINGS
-# clk_ring is asynchronous to clk_core. Each crossing ends in a synchronizer or is a bundle held still by its handshake, so it is bounded by one core period without clock latency.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
+# clk_ring is asynchronous to clk_core. Each crossing ends in a synchronizer or is a bundle held still by its handshake, so it is bounded by one functional core period without clock latency, in both modes.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
 # Same bound from the ring side.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
 # Hold has no meaning between asynchronous clocks, so the crossings get no hold check.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
 # Same for the ring side.

@@ -1,5 +1,7 @@
+source [file join [file dirname [info script]] pme_period.sdc]
+
 # CLOCKS
-create_clock -name clk_core -period 941 [get_ports clk_core]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_ring -period 20000 [get_ports clk_ring]
 
 # MODE
@@ -14,6 +16,6 @@ source [file join [file dirname [info script]] pme_common.sdc]
 
 # RESETS
 # The reset pins are asynchronous and reach only the first stage of their own synchronizer. One core period bounds the wire to it.
-set_max_delay 941 -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}]
 # The synchronizer resolves whatever edge arrives, so no hold check applies to the reset pins.
 set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]

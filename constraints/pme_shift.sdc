@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] pme_period.sdc]
+
 # CLOCKS
 create_clock -name clk_core -period 10000 [get_ports clk_core]
 create_clock -name clk_ring -period 10000 [get_ports clk_ring]
@@ -22,6 +24,6 @@ set_input_delay {*}$ring_outside -min 0 [get_ports rst_ring_n]
 
 # scan_en is timed against both clocks and changes only between shift and capture. Every path from
 # it keeps half the shift cycle, which replaces the one-period crossing bound from its delay on one
-# clock to the other clock's registers, because its 12,000-pin tree alone takes longer than 941 ps
-# at SS. A port is the start of its paths, so the bound names it with -from.
+# clock to the other clock's registers, because its 12,000-pin tree alone takes longer than one
+# functional core period at SS. A port is the start of its paths, so the bound names it with -from.
 set_max_delay 5000 -ignore_clock_latency -from [get_ports scan_en]

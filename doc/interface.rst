@@ -41,7 +41,7 @@ port               dir   width   clock     timing (``func``)
 ``ring_in_data``   in    48      clk_ring  input delay 8 ns
 ``ring_out_valid`` out   1       clk_ring  output delay 8 ns
 ``ring_out_data``  out   48      clk_ring  output delay 8 ns
-``clk_core``       in    1                 1.0625 GHz (941 ps)
+``clk_core``       in    1                 1.2 GHz (833 ps)
 ``rst_core_n``     in    1       async     active low
 ``scan_en``        in    1                 0 in functional use
 ``test_mode``      in    1                 0 in functional use

@@ -1,4 +1,4 @@
-include = "signoff/pme.limits.toml"
+include = "signoff/pme_1200.limits.toml"
 design = "design.json"
 
 [vars]
@@ -116,17 +116,20 @@ scheme = "qualified"
 from = ["u_regs.u_config_tx.data", "u_regs.u_command_tx.data", "u_status_tx.data"]
 reason = "Bundle data is held still while its request is up and is captured behind a clock gate that the synchronized request opens."
 
-# RELEASE 1.1 TARGETS
-# Area and power recovery at the outline, RTL and testbench of release 1.0 (9,523.1 um2, 87.73 mW,
-# setup +31.8 ps at SS).
+# RELEASE 2.0 TARGETS
+# The 1.2 GHz grade's own targets, derived in doc/plan.rst (Speed grade 1.2 GHz) from release 1.3's
+# record: setup margin for the estimated SRAM views, release 1.3's 87.29 mW scaled by 1.2 / 1.0625
+# plus about 5% for pipeline registers and sizing, and release 1.3's 8,990 um2 plus about 11%.
+# Hold cells (at most 2,500) and the SLVT share (at most 25% of the block and of every merge loop)
+# are judged by the hold census and the loop report.
 [[goal]]
-figure = "cell_area_um2"
-max = 9140
+figure = "setup_slack_func_SS_ns"
+min = 0.010
 
 [[goal]]
 figure = "power_mw"
-max = 87.72
+max = 104
 
 [[goal]]
-figure = "setup_slack_func_SS_ns"
-min = 0.025
+figure = "cell_area_um2"
+max = 10000
