@@ -311,3 +311,19 @@ picture: $(PLACED_DEF)
 		openroad -no_init -gui -exit scripts/placed_picture.tcl > $(LAYOUT_LOGS)/picture.log 2>&1
 	klayout -zz -rd source=$(LAYOUT_REPORTS)/placed_full.png -rd target=doc/placed.png -rd width=720 \
 		-r scripts/shrink_picture.py
+
+# Worst setup slack and failing endpoints at SS for each class of path (start unit to end unit),
+# over every endpoint with less than CLASS_SLACK_MAX ps. CLASS_DEF and CLASS_SPEF may name another
+# layout and its parasitics.
+CLASS_DEF ?= $(PLACED_DEF)
+CLASS_SPEF ?=
+CLASS_SLACK_MAX ?= 100
+CLASS_OUT ?= $(LAYOUT_REPORTS)/path_classes.rpt
+
+.PHONY: path-classes
+
+path-classes: $(CLASS_DEF)
+	CLASS_DEF=$(CLASS_DEF) CLASS_SPEF=$(CLASS_SPEF) CLASS_SDC=$(FUNC_SDC) CLASS_SLACK_MAX=$(CLASS_SLACK_MAX) \
+		CLASS_OUT=$(CLASS_OUT) openroad -no_init -no_splash -threads $(THREADS) -exit scripts/path_classes.tcl \
+		> $(LAYOUT_LOGS)/path_classes.log 2>&1 || { tail -20 $(LAYOUT_LOGS)/path_classes.log; exit 1; }
+	cat $(CLASS_OUT)

@@ -1,3 +1,4 @@
+# MERGE LOOPS
 # A lane's merge loop ends at its bank's write pins and at the lane registers that take the bank's
 # read data in the same cycle (the forwarding registers). It starts at the bank's read port and at
 # every register of the lane. The loop cells are the logic between the two.
@@ -104,4 +105,38 @@ proc swap_loop_slvt {target margin} {
     }
   }
   return $swapped
+}
+
+# OTHER HARD LOOPS
+# Registers that feed themselves within one cycle and may not be split: the hysteresis state of
+# each level, the assembler's reference state, and the accumulator slices of the six statistics
+# units (one line for each of count, sum and sum of squares, over every unit and slice).
+set hard_loop_patterns {
+  "hysteresis L10"  {^u_cross[.]state_high\[0\]}
+  "hysteresis L50"  {^u_cross[.]state_high\[1\]}
+  "hysteresis L90"  {^u_cross[.]state_high\[2\]}
+  "assembler state" {^u_assemble[.](rise10|fall90|rise50|fall50)(_valid)?[\[$]}
+  "accumulator count" {^stats\[[0-9]\][.]u_stats[.]g_acc\[0\][.](total|g_slice\[[0-9]+\][.]g_lower[.]carry_out)}
+  "accumulator sum"   {^stats\[[0-9]\][.]u_stats[.]g_acc\[1\][.](total|g_slice\[[0-9]+\][.]g_lower[.]carry_out)}
+  "accumulator sum of squares" {^stats\[[0-9]\][.]u_stats[.]g_acc\[2\][.](total|g_slice\[[0-9]+\][.]g_lower[.]carry_out)}
+}
+
+# One dict a loop: name and registers.
+proc hard_loops {} {
+  global hard_loop_patterns
+  set registers [all_registers -cells]
+  set loops {}
+  foreach {name pattern} $hard_loop_patterns {
+    set members {}
+    foreach cell $registers {
+      if {[regexp $pattern [string map {\\ {}} [get_full_name $cell]]]} {
+        lappend members $cell
+      }
+    }
+    if {[llength $members] == 0} {
+      error "hard loop $name: no register matches $pattern"
+    }
+    lappend loops [dict create name $name registers $members]
+  }
+  return $loops
 }

@@ -63,6 +63,23 @@ foreach loop [merge_loops] {
   incr lane
 }
 
+# OTHER HARD LOOPS
+set hard_rows {}
+foreach loop [hard_loops] {
+  set registers [dict get $loop registers]
+  set paths [find_timing_paths -from $registers -to $registers -path_delay max -group_path_count 1 -sort_by_slack]
+  if {[llength $paths] == 0} {
+    error "[dict get $loop name]: no timed path among its [llength $registers] registers"
+  }
+  set path [lindex $paths 0]
+  set slack [get_property $path slack]
+  lappend hard_rows [format "%-43s %8.1f %6d   %s -> %s" [dict get $loop name] $slack [llength $registers] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  if {$slack < 0} {
+    incr failed
+  }
+}
+
 # BLOCK
 set cells 0
 set slvt 0
@@ -84,7 +101,9 @@ set report [open $::env(LOOP_OUT) w]
 foreach line [concat \
   [list [format "%-4s %-38s %8s %6s %6s   %s" lane bank "slack ps" cells "SLVT %" "worst path"]] \
   $rows \
-  [list [format "block: %d cells, %.1f%% SLVT (at most %.0f%%)" $cells $block_share [expr {100 * $slvt_share_max}]]]] {
+  [list "" [format "%-43s %8s %6s   %s" "other hard loop" "slack ps" flops "worst path"]] \
+  $hard_rows \
+  [list "" [format "block: %d cells, %.1f%% SLVT (at most %.0f%%)" $cells $block_share [expr {100 * $slvt_share_max}]]]] {
   puts $line
   puts $report $line
 }
