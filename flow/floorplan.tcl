@@ -53,12 +53,17 @@ dict for {name count} $spare_mix {
 set tap_share [expr {[master_area [$db findMaster $tap_master]] / ($tap_distance * $row_height)}]
 
 # OUTLINE
-# The outline was sized from the measured cells at RTL freeze and is kept for integration.
-# A netlist whose cells would need more rows at the planned utilization stops here.
+# Once frozen, the outline is kept for integration, and a netlist whose cells would need more rows
+# at the planned utilization stops here. Before the freeze the layout keeps the earlier outline
+# and reports the rows that the cells would need.
 set planned_area [expr {($cell_area + $hold_area + $tree_area + $spare_area + $macro_area) / ($core_utilization - $tap_share)}]
 set planned_rows [expr {round(sqrt($planned_area / $core_aspect) / $row_height)}]
 if {$planned_rows > $core_rows} {
-  error "the cells need $planned_rows rows at [expr {100 * $core_utilization}]% utilization, the fixed outline has $core_rows"
+  set message "the cells need $planned_rows rows at [expr {100 * $core_utilization}]% utilization, the outline has $core_rows"
+  if {$outline_frozen} {
+    error $message
+  }
+  puts "outline not frozen: $message"
 }
 set rows $core_rows
 set core_height [expr {$rows * $row_height}]

@@ -290,15 +290,10 @@ spare-picture: $(FINAL_DEF) $(HANDOFF_SPARES)
 	klayout -zz -rd def_file=$(FINAL_DEF) -rd spares=$(HANDOFF_SPARES) -rd lefs="$(SPARE_PICTURE_LEFS)" \
 		-rd out=runs/release_1_3_spares.png -rd width=900 -r scripts/spare_picture.py
 
-# Groups that the control registers need at the first placement, and with the stream control's
-# registers (result, readout and capture units, without their data words) added, for the plan.
-STREAM_CONTROL := '^(u_result|u_readout|u_capture)[.]'
-STREAM_DATA := '_codes|_data|[.]store[.]|seg_ctx'
-
+# Groups that the control registers, stream control among them, need at the first placement, for
+# the plan.
 spare-cover: $(PLACED_DEF)
 	python3 scripts/spare_cover.py --def $(PLACED_DEF) --settings flow/settings.tcl
-	python3 scripts/spare_cover.py --def $(PLACED_DEF) --settings flow/settings.tcl --more $(STREAM_CONTROL) \
-		--more-exclude $(STREAM_DATA)
 
 # The spare cells' leakage at TT with every input held low, for the plan.
 spare-leakage:

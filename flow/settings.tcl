@@ -5,7 +5,8 @@ set tap_master TAPCELL_ASAP7_75t_R
 # OUTLINE
 set core_utilization 0.52
 set core_aspect 1.6
-set core_rows 481                         ;# fixed at RTL freeze (commit 4124e9b)
+set core_rows 481                         ;# release 1.3's outline, held until this grade's RTL freeze
+set outline_frozen 0                      ;# 1 once the outline is derived at RTL freeze
 set die_margin 2.16                       ;# pin ring, four row pairs
 set hold_area_per_macro_input 0.0213     ;# um2, release 1.1: 449 hold cells of 30.1 um2 over 1,412 inputs
 set tree_area_per_sink 0.01134          ;# um2, release 1.1: 738 clock buffers of 136.5 um2 over 12,033 sinks
@@ -82,11 +83,14 @@ set macro_clock_buffer_master BUFx4f_ASAP7_75t_R
 
 # SPARE CELLS
 set spare_prefix spare_
-set spare_groups 48                        ;# derived in doc/plan.rst
+set spare_groups 50                        ;# derived in doc/plan.rst
 set spare_mix {SDFHx1_ASAP7_75t_R 1 AOI22x1_ASAP7_75t_L 1 OAI22x1_ASAP7_75t_L 1 AO22x1_ASAP7_75t_L 1 NAND2x1_ASAP7_75t_L 2 NOR2x1_ASAP7_75t_L 2 BUFx4_ASAP7_75t_L 1 BUFx2_ASAP7_75t_L 1 INVx2_ASAP7_75t_L 2 TIELOx1_ASAP7_75t_L 1 TIEHIx1_ASAP7_75t_L 1}
 set spare_tie_master TIELOx1_ASAP7_75t_L
+set spare_tie_high_master TIEHIx1_ASAP7_75t_L       ;# on a net of its own, so that it stands in the netlist
 set spare_control_registers {^(u_ring|u_regs|u_status_tx|u_config_rx|u_command_rx|u_ring_reset|u_command|u_core_reset|u_seg_store|u_level|u_assemble)[.] ^stats.[0-9].[.]u_stats[.](p[0-9]_(valid|snap|clear)|snap_valid|snap_ovf|g_acc.*saturated|g_acc.*carry_out)}
 set spare_control_exclude _codes
+set spare_stream_registers {^(u_result|u_readout|u_capture)[.]}
+set spare_stream_exclude {_codes|_data|[.]store\[|seg_ctx}   ;# data words and the record store
 set spare_reach 20                         ;# um from a control register to the nearest group
 set spare_place_reach 16                   ;# um, leaves room for the later placement steps
 set spare_register_place_reach 36          ;# um from any other register

@@ -1,9 +1,4 @@
-# Spare cell groups for later metal-only changes. Each group is two rows of the mix in
-# spare_mix, placed FIRM on free sites, with every input on the group's own tie-low net and
-# no output connected. Groups are placed first where the control registers need them, then
-# where any register is still out of reach, then as far from the others as the plan's count
-# allows. The plan derives the figures (doc/plan.rst, Spare cells).
-
+# SITES
 set site_width [[[$db findMaster $tap_master] getSite] getWidth]
 set row_step [[[$db findMaster $tap_master] getSite] getHeight]
 set core [$block getCoreArea]
@@ -34,20 +29,26 @@ foreach cell [all_registers -cells -edge_triggered] {
   set point [cell_centre $inst]
   dict set register_bins [lmap value $point {expr {$value - $value % $bin}}] 1
   set name [plain_name [$inst getName]]
+  set control 0
   foreach pattern $spare_control_registers {
     if {[regexp $pattern $name] && ![regexp $spare_control_exclude $name]} {
-      lappend control_points $point
-      break
+      set control 1
     }
+  }
+  if {[regexp $spare_stream_registers $name] && ![regexp $spare_stream_exclude $name]} {
+    set control 1
+  }
+  if {$control} {
+    lappend control_points [concat $point [list $name]]
   }
 }
 set register_points [lmap point [dict keys $register_bins] {lmap value $point {expr {$value + $bin / 2}}}]
 puts "spare groups: [llength $control_points] control registers, other registers in [llength $register_points] bins"
 
 # KEEP-OUTS
-# Macros with their halos, the facing gaps of the bank pairs from a little below the banks to
-# their tops, where the merge loops and their hold buffers lie, and the reread channel between
-# the segment buffers.
+# Macros with their halos, and the facing gaps of the bank pairs from a little below the banks to
+# their tops, where the merge loops and their hold buffers lie. The reread channel between the
+# segment buffers takes a group only for registers that no place outside it can reach.
 set halo [expr {round($macro_halo * $dbu)}]
 set keep_outs {}
 foreach cell [get_cells -filter "ref_name==$bank_master || ref_name==$buffer_master" *] {
@@ -70,7 +71,7 @@ foreach cell [get_cells -filter "ref_name==$buffer_master" *] {
   lappend buffers [sta::sta_to_db_inst $cell]
 }
 lassign [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $buffers] buffer_a buffer_b
-lappend keep_outs [list [[$buffer_a getBBox] xMax] [[$buffer_a getBBox] yMin] [[$buffer_b getBBox] xMin] [[$buffer_a getBBox] yMax]]
+set channel [list [list [[$buffer_a getBBox] xMax] [[$buffer_a getBBox] yMin] [[$buffer_b getBBox] xMin] [[$buffer_a getBBox] yMax]]]
 
 proc blocked {box keep_outs} {
   lassign $box x1 y1 x2 y2
@@ -120,8 +121,8 @@ foreach row [$block getRows] {
   dict set row_orient [[$row getBBox] yMin] [$row getOrient]
 }
 
-proc free_place {x y} {
-  global taps_by_row group_width row_step site_width keep_outs row_orient core spare_slide
+proc free_place {x y keep_outs} {
+  global taps_by_row group_width row_step site_width row_orient core spare_slide
   set steps 0
   for {set step 1} {$step <= $spare_slide} {incr step} {
     lappend steps $step [expr {-$step}]
@@ -153,22 +154,33 @@ proc free_place {x y} {
 
 # CANDIDATES
 set candidates {}
+set channel_candidates {}
 set pitch_x [expr {round($spare_grid_x * $dbu)}]
 set pitch_y [expr {round($spare_grid_y * $dbu)}]
 for {set y [expr {[$core yMin] + $row_step}]} {$y + $group_height <= [$core yMax]} {incr y $pitch_y} {
   for {set x [expr {[$core xMin] + $pitch_x / 2}]} {$x + $group_width <= [$core xMax]} {incr x $pitch_x} {
-    set left [free_place [expr {$x - ($x - [$core xMin]) % $site_width}] $y]
+    set site_x [expr {$x - ($x - [$core xMin]) % $site_width}]
+    set left [free_place $site_x $y [concat $keep_outs $channel]]
     if {$left ne ""} {
       lappend candidates [list [expr {$left + $group_width / 2}] [expr {$y + $row_step}] $left $y]
+      continue
+    }
+    set left [free_place $site_x $y $keep_outs]
+    if {$left ne ""} {
+      lappend channel_candidates [list [expr {$left + $group_width / 2}] [expr {$y + $row_step}] $left $y]
     }
   }
 }
-puts "spare groups: [llength $candidates] free places on a $spare_grid_x x $spare_grid_y um lattice"
+puts "spare groups: [llength $candidates] free places on a $spare_grid_x x $spare_grid_y um lattice,\
+  [llength $channel_candidates] more in the reread channel"
 
 # COVER
-# Greedy cover: the place that brings the most points within reach, until every point is.
-proc cover {points reach candidates chosen} {
-  set reach [expr {round($reach * [[ord::get_db_block] getDbUnitsPerMicron])}]
+# Greedy cover: the place that brings the most points within reach, until every point is. The
+# candidate sets are tried in order, each for the points that the ones before could not reach.
+proc cover {points reach candidate_sets chosen {last_reach 0}} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set reach [expr {round($reach * $dbu)}]
+  set last_reach [expr {round($last_reach * $dbu)}]
   set open {}
   foreach point $points {
     set near 0
@@ -182,51 +194,66 @@ proc cover {points reach candidates chosen} {
       lappend open $point
     }
   }
-  set reached [dict create]
-  set index 0
-  foreach place $candidates {
-    set list {}
-    set number 0
-    foreach point $open {
-      if {[manhattan $point $place] <= $reach} {
-        lappend list $number
-      }
-      incr number
-    }
-    dict set reached $index $list
-    incr index
-  }
   set taken [dict create]
   set added {}
-  while {[dict size $taken] < [llength $open]} {
-    set best -1
-    set best_count 0
-    dict for {index list} $reached {
-      set count 0
-      foreach number $list {
-        if {![dict exists $taken $number]} {
-          incr count
+  set rounds {}
+  foreach candidates $candidate_sets {
+    lappend rounds $reach $candidates
+  }
+  if {$last_reach > $reach} {
+    foreach candidates $candidate_sets {
+      lappend rounds $last_reach $candidates
+    }
+  }
+  foreach {reach candidates} $rounds {
+    set reached [dict create]
+    set index 0
+    foreach place $candidates {
+      set list {}
+      set number 0
+      foreach point $open {
+        if {![dict exists $taken $number] && [manhattan $point $place] <= $reach} {
+          lappend list $number
+        }
+        incr number
+      }
+      dict set reached $index $list
+      incr index
+    }
+    while {[dict size $taken] < [llength $open]} {
+      set best -1
+      set best_count 0
+      dict for {index list} $reached {
+        set count 0
+        foreach number $list {
+          if {![dict exists $taken $number]} {
+            incr count
+          }
+        }
+        if {$count > $best_count} {
+          set best $index
+          set best_count $count
         }
       }
-      if {$count > $best_count} {
-        set best $index
-        set best_count $count
+      if {$best < 0} {
+        break
+      }
+      foreach number [dict get $reached $best] {
+        dict set taken $number 1
+      }
+      dict unset reached $best
+      lappend added [lindex $candidates $best]
+    }
+  }
+  if {[dict size $taken] < [llength $open]} {
+    set far {}
+    for {set number 0} {$number < [llength $open]} {incr number} {
+      if {![dict exists $taken $number]} {
+        lassign [lindex $open $number] x y name
+        lappend far [string trim [format "%.1f %.1f %s" [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $name]]
       }
     }
-    if {$best < 0} {
-      set far {}
-      for {set number 0} {$number < [llength $open]} {incr number} {
-        if {![dict exists $taken $number]} {
-          lappend far [lmap value [lindex $open $number] {expr {$value / 1000.0}}]
-        }
-      }
-      error "[llength $far] points lie beyond [expr {$reach / 1000.0}] um of every free place: [lrange $far 0 4]"
-    }
-    foreach number [dict get $reached $best] {
-      dict set taken $number 1
-    }
-    dict unset reached $best
-    lappend added [lindex $candidates $best]
+    error "[llength $far] points lie beyond [expr {$reach / double($dbu)}] um of every free place: [lrange $far 0 4]"
   }
   return $added
 }
@@ -241,15 +268,25 @@ proc too_close {place chosen} {
   return 0
 }
 
-set chosen [cover $control_points $spare_place_reach $candidates {}]
+# GROUPS
+# Control registers are covered first, then any register still out of reach, and the rest of the
+# plan's groups are spread. A control register that no place reaches within the placement's reach
+# is covered at the plan's full reach, which the later steps may then use up.
+set chosen [cover $control_points $spare_place_reach [list $candidates $channel_candidates] {} $spare_reach]
 set control_groups [llength $chosen]
 set free {}
+set channel_free {}
 foreach place $candidates {
   if {![too_close $place $chosen]} {
     lappend free $place
   }
 }
-set chosen [concat $chosen [cover $register_points $spare_register_place_reach $free $chosen]]
+foreach place $channel_candidates {
+  if {![too_close $place $chosen]} {
+    lappend channel_free $place
+  }
+}
+set chosen [concat $chosen [cover $register_points $spare_register_place_reach [list $free $channel_free] $chosen]]
 set needed [llength $chosen]
 if {$needed > $spare_groups} {
   error "the spare plan has $spare_groups groups, and the registers need $needed"
@@ -285,12 +322,14 @@ puts "spare groups: $control_groups for control registers, [expr {$needed - $con
   [expr {$spare_groups - $needed}] spread, $spare_groups in all"
 
 # INSTANCES
-# Inputs, the spare flops' clock pins among them, go to the tie-low cell of their group.
+# Cells are placed FIRM. Inputs, the spare flops' clock pins among them, go to the tie-low cell of
+# their group, and no output but the ties' is connected.
 set group 0
 foreach place [lsort -integer -index 1 [lsort -integer -index 0 $chosen]] {
   lassign $place - - left bottom
   set prefix [format "%s%02d_" $spare_prefix $group]
   set tie_net [odb::dbNet_create $block "${prefix}low"]
+  set high_net [odb::dbNet_create $block "${prefix}high"]
   set cells {}
   set tie ""
   for {set row 0} {$row < 2} {incr row} {
@@ -319,6 +358,8 @@ foreach place [lsort -integer -index 1 [lsort -integer -index 0 $chosen]] {
       }
       if {$inst eq $tie && [$iterm isOutputSignal]} {
         $iterm connect $tie_net
+      } elseif {[$iterm isOutputSignal] && [[$inst getMaster] getName] eq $spare_tie_high_master} {
+        $iterm connect $high_net
       } elseif {[$iterm isInputSignal]} {
         $iterm connect $tie_net
       }

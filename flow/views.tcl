@@ -1,3 +1,4 @@
+# CORNER
 # A view holds one corner, so each corner is written in a session of its own. With two corners
 # loaded, the fast view took the slow clock-to-output and would hide hold misses at the top.
 set timing_corners [list $::env(VIEW_CORNER)]

@@ -625,6 +625,20 @@ def check_spares(report, layout, chains_path, settings, used=None):
     report.item(not loaded, "spare outputs unloaded",
                 f"no spare output reaches a load outside its group's ties; {len(loaded)} do {loaded[:3]}")
 
+    # Each unused tie-high cell drives a net of its own, so that it stands in the netlist that a
+    # later metal edit starts from.
+    high_master = settings["spare_tie_high_master"]
+    highs = [inst for inst in layout.spares if inst.getMaster().getName() == high_master
+             and plain(inst.getName()) not in used]
+    no_net = []
+    for inst in highs:
+        outputs = [pin for pin in inst.getITerms() if pin.isOutputSignal()]
+        net = outputs[0].getNet() if len(outputs) == 1 else None
+        if net is None or len(net.getITerms()) != 1 or net.getBTerms():
+            no_net.append(plain(inst.getName()))
+    report.item(highs and not no_net, "spare tie-high nets",
+                f"{len(highs)} {high_master} cells, each alone on a net of its own; {len(no_net)} not {no_net[:3]}")
+
     with open(chains_path) as handle:
         chains = json.load(handle)["chains"]
     chained = {name for chain in chains for name in chain["flops"]}
@@ -648,8 +662,12 @@ def check_spares(report, layout, chains_path, settings, used=None):
     for cells in groups.values():
         points = [centre(inst.getBBox()) for inst in cells]
         centres.append((sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points)))
-    control = [inst for inst in layout.flops if any(pattern.search(plain(inst.getName())) for pattern in patterns)
-               and not exclude.search(plain(inst.getName()))]
+    stream = re.compile(settings["spare_stream_registers"])
+    stream_exclude = re.compile(settings["spare_stream_exclude"])
+    control = [inst for inst in layout.flops
+               if (any(pattern.search(plain(inst.getName())) for pattern in patterns)
+                   and not exclude.search(plain(inst.getName())))
+               or (stream.search(plain(inst.getName())) and not stream_exclude.search(plain(inst.getName())))]
     worst = 0.0
     far = []
     for inst in control:
@@ -659,7 +677,7 @@ def check_spares(report, layout, chains_path, settings, used=None):
         if distance > reach:
             far.append(plain(inst.getName()))
     report.item(control and not far, "spare reach",
-                f"{len(control)} control registers, the farthest {layout.um(worst):.1f} um from a group centre "
+                f"{len(control)} control registers, stream control among them, the farthest {layout.um(worst):.1f} um from a group centre "
                 f"(at most {settings['spare_reach']} um); {len(far)} beyond {far[:3]}")
 
     # Keep-outs: the facing gaps of the bank pairs, where the merge loops lie.

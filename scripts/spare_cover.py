@@ -82,6 +82,8 @@ def main():
     control = [place for name, place in sorted(registers.items())
                if (any(re.search(pattern, name) for pattern in settings["spare_control_registers"].split())
                    and not re.search(exclude, name))
+               or (re.search(settings["spare_stream_registers"], name)
+                   and not re.search(settings["spare_stream_exclude"], name))
                or (any(re.search(pattern, name) for pattern in args.more)
                    and not re.search(args.more_exclude, name))]
     groups = cover(control, reach, grid)
