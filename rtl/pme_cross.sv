@@ -47,13 +47,26 @@ module pme_cross (
 
   // STAGE 0: INPUT REGISTER
 
-  logic        s0_valid;
-  logic        s0_first;
-  logic        s0_last;
-  logic        s0_void;
-  logic [11:0] s0_code [LANES];
-  levels_t     s0_lev;
-  logic [11:0] s0_hyst;
+  // The thresholds are formed from the reread's levels as they enter, so
+  // that stage 1 compares each code against registers alone.
+  logic [16:0]        entry_high [LEVELS];
+  logic signed [17:0] entry_low [LEVELS];
+
+  always_comb begin
+    for (int level = 0; level < LEVELS; level++) begin
+      entry_high[level] = {1'b0, level_of(rr_lev[79:32], 2'(level))} + {1'b0, rr_ctx[27:16], 4'b0};
+      entry_low[level] = $signed({2'b0, level_of(rr_lev[79:32], 2'(level))}) - $signed({2'b0, rr_ctx[27:16], 4'b0});
+    end
+  end
+
+  logic               s0_valid;
+  logic               s0_first;
+  logic               s0_last;
+  logic               s0_void;
+  logic [11:0]        s0_code [LANES];
+  levels_t            s0_lev;
+  logic [16:0]        s0_high [LEVELS];
+  logic signed [17:0] s0_low [LEVELS];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -73,27 +86,24 @@ module pme_cross (
       end
       if (rr_first) begin
         s0_lev <= {rr_lev[79:32], rr_lev[15:0]};
-        s0_hyst <= rr_ctx[27:16];
+        s0_high <= entry_high;
+        s0_low <= entry_low;
       end
     end
   end
 
   // STAGE 1: COMPARISONS
 
-  logic [16:0]        threshold_high [LEVELS];
-  logic signed [17:0] threshold_low [LEVELS];
-  logic [LANES-1:0]   compare_set [LEVELS];
-  logic [LANES-1:0]   compare_clear [LEVELS];
-  logic [LANES-1:0]   compare_above [LEVELS];
-  logic [LANES-1:0]   compare_below [LEVELS];
+  logic [LANES-1:0] compare_set [LEVELS];
+  logic [LANES-1:0] compare_clear [LEVELS];
+  logic [LANES-1:0] compare_above [LEVELS];
+  logic [LANES-1:0] compare_below [LEVELS];
 
   always_comb begin
     for (int level = 0; level < LEVELS; level++) begin
-      threshold_high[level] = {1'b0, level_of(s0_lev[63:16], 2'(level))} + {1'b0, s0_hyst, 4'b0};
-      threshold_low[level] = $signed({2'b0, level_of(s0_lev[63:16], 2'(level))}) - $signed({2'b0, s0_hyst, 4'b0});
       for (int lane = 0; lane < LANES; lane++) begin
-        compare_set[level][lane] = {1'b0, s0_code[lane], 4'b0} > threshold_high[level];
-        compare_clear[level][lane] = $signed({2'b0, s0_code[lane], 4'b0}) < threshold_low[level];
+        compare_set[level][lane] = {1'b0, s0_code[lane], 4'b0} > s0_high[level];
+        compare_clear[level][lane] = $signed({2'b0, s0_code[lane], 4'b0}) < s0_low[level];
         compare_above[level][lane] = {s0_code[lane], 4'b0} > level_of(s0_lev[63:16], 2'(level));
         compare_below[level][lane] = {s0_code[lane], 4'b0} < level_of(s0_lev[63:16], 2'(level));
       end
@@ -238,7 +248,7 @@ module pme_cross (
     end
   end
 
-  // STAGE 3: PAIR SOURCES, PEAKS AND RANKS
+  // STAGE 3: PAIR SOURCES, BEAT PEAKS AND RANKS
 
   // Each crossing keeps only the source of its pair: the lane at which the
   // latest straddling pair of its level and direction ends in this beat, or
@@ -269,12 +279,10 @@ module pme_cross (
   end
 
   // Peak for the L90 overshoot: a segmented running maximum that restarts
-  // at each L90 turn high. A log-depth scan keeps it to three compare levels.
-  logic [11:0]      peak_carry;
+  // at each L90 turn high. The beat's own part is a log-depth scan of three
+  // compare levels here; the carry from earlier beats joins it in stage 4.
   logic [LANES-1:0] scan_restart [4];
   logic [11:0]      scan_peak [4][LANES];
-  logic [11:0]      peak_before [LANES];
-  logic [11:0]      peak_next;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
@@ -292,26 +300,6 @@ module pme_cross (
           scan_peak[step+1][lane] = scan_peak[step][lane];
         end
       end
-    end
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (lane == 0) begin
-        peak_before[lane] = peak_carry;
-      end else if (scan_restart[3][lane-1]) begin
-        peak_before[lane] = scan_peak[3][lane-1];
-      end else begin
-        peak_before[lane] = (peak_carry > scan_peak[3][lane-1]) ? peak_carry : scan_peak[3][lane-1];
-      end
-    end
-    if (scan_restart[3][LANES-1]) begin
-      peak_next = scan_peak[3][LANES-1];
-    end else begin
-      peak_next = (peak_carry > scan_peak[3][LANES-1]) ? peak_carry : scan_peak[3][LANES-1];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (advance && s2_valid && !s2_void) begin
-      peak_carry <= peak_next;
     end
   end
 
@@ -344,32 +332,19 @@ module pme_cross (
     beat_crossings = base;
   end
 
-  // A segment has at most 3 * 2047 crossings
-  logic [12:0] segment_count;
-  logic [12:0] count_next;
-
-  assign count_next = (s2_first ? 13'd0 : segment_count) + 13'(beat_crossings);
-
-  always_ff @(posedge clk) begin
-    if (advance && s2_valid) begin
-      segment_count <= count_next;
-    end
-  end
-
   logic              s3_valid;
+  logic              s3_first;
   logic              s3_last;
   logic              s3_void;
-  logic [12:0]       s3_count;
   logic [4:0]        s3_crossings;
   logic [LEVELS-1:0] s3_cross [LANES];
   logic [LANES-1:0]  s3_rising;
-  logic [4:0]        s3_rank [LEVELS][LANES];     // stored in rank_held
-  logic [3:0]        s3_source [LEVELS][LANES];   // stored in source_held
+  logic [LANES-1:0]  s3_restart;
+  logic [11:0]       s3_peak [LANES];     // of the beat alone
   logic [3:0]        s3_last_rise [LEVELS];
   logic [3:0]        s3_last_fall [LEVELS];
   logic [11:0]       s3_code [LANES+1];   // lane 7 of the beat before, then lanes 0 to 7
   logic [7:0]        s3_beat;
-  logic [11:0]       s3_peak [LANES];
   levels_t           s3_lev;
 
   always_ff @(posedge clk) begin
@@ -382,13 +357,14 @@ module pme_cross (
 
   always_ff @(posedge clk) begin
     if (advance && s2_valid) begin
+      s3_first <= s2_first;
       s3_last <= s2_last;
       s3_void <= s2_void;
-      s3_count <= count_next;
       s3_crossings <= beat_crossings;
       s3_cross <= lane_cross;
       s3_rising <= lane_rising;
-      s3_peak <= peak_before;
+      s3_restart <= scan_restart[3];
+      s3_peak <= scan_peak[3];
       s3_beat <= s2_beat;
       s3_code[0] <= s2_code_before;
       for (int lane = 0; lane < LANES; lane++) begin
@@ -404,12 +380,98 @@ module pme_cross (
     end
   end
 
+  // STAGE 4: PEAKS, COUNT AND THE HELD BEAT
+
+  logic [11:0] peak_carry;
+  logic [11:0] peak_before [LANES];
+  logic [11:0] peak_next;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane == 0) begin
+        peak_before[lane] = peak_carry;
+      end else if (s3_restart[lane-1]) begin
+        peak_before[lane] = s3_peak[lane-1];
+      end else begin
+        peak_before[lane] = (peak_carry > s3_peak[lane-1]) ? peak_carry : s3_peak[lane-1];
+      end
+    end
+    if (s3_restart[LANES-1]) begin
+      peak_next = s3_peak[LANES-1];
+    end else begin
+      peak_next = (peak_carry > s3_peak[LANES-1]) ? peak_carry : s3_peak[LANES-1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance && s3_valid && !s3_void) begin
+      peak_carry <= peak_next;
+    end
+  end
+
+  // A segment has at most 3 * 2047 crossings
+  logic [12:0] segment_count;
+  logic [12:0] count_next;
+
+  assign count_next = (s3_first ? 13'd0 : segment_count) + 13'(s3_crossings);
+
+  always_ff @(posedge clk) begin
+    if (advance && s3_valid) begin
+      segment_count <= count_next;
+    end
+  end
+
+  logic              s4_valid;
+  logic              s4_last;
+  logic              s4_void;
+  logic [12:0]       s4_count;
+  logic [4:0]        s4_crossings;
+  logic [LEVELS-1:0] s4_cross [LANES];
+  logic [LANES-1:0]  s4_rising;
+  logic [4:0]        s4_rank [LEVELS][LANES];     // stored in rank_held
+  logic [3:0]        s4_source [LEVELS][LANES];   // stored in index_held
+  logic [3:0]        s4_last_rise [LEVELS];
+  logic [3:0]        s4_last_fall [LEVELS];
+  logic [11:0]       s4_code [LANES+1];
+  logic [7:0]        s4_beat;
+  logic [11:0]       s4_peak [LANES];
+  levels_t           s4_lev;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s4_valid <= 1'b0;
+    end else if (advance) begin
+      s4_valid <= s3_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance && s3_valid) begin
+      s4_last <= s3_last;
+      s4_void <= s3_void;
+      s4_count <= count_next;
+      s4_crossings <= s3_crossings;
+      s4_cross <= s3_cross;
+      s4_rising <= s3_rising;
+      s4_peak <= peak_before;
+      s4_beat <= s3_beat;
+      s4_code <= s3_code;
+      s4_last_rise <= s3_last_rise;
+      s4_last_fall <= s3_last_fall;
+      if (s3_first) begin
+        s4_lev <= s3_lev;
+      end
+    end
+  end
+
   // Rank and source registers are only as wide as their lane allows: lane k
   // ranks at most 3k+2 (3k+1 for L50) and takes its pair from lanes 0 to k.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_held
     for (genvar level = 0; level < LEVELS; level++) begin : g_level
       localparam int RANK_W = $clog2(3 * lane + ((level == 1) ? 1 : 2) + 1);
 
+      logic [RANK_W-1:0] rank_early;
+      logic              carried_early;
       logic [RANK_W-1:0] rank_held;
       logic              carried_held;
       logic [3:0]        source;
@@ -418,24 +480,32 @@ module pme_cross (
 
       always_ff @(posedge clk) begin
         if (advance && s2_valid) begin
-          rank_held <= RANK_W'(slot_rank[level][lane]);
-          carried_held <= source == NONE;
+          rank_early <= RANK_W'(slot_rank[level][lane]);
+          carried_early <= source == NONE;
+        end
+        if (advance && s3_valid) begin
+          rank_held <= rank_early;
+          carried_held <= carried_early;
         end
       end
 
-      assign s3_rank[level][lane] = 5'(rank_held);
+      assign s4_rank[level][lane] = 5'(rank_held);
       if (lane == 0) begin : g_lane_zero
-        assign s3_source[level][lane] = carried_held ? NONE : 4'd0;
+        assign s4_source[level][lane] = carried_held ? NONE : 4'd0;
       end else begin : g_lane_other
+        logic [$clog2(lane + 1)-1:0] index_early;
         logic [$clog2(lane + 1)-1:0] index_held;
 
         always_ff @(posedge clk) begin
           if (advance && s2_valid) begin
-            index_held <= $clog2(lane + 1)'(source);
+            index_early <= $clog2(lane + 1)'(source);
+          end
+          if (advance && s3_valid) begin
+            index_held <= index_early;
           end
         end
 
-        assign s3_source[level][lane] = carried_held ? NONE : 4'(index_held);
+        assign s4_source[level][lane] = carried_held ? NONE : 4'(index_held);
       end
     end
   end
@@ -449,20 +519,20 @@ module pme_cross (
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      beat_pair[lane].index = {s3_beat, 3'(lane)} - 11'd1;
-      beat_pair[lane].a = s3_code[lane];
-      beat_pair[lane].b = s3_code[lane+1];
+      beat_pair[lane].index = {s4_beat, 3'(lane)} - 11'd1;
+      beat_pair[lane].a = s4_code[lane];
+      beat_pair[lane].b = s4_code[lane+1];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (advance && s3_valid && !s3_void) begin
+    if (advance && s4_valid && !s4_void) begin
       for (int level = 0; level < LEVELS; level++) begin
-        if (s3_last_rise[level] != NONE) begin
-          carry_rise[level] <= beat_pair[s3_last_rise[level][2:0]];
+        if (s4_last_rise[level] != NONE) begin
+          carry_rise[level] <= beat_pair[s4_last_rise[level][2:0]];
         end
-        if (s3_last_fall[level] != NONE) begin
-          carry_fall[level] <= beat_pair[s3_last_fall[level][2:0]];
+        if (s4_last_fall[level] != NONE) begin
+          carry_fall[level] <= beat_pair[s4_last_fall[level][2:0]];
         end
       end
     end
@@ -477,9 +547,9 @@ module pme_cross (
   logic [4:0] remaining;
   logic       held_done;
 
-  assign total = s3_crossings + 5'(s3_last);
+  assign total = s4_crossings + 5'(s4_last);
   assign remaining = total - {sent, 1'b0};
-  assign held_done = !s3_valid || remaining == 5'd0 || (remaining <= 5'd6 && cq_ready);
+  assign held_done = !s4_valid || remaining == 5'd0 || (remaining <= 5'd6 && cq_ready);
   assign advance = held_done;
   assign rr_ready = advance && !rst;
 
@@ -495,7 +565,7 @@ module pme_cross (
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      overshoot[lane] = ({s3_peak[lane], 4'b0} > s3_lev.top) ? {s3_peak[lane], 4'b0} - s3_lev.top : 16'd0;
+      overshoot[lane] = ({s4_peak[lane], 4'b0} > s4_lev.top) ? {s4_peak[lane], 4'b0} - s4_lev.top : 16'd0;
     end
   end
 
@@ -515,11 +585,11 @@ module pme_cross (
       peak_excess = 16'd0;
       for (int lane = 0; lane < LANES; lane++) begin
         for (int level_index = 0; level_index < LEVELS; level_index++) begin
-          if (s3_cross[lane][level_index] && s3_rank[level_index][lane] == rank) begin
+          if (s4_cross[lane][level_index] && s4_rank[level_index][lane] == rank) begin
             level = level | 2'(level_index);
-            rising = rising | s3_rising[lane];
-            source = source | s3_source[level_index][lane];
-            if (level_index == 2 && !s3_rising[lane]) begin
+            rising = rising | s4_rising[lane];
+            source = source | s4_source[level_index][lane];
+            if (level_index == 2 && !s4_rising[lane]) begin
               peak_excess = peak_excess | overshoot[lane];
             end
           end
@@ -537,12 +607,12 @@ module pme_cross (
       end else begin
         pair = beat_pair[source[2:0]];
       end
-      is_end = s3_last && rank == s3_crossings;
-      cq_valid[out] = s3_valid && rank < total;
+      is_end = s4_last && rank == s4_crossings;
+      cq_valid[out] = s4_valid && rank < total;
       if (is_end) begin
-        cq_desc[out] = {3'd0, s3_count, 39'd0, s3_void, 14'd0, 2'd2};
+        cq_desc[out] = {3'd0, s4_count, 39'd0, s4_void, 14'd0, 2'd2};
       end else begin
-        cq_desc[out] = {peak_excess, level_of(s3_lev[63:16], level), pair.b, pair.a, pair.index, rising, level, 2'd0};
+        cq_desc[out] = {peak_excess, level_of(s4_lev[63:16], level), pair.b, pair.a, pair.index, rising, level, 2'd0};
       end
     end
   end

@@ -1,7 +1,7 @@
 // Crossing interpolator, a restoring divider with one quotient bit a stage.
 module pme_interp #(
   /* verilator lint_off UNUSEDPARAM */
-  localparam int LATENCY = 9   // for the level above
+  localparam int LATENCY = 10   // for the level above
   /* verilator lint_on UNUSEDPARAM */
 ) (
   input  logic        clk,
@@ -30,7 +30,34 @@ module pme_interp #(
   logic [11:0]    divisor [STEPS];
   logic [11:0]    remainder [STEPS];
 
-  // STAGE 0: NUMERATOR AND DIVISOR
+  // DESCRIPTOR REGISTER
+
+  // The queue's issue rotation ends here, so the subtractions below start
+  // from a register.
+  logic        held_valid;
+  logic [71:0] held_desc;
+  logic        held_clk;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held_valid <= 1'b0;
+    end else begin
+      held_valid <= in_valid;
+    end
+  end
+
+  pme_clock_gate gate_held (
+    .clk     (clk),
+    .enable  (in_valid),
+    .scan_en (scan_en),
+    .gclk    (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_desc <= in_desc;
+  end
+
+  // NUMERATOR AND DIVISOR
 
   // f = floor(256 * num / (16 * d)) = floor(16 * num / d), so the divisor is
   // the 12-bit code difference d and the four low numerator bits enter the
@@ -44,11 +71,11 @@ module pme_interp #(
   logic [11:0] difference;
   logic [3:0]  numerator_low;
 
-  assign is_end = in_desc[1:0] == 2'd2;
-  assign rising = in_desc[4];
-  assign sample_a = in_desc[27:16];
-  assign sample_b = in_desc[39:28];
-  assign level = in_desc[55:40];
+  assign is_end = held_desc[1:0] == 2'd2;
+  assign rising = held_desc[4];
+  assign sample_a = held_desc[27:16];
+  assign sample_b = held_desc[39:28];
+  assign level = held_desc[55:40];
   assign numerator = rising ? level - {sample_a, 4'b0} : {sample_a, 4'b0} - level;
   assign difference = rising ? sample_b - sample_a : sample_a - sample_b;
 
@@ -56,13 +83,13 @@ module pme_interp #(
     if (rst) begin
       valid <= '0;
     end else begin
-      valid <= {valid[STEPS-1:0], in_valid};
+      valid <= {valid[STEPS-1:0], held_valid};
     end
   end
 
   pme_clock_gate gate_input (
     .clk     (clk),
-    .enable  (in_valid),
+    .enable  (held_valid),
     .scan_en (scan_en),
     .gclk    (gclk[0])
   );
@@ -73,10 +100,10 @@ module pme_interp #(
 
   always_ff @(posedge gclk[0]) begin
     pass_input.is_end <= is_end;
-    pass_input.level <= in_desc[3:2];
-    pass_input.flag <= is_end ? in_desc[16] : rising;
-    pass_input.index <= in_desc[15:5];
-    pass_input.tag <= in_desc[71:56];
+    pass_input.level <= held_desc[3:2];
+    pass_input.flag <= is_end ? held_desc[16] : rising;
+    pass_input.index <= held_desc[15:5];
+    pass_input.tag <= held_desc[71:56];
     divisor_input <= difference;
     remainder_input <= numerator[15:4];
     numerator_low <= numerator[3:0];
