@@ -230,3 +230,4 @@ xcheck: $(XCHECK_RUNS)
 	if [ -n "$$failed" ]; then echo "xcheck: failed:$$failed"; exit 1; fi; \
 	echo "xcheck: $(words $(XCHECK_ORDERS)) orders passed, $(XCHECK_EXCLUDED) reported"
 
+include tests/schedule/schedule.mk

@@ -321,3 +321,26 @@ reset_hysteresis     ``ID after power-on reads 504d4501, expected 504d4502``; th
 The same patch on revision B's RTL passes all twelve runs, and the locked
 bench on revision B's RTL fails nine of eleven, on the ID and on the
 hysteresis that records state.
+
+Schedule run
+------------
+
+``make schedule`` (``tests/schedule/``) runs the full RTL, ring idle, with 14
+segments of a 12-sample square wave (1,023 crossings each) at 352-cycle
+spacing, measured at the port. Through hierarchical references it takes each
+reread's finish (checked against its record) against the locked bench's
+deadline, the acceptance two segments later, a miss at 0; and each clear's
+end (``banks_ready``, which gates acceptance) against the next marker, a drop
+below 0. On the RTL of 2aecd3e: ``FIGURE reread_margin 33``, as the workload
+run's ``reread_slack``, ``FIGURE rearm_margin 25`` (30 cycles from the last
+zero write to the first merge read), ``SCHEDULE PASS``.
+``make schedule-fault`` runs the bad inputs below, the copies made in
+``build/``; each ends in ``SCHEDULE FAIL``, exit 1.
+
+============================ ===============================================
+bad input                    result
+============================ ===============================================
+``N_INTERP = 2``             12 rereads stopped, ``OVERRUN``, margin -1
+``+spacing=351``             markers 1 to 13 dropped ``GAP``
+clear tail 26 cycles longer  every second marker ``NOT_READY``, re-arm -1
+============================ ===============================================
