@@ -231,3 +231,4 @@ xcheck: $(XCHECK_RUNS)
 	echo "xcheck: $(words $(XCHECK_ORDERS)) orders passed, $(XCHECK_EXCLUDED) reported"
 
 include tests/schedule/schedule.mk
+include tests/unit/cross_queue.mk
