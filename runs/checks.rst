@@ -344,3 +344,29 @@ bad input                    result
 ``+spacing=351``             markers 1 to 13 dropped ``GAP``
 clear tail 26 cycles longer  every second marker ``NOT_READY``, re-arm -1
 ============================ ===============================================
+
+Crossing queue bench
+--------------------
+
+``make test-cross-queue`` sends 208 segments of 13 kinds (dense, sparse, flat,
+on the levels, cut short, with void runs) through ``pme_cross`` and
+``pme_cross_queue``, with gaps on ``rr_valid`` and ``iq_ready`` low in bursts
+and long stretches. Every descriptor written and issued is compared whole and
+in order with a reference of the crossing rule, by handshake alone, and the
+queue's count must stay within its depth and follow the handshakes. The RTL
+passed, with 102,736 of 168,843 cycles stalled (``cq_ready`` and ``rr_ready``
+low) and each stage valid in these:
+
+======== ======== ======== ======== ==========
+s0       s1       s2       s3       all four
+90,978   93,275   96,553   102,736  82,074
+======== ======== ======== ======== ==========
+
+* Threshold at ``DEPTH - 5``: ``BENCH FAIL cycle 1001: queue holds 13
+  entries, depth 12 (15 errors)``, and the overwritten entries issued wrong.
+* ``held_done`` without ``cq_ready``: ``BENCH FAIL queue input: cycle 16,
+  segment 0 descriptor 24 is L90 fall j 58 ..., expected L10 rise j 52 ...``.
+* A fifth input stage passed once ``s4_valid`` joined the bench's list.
+
+Void beats inside a segment are held to the RTL's own rule, and a void first
+beat of a longer segment is not sent.
