@@ -333,7 +333,9 @@ deadline, the acceptance two segments later, a miss at 0; and each clear's
 end (``banks_ready``, which gates acceptance) against the next marker, a drop
 below 0. On the RTL of 2aecd3e: ``FIGURE reread_margin 33``, as the workload
 run's ``reread_slack``, ``FIGURE rearm_margin 25`` (30 cycles from the last
-zero write to the first merge read), ``SCHEDULE PASS``.
+zero write to the first merge read), ``SCHEDULE PASS``. On the pipelined
+RTL of cfd8af1 (one more detector stage and one more interpolator
+stage): ``FIGURE reread_margin 34``, ``FIGURE rearm_margin 25``.
 ``make schedule-fault`` runs the bad inputs below, the copies made in
 ``build/``; each ends in ``SCHEDULE FAIL``, exit 1.
 
@@ -353,20 +355,25 @@ on the levels, cut short, with void runs) through ``pme_cross`` and
 ``pme_cross_queue``, with gaps on ``rr_valid`` and ``iq_ready`` low in bursts
 and long stretches. Every descriptor written and issued is compared whole and
 in order with a reference of the crossing rule, by handshake alone, and the
-queue's count must stay within its depth and follow the handshakes. The RTL
-passed, with 102,736 of 168,843 cycles stalled (``cq_ready`` and ``rr_ready``
-low) and each stage valid in these:
+queue's count must stay within its depth and follow the handshakes. On the
+RTL of cfd8af1, with the detector's fifth stage, it passed with 102,914 of
+168,843 cycles stalled (``cq_ready`` and ``rr_ready`` low) and each stage
+valid in these:
 
-======== ======== ======== ======== ==========
-s0       s1       s2       s3       all four
-90,978   93,275   96,553   102,736  82,074
-======== ======== ======== ======== ==========
+======== ======== ======== ======== ======== ==========
+s0       s1       s2       s3       s4       all five
+91,873   88,982   87,513   95,321   102,914  77,934
+======== ======== ======== ======== ======== ==========
+
+The faulty copies below were first run on the four-stage detector of 2aecd3e
+and again on cfd8af1, with the same lines (cycle 976 for the threshold).
 
 * Threshold at ``DEPTH - 5``: ``BENCH FAIL cycle 1001: queue holds 13
   entries, depth 12 (15 errors)``, and the overwritten entries issued wrong.
 * ``held_done`` without ``cq_ready``: ``BENCH FAIL queue input: cycle 16,
   segment 0 descriptor 24 is L90 fall j 58 ..., expected L10 rise j 52 ...``.
-* A fifth input stage passed once ``s4_valid`` joined the bench's list.
+* The bench's list of stage flags is checked against the detector's source,
+  so a stage added without it stops the run.
 
 Void beats inside a segment are held to the RTL's own rule, and a void first
 beat of a longer segment is not sent.

@@ -12,7 +12,7 @@ module pme_cross_queue_tb;
   localparam int IDLE_LIMIT = 4000;        // cycles with the reader ready and nothing moving
   localparam int CYCLE_LIMIT = 2_000_000;
   localparam int ERROR_LIMIT = 10;
-  localparam int STAGES = 4;
+  localparam int STAGES = 5;
 
   typedef enum int {
     SQUARE_12, PERIOD_8, EVERY_LANE, ALTERNATE, NOISE, LEVEL_NOISE, SPARSE, FLAT, TIES, EXTREME,
@@ -85,6 +85,7 @@ module pme_cross_queue_tb;
   assign stage_valid[1] = u_cross.s1_valid;
   assign stage_valid[2] = u_cross.s2_valid;
   assign stage_valid[3] = u_cross.s3_valid;
+  assign stage_valid[4] = u_cross.s4_valid;
 
   // RANDOM NUMBERS
   // The stimulus and the reader draw from sources of their own, so that the
