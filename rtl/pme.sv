@@ -391,7 +391,6 @@ module pme #(
   pme_readout u_readout (
     .clk           (clk_core),
     .rst           (rst_core),
-    .scan_en       (scan_en),
     .readout_start (readout_start),
     .snap_valid    (snap_valid),
     .snap_count    (snap_count),

@@ -2,7 +2,6 @@
 module pme_readout (
   input  logic        clk,
   input  logic        rst,
-  input  logic        scan_en,
   input  logic        readout_start,
 
   // SNAPSHOTS OF THE SIX UNITS
@@ -78,14 +77,13 @@ module pme_readout (
   end
 
   // OUTPUT AND SKID REGISTERS
-  // readout_ready only loads these two registers, so the port sees one gate
-  // before a register or clock gate.
+  // readout_ready only selects what these registers load, so the port reaches
+  // plain registers through one gate and a select tree. A clock gate here
+  // would take its clock early in the tree, and the port's budget with it.
   logic        out_valid;
   logic        out_load;
   logic        skid_last;
   logic [63:0] skid_data;
-  logic        out_clk;
-  logic        skid_clk;
 
   assign out_load = !out_valid || readout_ready;
 
@@ -101,15 +99,10 @@ module pme_readout (
     end
   end
 
-  pme_clock_gate u_out_gate (
-    .clk     (clk),
-    .enable  (out_load && (skid_valid || push)),
-    .scan_en (scan_en),
-    .gclk    (out_clk)
-  );
-
-  always_ff @(posedge out_clk) begin
-    readout_data <= skid_valid ? skid_data : in_data;
+  always_ff @(posedge clk) begin
+    if (out_load && (skid_valid || push)) begin
+      readout_data <= skid_valid ? skid_data : in_data;
+    end
   end
 
   // The last flag is a control output, so it leaves reset known.
@@ -120,16 +113,11 @@ module pme_readout (
       readout_last <= skid_valid ? skid_last : in_last;
   end
 
-  pme_clock_gate u_skid_gate (
-    .clk     (clk),
-    .enable  (!out_load && push),
-    .scan_en (scan_en),
-    .gclk    (skid_clk)
-  );
-
-  always_ff @(posedge skid_clk) begin
-    skid_last <= in_last;
-    skid_data <= in_data;
+  always_ff @(posedge clk) begin
+    if (!out_load && push) begin
+      skid_last <= in_last;
+      skid_data <= in_data;
+    end
   end
 
   // The valid output drops with the reset itself, one edge before the

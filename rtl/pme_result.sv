@@ -211,13 +211,12 @@ module pme_result (
   end
 
   // OUTPUT AND SKID REGISTERS
-  // result_ready only loads these two registers, so the port sees one gate
-  // before a register or clock gate.
+  // result_ready only selects what these registers load, so the port reaches
+  // plain registers through one gate and a select tree. A clock gate here
+  // would take its clock early in the tree, and the port's budget with it.
   logic        out_load;
   logic        skid_last;
   logic [63:0] skid_data;
-  logic        out_clk;
-  logic        skid_clk;
 
   assign out_load = !out_valid || result_ready;
 
@@ -233,15 +232,10 @@ module pme_result (
     end
   end
 
-  pme_clock_gate u_out_gate (
-    .clk     (clk),
-    .enable  (out_load && (skid_valid || push)),
-    .scan_en (scan_en),
-    .gclk    (out_clk)
-  );
-
-  always_ff @(posedge out_clk) begin
-    result_data <= skid_valid ? skid_data : in_data;
+  always_ff @(posedge clk) begin
+    if (out_load && (skid_valid || push)) begin
+      result_data <= skid_valid ? skid_data : in_data;
+    end
   end
 
   // The last flag is a control output, so it leaves reset known.
@@ -252,16 +246,11 @@ module pme_result (
       result_last <= skid_valid ? skid_last : in_last;
   end
 
-  pme_clock_gate u_skid_gate (
-    .clk     (clk),
-    .enable  (!out_load && push),
-    .scan_en (scan_en),
-    .gclk    (skid_clk)
-  );
-
-  always_ff @(posedge skid_clk) begin
-    skid_last <= in_last;
-    skid_data <= in_data;
+  always_ff @(posedge clk) begin
+    if (!out_load && push) begin
+      skid_last <= in_last;
+      skid_data <= in_data;
+    end
   end
 
   // The valid output drops with the reset itself, one edge before the
