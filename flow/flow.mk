@@ -246,7 +246,7 @@ CHECK_LIBERTY := $(HANDOFF_CORNERS:%=$(CHECK_DIR)/liberty_%.txt)
 CHECK_TIMING := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(CHECK_DIR)/timing_$(mode)_%.facts))
 SIGNOFF_REPORT ?=
 HANDOFF_FLOW_REPORT ?= $(LAYOUT_REPORTS)/6_eco.rpt
-SIGNOFF_NAME ?= pme
+SIGNOFF_NAME ?= pme_1200
 
 .PHONY: handoff-check
 

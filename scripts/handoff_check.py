@@ -26,7 +26,7 @@ def parse_arguments():
     parser.add_argument("--check", required=True, help="results of the read-back")
     parser.add_argument("--flow-report", required=True, help="the ECO stage's report of the same database")
     parser.add_argument("--signoff-record", required=True, help="runs/signoff.csv")
-    parser.add_argument("--signoff-name", default="pme", help="the configuration's rows in the record")
+    parser.add_argument("--signoff-name", default="pme_1200", help="the configuration's rows in the record")
     parser.add_argument("--signoff-report", help="report.json of a sign-off run on the same database, if any")
     parser.add_argument("--eco-spares", help="spare cells that an edit used, with the net on each signal pin")
     parser.add_argument("--out", required=True)
