@@ -161,21 +161,31 @@ def exception_key(text):
 
 
 # COMMITTED CONSTRAINTS
-def committed_exceptions(path, found=None):
+def committed_exceptions(path, found=None, variables=None):
     """Exceptions of a committed SDC and the SDC files it sources from its own folder, with
-    their written reasons."""
+    their written reasons. A variable set to a number, such as the core period, is read in
+    place."""
     if found is None:
         found = {}
+    if variables is None:
+        variables = {}
     lines = Path(path).read_text().splitlines()
     for comment, text, number in commands(lines):
         words = split_words(text)
         if words[0] == "source":
             nested = re.fullmatch(r"\[file join \[file dirname \[info script\]\] (\S+)\]", words[-1])
             if nested:
-                committed_exceptions(Path(path).parent / nested.group(1), found)
+                committed_exceptions(Path(path).parent / nested.group(1), found, variables)
+            continue
+        if words[0] == "set" and len(words) == 3 and re.fullmatch(r"-?[0-9.]+", words[2]):
+            variables[words[1]] = words[2]
             continue
         if words[0] not in EXCEPTIONS:
             continue
+        unknown = [name for name in re.findall(r"\$(\w+)", text) if name not in variables]
+        if unknown:
+            raise SdcError(f"{path}:{number}: variables are not read: {', '.join(unknown)}")
+        text = re.sub(r"\$(\w+)", lambda match: variables[match.group(1)], text)
         # Labels in capitals name a section and are no reason.
         reason = [line for line in comment if not re.fullmatch(r"[A-Z0-9 ,&/-]+", line)]
         if not reason:
