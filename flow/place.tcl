@@ -20,9 +20,6 @@ source $flow_dir/scan_stitch.tcl
 global_placement -incremental -timing_driven -density $place_density
 write_db $results_dir/3_2_scan.odb
 
-# SPARE CELLS
-source $flow_dir/spares.tcl
-
 # REPAIR
 # The func constraints hold scan_en and test_mode by case analysis, which keeps both ports
 # from port buffering and design repair. They are released for these two steps, because the
@@ -33,6 +30,32 @@ set_max_fanout $max_fanout [current_design]
 buffer_ports -inputs -outputs
 repair_design -slew_margin $design_repair_margin -cap_margin $design_repair_margin
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# SCAN ENABLE TREE
+# Later setup repairs see scan_en as a constant and removed buffers of this tree, which merged
+# their loads past the fanout limit (65 loads after the clock tree stage), so the tree is kept as
+# built here.
+set pending [list [[$block findBTerm $scan_enable_port] getNet]]
+set kept 0
+while {[llength $pending] > 0} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    $inst setDoNotTouch 1
+    incr kept
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend pending [$output getNet]
+      }
+    }
+  }
+}
+puts "scan enable tree: $kept buffers kept"
+
 # Pins and logic stay as synthesized, so that the equivalence proof of this netlist stays
 # short. The slack at placement leaves room for it.
 repair_timing -setup -setup_margin $setup_slack_margin -skip_pin_swap
@@ -45,6 +68,13 @@ puts "merge loop cells swapped from SLVT to LVT: [swap_loop_slvt $loop_slvt_targ
 write_db $results_dir/3_3_repair.odb
 
 # DETAILED PLACEMENT
+detailed_placement
+
+# SPARE CELLS
+# The groups are placed on the legalized cells, because legalization moved a level-finder
+# register 8.7 um out of a bank's keep-out, beyond the reach of the group chosen for it at global
+# placement. A second legalization then clears the groups' sites.
+source $flow_dir/spares.tcl
 detailed_placement
 optimize_mirroring
 check_placement -verbose

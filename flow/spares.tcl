@@ -107,8 +107,8 @@ set group_width [tcl::mathfunc::max {*}$widths]
 set group_height [expr {2 * $row_step}]
 
 # FREE SITES
-# Only taps are placed in the rows so far. A group takes a place whose two rows are free of them
-# across its width, sliding up to a few sites from its lattice point.
+# A group takes a place whose two rows are free of taps across its width, sliding up to a few
+# sites from its lattice point. The legalization that follows moves other cells off it.
 set taps_by_row [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
@@ -176,7 +176,8 @@ puts "spare groups: [llength $candidates] free places on a $spare_grid_x x $spar
 
 # COVER
 # Greedy cover: the place that brings the most points within reach, until every point is. The
-# candidate sets are tried in order, each for the points that the ones before could not reach.
+# candidate sets are tried in order, each for the points that the ones before could not reach,
+# and a point that none reaches takes its nearest place within the last reach.
 proc cover {points reach candidate_sets chosen {last_reach 0}} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set reach [expr {round($reach * $dbu)}]
@@ -196,16 +197,7 @@ proc cover {points reach candidate_sets chosen {last_reach 0}} {
   }
   set taken [dict create]
   set added {}
-  set rounds {}
   foreach candidates $candidate_sets {
-    lappend rounds $reach $candidates
-  }
-  if {$last_reach > $reach} {
-    foreach candidates $candidate_sets {
-      lappend rounds $last_reach $candidates
-    }
-  }
-  foreach {reach candidates} $rounds {
     set reached [dict create]
     set index 0
     foreach place $candidates {
@@ -245,6 +237,31 @@ proc cover {points reach candidate_sets chosen {last_reach 0}} {
       lappend added [lindex $candidates $best]
     }
   }
+  # Each point still open takes the nearest place of any set, if that lies within the last reach.
+  set all_candidates [concat {*}$candidate_sets]
+  for {set number 0} {$number < [llength $open]} {incr number} {
+    if {[dict exists $taken $number]} {
+      continue
+    }
+    set point [lindex $open $number]
+    set nearest ""
+    set distance 1e12
+    foreach place $all_candidates {
+      if {[manhattan $point $place] < $distance} {
+        set nearest $place
+        set distance [manhattan $point $place]
+      }
+    }
+    if {$nearest eq "" || $distance > $last_reach} {
+      continue
+    }
+    lappend added $nearest
+    for {set other 0} {$other < [llength $open]} {incr other} {
+      if {[manhattan [lindex $open $other] $nearest] <= $last_reach} {
+        dict set taken $other 1
+      }
+    }
+  }
   if {[dict size $taken] < [llength $open]} {
     set far {}
     for {set number 0} {$number < [llength $open]} {incr number} {
@@ -271,7 +288,7 @@ proc too_close {place chosen} {
 # GROUPS
 # Control registers are covered first, then any register still out of reach, and the rest of the
 # plan's groups are spread. A control register that no place reaches within the placement's reach
-# is covered at the plan's full reach, which the later steps may then use up.
+# takes its nearest place within the plan's full reach, which the later steps may then use up.
 set chosen [cover $control_points $spare_place_reach [list $candidates $channel_candidates] {} $spare_reach]
 set control_groups [llength $chosen]
 set free {}
