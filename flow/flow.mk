@@ -295,6 +295,13 @@ spare-picture: $(FINAL_DEF) $(HANDOFF_SPARES)
 spare-cover: $(PLACED_DEF)
 	python3 scripts/spare_cover.py --def $(PLACED_DEF) --settings flow/settings.tcl
 
+# The outline that the cells of the last sign-off run need at the planned utilization and aspect,
+# as derived at RTL freeze.
+.PHONY: outline
+
+outline:
+	python3 scripts/outline.py --report $(SIGNOFF_OUT)/report.json --settings flow/settings.tcl
+
 # The spare cells' leakage at TT with every input held low, for the plan.
 spare-leakage:
 	python3 scripts/spare_leakage.py --settings flow/settings.tcl --liberty $(call corner_libs,typical)

@@ -5,8 +5,8 @@ set tap_master TAPCELL_ASAP7_75t_R
 # OUTLINE
 set core_utilization 0.52
 set core_aspect 1.6
-set core_rows 481                         ;# release 1.3's outline, held until this grade's RTL freeze
-set outline_frozen 0                      ;# 1 once the outline is derived at RTL freeze
+set core_rows 485                         ;# derived at RTL freeze (c277e03), doc/plan.rst
+set outline_frozen 1                      ;# 0 keeps the outline while a grade's RTL changes
 set die_margin 2.16                       ;# pin ring, four row pairs
 set hold_area_per_macro_input 0.0213     ;# um2, release 1.1: 449 hold cells of 30.1 um2 over 1,412 inputs
 set tree_area_per_sink 0.01134          ;# um2, release 1.1: 738 clock buffers of 136.5 um2 over 12,033 sinks

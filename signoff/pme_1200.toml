@@ -133,3 +133,10 @@ max = 104
 [[goal]]
 figure = "cell_area_um2"
 max = 10000
+
+# The outline of the 1.2 GHz grade, derived at its RTL freeze (c277e03) from the measured cells at
+# 52% utilization and 1.6:1: 485 rows, a die of 213.840 x 135.270 um (doc/plan.rst, Floorplan).
+[[goal]]
+figure = "die_area_um2"
+min = 28863
+max = 28927
