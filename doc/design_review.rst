@@ -321,3 +321,91 @@ cover them are below. The runs are those of release 1.4
        in the plan whether the stream control joins the control registers.
      - ``runs/eco2.rst`` (distance, routed length, slack before and after)
        and the plan's decision (``doc/plan.rst``, Spare cells).
+
+Speed grade 1.2 GHz
+-------------------
+
+The plan for the 1.2 GHz grade (``clk_core`` at 833 ps, release 2.0) was
+reviewed by a reader who had no part in it, recomputing the budgets, the
+outline, the power and IR figures and the segment schedule after
+pipelining. The merge loop, hold, the crossing bounds, scan shift and the
+re-arm margin showed no fault. The seven findings and what covers them are
+below. The runs are in ``runs/speed_1200.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 7 34 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix in the plan
+     - Covered by
+   * - SG-1
+     - High
+     - The first plan kept release 1.3's outline (28,463 um2) and let cells
+       grow to 10,000 um2, about 55% utilization against 52% at RTL freeze.
+       One layout signed off at both grades would fail the 1.0625 GHz
+       outline goal as soon as it grew.
+     - The 1.2 GHz grade takes its own outline from its measured cells at
+       its own RTL freeze (1.6 to 1, 52%). Release 2.0 is the 1.2 GHz grade
+       alone, and the 1.0625 GHz grade stays release 1.4 at 85c6ead.
+     - The outline derivation in ``doc/plan.rst`` (Floorplan), the frozen
+       rows in ``flow/settings.tcl``, the floorplan check, and the goal
+       ``die_area_um2`` in ``signoff/pme_1200.toml``.
+   * - SG-2
+     - High
+     - The first plan gave the reread about 100 spare cycles. At
+       ``N_INTERP`` = 3 a 12-sample period was taken to drain in about 342
+       cycles from cycle 345, near 687 against the deadline at 703, so 17
+       added cycles would make every such segment overrun. A stage in the
+       bank scan delays level finding and the reread as well.
+     - The plan derives the reread margin after each change, charges a scan
+       stage to both margins, and raises ``N_INTERP`` to 4 below 8 cycles.
+     - The schedule table in the plan, the bench's ``reread_slack``, and
+       ``make schedule``: a 12-sample period at 352-cycle spacing on the
+       RTL, which measured a reread margin of 33 cycles on the trial RTL and
+       34 on the pipelined one, and a re-arm margin of 25 on both.
+   * - SG-3
+     - High
+     - A register between the crossing detector and the queue lets a write
+       land after the queue has filled, and two to six crossings are lost
+       without the overrun flag. A pipelined reread has the same fault for
+       beats already read.
+     - Each register between detector and queue lowers the stall threshold
+       by six entries, and each register in the reread path gets one beat of
+       skid storage. The added detector stage sits ahead of the held beat and
+       holds on the same advance, so neither case arises and the threshold
+       stays at six.
+     - ``make test-cross-queue``: full queues with a stalling reader and every
+       one of the five detector stages holding data in a stall, and the copy
+       whose threshold admits one write too many, which fails it
+       (``runs/checks.rst``).
+   * - SG-4
+     - Low
+     - The first plan put the ordinary paths' loss at 103 ps. Slack falls
+       by the whole 108 ps.
+     - Figures corrected.
+     - The trial's table of path classes at 833 ps.
+   * - SG-5
+     - Low
+     - The port table left out ``result_ready`` and ``readout_ready``,
+       which keep 303 ps (289 ps after OCV), the tightest inputs.
+     - Row added, and each ready input goes straight into registers. The
+       trial showed ``result_ready`` 20.1 ps short at a clock gate's enable
+       after the tree, so the stream output registers now load by select.
+     - Sign-off's port budgets in ``func`` at 833 ps.
+   * - SG-6
+     - Low
+     - The first plan said IR drop stood as written and also raised the
+       macro powers.
+     - The 1.2 GHz limits scale the macro powers with the clock (1.7 and 4.6
+       mW), and the 1.0625 GHz limits keep 1.5 and 4.0 mW.
+     - Sign-off's IR check at the 1.2 GHz limits.
+   * - SG-7
+     - Low
+     - The first plan said parts that miss 1.2 GHz are sold at 1.0625 GHz,
+       but scan captures at 10 ns and nothing screens parts at 833 ps.
+     - The claim was dropped with the dual sign-off (SG-1).
+     - None needed.
+

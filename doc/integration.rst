@@ -15,6 +15,35 @@ needs to place, clock, power and test the block. Figures come from the
 whole sign-off run of release 1.3 (commit 40883d2) unless marked planned
 or given for an earlier release.
 
+1.2 GHz grade
+-------------
+
+The sources now build release 2.0, the 1.2 GHz grade of the block, which is
+not signed off yet. The 1.0625 GHz grade stays release 1.4, built from its
+own commit (85c6ead), and the rest of these notes describe it unless a
+figure is marked for 2.0. For the chip the 1.2 GHz grade differs as below.
+
+* ``clk_core`` runs at 1.2 GHz (833 ps), the sample clock of a 9.6 GS/s
+  part divided by eight. ``clk_ring`` (50 MHz), scan shift (100 MHz) and
+  every port budget in picoseconds are unchanged, so every port path keeps
+  108 ps less. The sample pin to its register has about 390 ps, the last
+  register to an output pin about 250 ps, and ``result_ready`` and
+  ``readout_ready`` about 300 ps, the tightest inputs. Each ready input goes
+  straight into registers through one gate and an enable select tree.
+* The RTL holds interface revision C, so the register map is release 1.4's
+  (``ID`` ``0x504D4503``). Throughput in cycles is unchanged, one segment per
+  352 cycles. Crossings and end tokens pass one more detector stage and one
+  more interpolator stage, so a record leaves two cycles later after its
+  segment than in release 1.4.
+* The SRAM powers for the IR drop limit scale with the clock, to 1.7 mW a
+  bank and 4.6 mW a segment buffer, and the block's own power target is at
+  most 104 mW on the workload.
+* The outline is the grade's own, derived at its RTL freeze from its
+  measured cells at 52% utilization and 1.6 to 1 (``doc/plan.rst``,
+  Floorplan). Pins, their order, sides and layers are unchanged.
+* The block carries 50 groups of spare cells, the stream control among the
+  registers they cover, and each tie-high cell stands on a net of its own.
+
 Revision B
 ----------
 

@@ -11,7 +11,9 @@ into six measurements (rise time, fall time, period, positive width, negative
 width and overshoot). A statistics unit for each measurement keeps the count,
 sum, sum of squares, minimum and maximum.
 
-The block is hardened as one flat ASAP7 macro at 1.0625 GHz (941 ps). It holds
+The block is hardened as one flat ASAP7 macro at 1.2 GHz (833 ps), the sample
+clock of a 9.6 GS/s part divided by eight. The 1.0625 GHz grade (941 ps) is
+release 1.4, built from its own commit. The block holds
 about 50,000 placed cells, eight fakeregfile_64x64 histogram banks and two
 fakeram_256x128 segment buffers. What is seen at the ports and registers is
 specified in "Interface of the parametric measurement engine"
@@ -128,9 +130,47 @@ The scan and clear end about 20 cycles before N+1 starts merging, which is
 what the 96 idle cycles are for. An unstalled reread ends near cycle 600,
 which leaves about 100 spare cycles before its deadline. The
 crossing queue spends them as stalls when a beat brings more crossings than
-the interpolators take. If the reread of N has not ended when the marker of
+the interpolators take. The margins of the busiest legal traffic are derived
+below. If the reread of N has not ended when the marker of
 N+2 is accepted, it stops there, the remaining crossings are dropped and the
 record of N carries ``OVERRUN``. No crossing is lost in any other way.
+
+Two margins pay for the stages that pipelining adds. The re-arm margin is
+the time from the end of the bank clear (the banks report ready) to the next
+marker at the minimum spacing. A stage in the bank scan or clear counts
+against it. The reread margin is the time from the end of the reread to its
+deadline, for a 12-sample period at ``N_INTERP`` = 3, which brings 1,023 or
+1,024 crossings a segment. We derive it as 703 minus the reread's start
+minus its drain time, counted from the accepted marker. A stage in the bank
+scan, the level finding, the reread, the detector, the queue, the
+interpolators or the assembler can count here, so a scan stage counts
+against both. Below 8 cycles ``N_INTERP`` goes to 4.
+
+``make schedule`` measures both on the RTL, with 14 such segments at 352-cycle
+spacing, and prints the reread's start and end and the bench's slack (the
+deadline, edge 704, less the finish edge, which counts two cycles more than
+the derivation) for each segment (``runs/checks.rst``).
+
+============= ============================ ======= ====== ======= ======== =======
+RTL           Stages added                 Reread  Drain  Reread  Reread   Re-arm
+                                           start          margin  slack    margin
+                                                          (703 -  (bench)
+                                                          start -
+                                                          drain)
+============= ============================ ======= ====== ======= ======== =======
+2aecd3e       none, the trial RTL          332     339 to 31 to   33       25
+                                                   340    32
+cfd8af1       one detector stage, one      332     339    32      34       25
+              interpolator stage
+c277e03       none                         332     339    32      34       25
+============= ============================ ======= ====== ======= ======== =======
+
+The reread starts 13 cycles earlier and drains 3 faster than the first
+estimate (345 and 342), so the margin is about 32 cycles, not 16. The added
+detector stage holds a beat of its own, which shortens the drain of some
+segments by one cycle, and the interpolator stage lies behind the queue,
+which the reread does not wait for. Neither touches the bank scan, so the
+re-arm margin stays at 25 cycles. ``N_INTERP`` stays at 3.
 
 Levels are double-buffered, because the levels of N+1 can be ready (about
 cycle 697) while a stalled reread of N still runs. The configuration is latched
@@ -146,8 +186,9 @@ Each signal period brings six crossings (three levels, two edges). The reread
 window of a segment is about 358 cycles (345 to 703), and each interpolator
 finishes one crossing a cycle. ``N_INTERP`` was planned at 4 and is set to 3
 after trial synthesis, the count within 3 to 6 that comes nearest the planned
-50,000 cells (``runs/sizing.rst``). The accepted range is 2 to 6, but two
-interpolators overrun on legal traffic.
+50,000 cells (``runs/sizing.rst``). At 833 ps it stays 3, since the reread
+margin at a 12-sample period is 34 cycles (Segment schedule). The accepted
+range is 2 to 6, but two interpolators overrun on legal traffic.
 
 ========== ============================ ===================================
 N_INTERP   Crossings in 358 cycles      Shortest period kept up with
@@ -214,6 +255,21 @@ Accumulators
     once the carries have settled, so no snapshot holds a measurement in one
     accumulator and not in another.
 
+At 833 ps every hard loop keeps positive slack at SS with OCV, and none was
+restructured. The loop report times them (``make loop-report`` on the
+placed layout, and on the final one in ``make signoff``).
+
+========================== ==================== ====================
+Loop                       Trial, placed        Second full pass,
+                           (2aecd3e)            final (c277e03)
+========================== ==================== ====================
+Merge loops (least, lane)  +104.9 ps (7)        +110.3 ps (7)
+Merge loop SLVT share      9.4 to 19.5%         10.7 to 16.4%
+Hysteresis state, least    +235.4 ps (L50)      +276.2 ps (L90)
+Assembler state            +446.0 ps            +404.3 ps
+Accumulator slices, least  +81.8 ps (sum)       +69.2 ps (sum)
+========================== ==================== ====================
+
 Timing budget
 -------------
 
@@ -225,40 +281,84 @@ are estimates, and so are the figures derived from them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 44 12 14
+   :widths: 30 40 10 10 10
 
    * - Path
-     - Derivation (ps)
+     - Derivation at 833 ps (ps)
      - Before derate
      - After 5% OCV (/ 1.05)
+     - At 941 ps, after OCV
    * - Ordinary stage, flop to flop
-     - 941 - 30 uncertainty - 80 clock to output - 30 setup
-     - 801
+     - 833 - 30 uncertainty - 80 clock to output - 30 setup
+     - 693
+     - 660
      - 763
    * - Merge loop from bank output (estimate)
-     - 941 - 30 uncertainty - 240 bank read - 55 bank setup
-     - 616
+     - 833 - 30 uncertainty - 240 bank read - 55 bank setup
+     - 508
+     - 484
      - 587
    * - Select, increment and write mux (estimate)
-     - 587 - 70 compare - 60 hold buffers
+     - 484 - 70 compare - 60 hold buffers
      -
+     - 354
      - 457
    * - Sample pin to first register
-     - 941 - 380 input delay - 30 uncertainty - 30 setup
-     - 501
+     - 833 - 380 input delay - 30 uncertainty - 30 setup
+     - 393
+     - 374
      - 477
+   * - ``result_ready``, ``readout_ready`` to first register
+     - 833 - 470 input delay - 30 uncertainty - 30 setup
+     - 303
+     - 289
+     - 392
    * - Last register to output pin
-     - 941 - 470 output delay - 30 uncertainty - 80 clock to output
-     - 361
+     - 833 - 470 output delay - 30 uncertainty - 80 clock to output
+     - 253
+     - 241
      - 344
 
-We plan about 760 ps of logic and wire for an ordinary stage and about 450 ps
-for the select, increment and write mux of the merge loop. We count the
+Port budgets count from the mean clock arrival of the port registers, so
+the insertion delay cancels and the port rows depend on skew and placement
+alone. Every row loses the whole 108 ps of the period against the 941 ps
+grade. The ready inputs are the tightest, and each goes straight into
+registers through one gate and an enable select tree. A clock gate there
+takes its clock near the root, well before the registers' mean arrival: the
+trial lost 169 ps of clock and 64 ps of gate setup on ``result_ready``
+and missed by 20 ps after the tree (``runs/speed_1200.rst``).
+
+We plan about 660 ps of logic and wire for an ordinary stage and about 350 ps
+for the select, increment and write mux of the merge loop (760 and 450 ps at
+941 ps). We count the
 compare in series with the bank read, which is pessimistic when the bin
 registers settle early. The hold buffers at the bank's write pins are counted
 because each macro input needs about 50 ps of hold at all corners. The port
 registers of the sample, result and readout streams must stand within a few
 micrometers of their pins.
+
+Targets of release 2.0
+----------------------
+
+The 1.2 GHz grade keeps every requirement of the block and adds targets of
+its own, derived from release 1.3's record. The first three are goals of
+``signoff/pme_1200.toml``, and the project's own scripts judge the others.
+
+======================== ============== ==================================================
+Figure                   Target         Derivation
+======================== ============== ==================================================
+Setup at SS              at least +10   The SRAM paths rest on typical views with a 10%
+                         ps             derate, so some slack is kept beyond 0
+Power on the workload    at most 104    87.29 mW of release 1.3 scaled by 1.2 / 1.0625 is
+                         mW             98.6 mW, and about 5% more for pipeline registers
+                                        and sizing
+Cell area                at most 10,000 release 1.3's 8,990 um2 and about 11%
+                         um2
+Hold cells               at most 2,500  the hold census (``make census``)
+SLVT share               at most 25%    of the block and of each merge loop, the loop
+                                        report
+Spare groups             50             release 1.3's 48 and 2 for the stream control
+======================== ============== ==================================================
 
 Memories
 --------
@@ -304,7 +404,7 @@ Clocks, resets and crossings
 =============== ========== ========== ======================================
 Clock           ``func``   ``shift``  Source
 =============== ========== ========== ======================================
-``clk_core``    941 ps     10 ns      Port ``clk_core``, the sample clock
+``clk_core``    833 ps     10 ns      Port ``clk_core``, the sample clock
                                       divided by eight outside the block
 ``clk_ring``    20 ns      10 ns      Port ``clk_ring``, asynchronous to
                                       ``clk_core``
@@ -356,7 +456,7 @@ interface.
      - ``func``
      - ``shift``
    * - Clocks
-     - ``clk_core`` 941 ps, ``clk_ring`` 20 ns
+     - ``clk_core`` 833 ps, ``clk_ring`` 20 ns
      - Both at 10 ns
    * - Case analysis
      - ``scan_en`` = 0, ``test_mode`` = 0
@@ -383,7 +483,9 @@ interface.
      - Timed inputs on the 10 ns clocks, because ``test_mode`` routes them
        straight to the registers
 
-There are no other exceptions and no multicycle paths. The level arithmetic
+The core period is set once (``constraints/pme_period.sdc``), and the
+crossing and reset-pin bounds of both modes derive from it. There are no
+other exceptions and no multicycle paths. The level arithmetic
 runs sequentially over a few cycles instead. Each exception carries a comment
 with its reason in the constraint file.
 
@@ -473,12 +575,30 @@ sign-off's to judge.
 Floorplan
 ---------
 
-The outline is fixed. It was sized from the cells measured at RTL freeze
-(commit 4124e9b), and the floorplan keeps its 481 rows for every later
-netlist, because the integration notes give this die to the chip. A netlist
-that would need more rows at the planned utilization stops the floorplan.
-Sign-off holds the die to the goal ``die_area_um2`` in
-``signoff/pme.limits.toml`` (28,400 to 28,464 um2).
+Each speed grade has an outline of its own, sized from its cells measured
+at its RTL freeze, and the floorplan keeps it for every later netlist of
+that grade, because the integration notes give the die to the chip. A
+netlist that would need more rows at the planned utilization stops the
+floorplan. Before the freeze the layout keeps the previous outline and only
+reports the rows the cells would need.
+
+The 1.2 GHz grade's RTL was frozen at commit c277e03, after the first full
+pass called for no further RTL change (``runs/speed_1200.rst``). Its outline
+comes from the cells of that pass's final layout, as sign-off measured them
+(``make outline``, ``scripts/outline.py``): 9,484.4 um2 of standard cells,
+spare cells included and taps not, and 4,681.6 um2 of macros by their LEF
+outlines, divided by 52% less the taps' 0.43% of the core, give 27,470.5
+um2 of core. At 1.6 to 1 that is 485 rows of 0.27 um, a core of 209.520 x
+130.950 um (the width on the 0.432 um macro grid, aspect 1.6000) and, with
+the 2.16 um margin on each side, a die of 213.840 x 135.270 um, 28,926.1
+um2. ``flow/settings.tcl`` holds the 485 rows, and the goal ``die_area_um2``
+in ``signoff/pme_1200.toml`` holds the die to 28,863 to 28,927 um2. The
+first placement in it measured 51.4% utilization and passed the floorplan
+check.
+
+The 1.0625 GHz grade (release 1.4) keeps the outline below, fixed at its RTL
+freeze (commit 4124e9b) with 481 rows, and its locked goal of 28,400 to
+28,464 um2.
 
 The plan's first estimate of 8,000 scan flops and a 186 x 117 um core was
 low. Synthesis gave about 12,000 flops, and the crossing detector and the
@@ -618,7 +738,8 @@ cell within 30 um of a tap.
 Spare cells
 -----------
 
-From release 1.3 the block carries 48 groups of spare cells, so that a later
+From release 1.3 the block carries groups of spare cells (48, and 50 from
+release 2.0), so that a later
 fix of function can be made in metal alone. Each group holds one cell of state
 and enough gates for a small change of control logic, with both polarities of
 the common two-level forms and a mux.
@@ -634,11 +755,12 @@ NAND2x1, NOR2x1 (LVT)   2 + 2 Gates and enables
 INVx2 (LVT)             2     Polarity, mux select
 BUFx2, BUFx4 (LVT)      1 + 1 Drive for a longer route or a larger fan-out
 TIELOx1 (LVT)           1     Ties every input of the group
-TIEHIx1 (LVT)           1     A constant one for the change
+TIEHIx1 (LVT)           1     A constant one for the change, on a net of
+                              its own
 ======================= ===== ============================================
 
-A group is 14 cells and 1.516 um2 in two rows of 2.862 um, so the 48 groups
-take 672 cells and 72.8 um2, 0.8% of the cell area. The gates are LVT because
+A group is 14 cells and 1.516 um2 in two rows of 2.862 um, so the 50 groups
+take 700 cells and 75.8 um2, 0.8% of the cell area. The gates are LVT because
 a change usually lands on a path that already works at speed, and the leakage
 is small either way. Every input of an unused group is held low, so its
 leakage is Liberty's figure for that state at TT (the flop's stored value
@@ -654,9 +776,13 @@ Control registers are those of the ring node, register file and bundles
 ``u_command``, ``u_core_reset``), of the level finder (``u_level``) and the
 assembler (``u_assemble``), and the control flags of the statistics units (the
 valid, snapshot and clear flags of the squarer pipeline, ``snap_valid``, the
-overflow and saturation flags and the slice carries). There are 1,635 of
-them. The histogram lanes, the sample codes, the crossing detector, queue and
-interpolators and the accumulators are datapath.
+overflow and saturation flags and the slice carries). From release 2.0 the
+stream control joins them: the registers of the result, readout and capture
+units without their data words (output and skid words, sample codes,
+segment context and the result unit's record store). That is 1,915
+registers on the first placement of release 2.0, 279 of them stream
+control. The histogram lanes, the sample codes, the crossing detector, queue
+and interpolators and the accumulators are datapath.
 
 Every control register must stand within 20 um (Manhattan) of a group's
 centre. A change then routes at most about 20 um into a spare gate and as much
@@ -680,12 +806,19 @@ clear of taps, and chooses places greedily in three passes.
 * The remaining 9 groups go where they are farthest from any group, among
   places within 8 um of a register.
 
-The plan holds 48 groups, the 39 that the rules need on this netlist and
+Release 1.3 held 48 groups, the 39 that the rules needed on its netlist and
 about a quarter more, so that a later placement whose cover needs a few more
-groups still fits. The stage stops if the rules need more than 48. No group
-goes into the facing gaps of the bank pairs, from 2.16 um below the banks'
-halos to their tops, where the merge loops and their hold buffers stand, nor
-into the reread channel between the segment buffers. Groups are placed FIRM
+groups still fits. Release 2.0 holds 50, release 1.3's 48 and 2 for the
+stream control, and its first placement used 38 for control registers and 4
+for other registers, with 8 spread. The stage stops if the rules need more
+than the plan holds. No group goes into the facing gaps of the bank pairs,
+from 2.16 um below the banks' halos to their tops, where the merge loops and
+their hold buffers stand. At 833 ps the placer draws reread registers into
+the channel between the segment buffers, out of reach of any place outside
+it, so the channel takes a group, but only for registers that no place
+outside it reaches. A control register that no place reaches within 16 um
+(two level-finder registers in a bank gap, on that placement) is covered at
+the full 20 um, which the later steps may use up. Groups are placed FIRM
 with ``dont_touch``, so that no later repair, legalization or tree step
 removes, resizes or moves them, and they are named ``spare_NN_*``.
 
@@ -701,10 +834,16 @@ clock pin to the nearest leaf net of its domain, which adds one sink to a
 leaf of 20 or so, and stitches it into a chain if the change has to be tested
 by scan.
 
+Each tie-high cell drives a net of its own without a load. Release 1.4's
+first edit used two tie-high cells that had no connection at all, and
+sign-off counted them as added, most likely because such a cell is left out
+of the start netlist.
+
 The floorplan and scan check holds the placed and the final layout to this
-plan: 48 groups of the mix above, fixed, every input on its group's tie-low
-net, no spare output on a load, spare flops off the tree and the chains, every
-control register within 20 um of a group, and none in the bank gaps.
+plan: the planned number of groups of the mix above, fixed, every input on
+its group's tie-low net, each tie-high alone on its net, no spare output on a
+load, spare flops off the tree and the chains, every control register within
+20 um of a group, and none in the bank gaps.
 
 A metal-only change takes its cells from the release's spare list
 (``spares.txt`` of the hand-off), each the nearest free cell of its function
@@ -722,17 +861,13 @@ counter's worst setup slack at SS fell from 187 to 62 ps. A rule on the
 distance from registers to groups bounds only the last route of a change,
 not the route from a second source across the block.
 
-Stream control joins the control registers at the next base-layer
-revision. These are the registers of the result, readout and capture units
-without their data words (records, output words, sample codes and segment
-context), 859 registers. On release 1.3's first placement the cover of the
-enlarged set within 16 um needs 39 groups where the present set needs 37
-(``make spare-cover``, a greedy cover on the lattice without the stage's
-free-site test; the stage itself placed 35 for the present set). The 2
-groups come out of the 9 spread groups, so the total stays 48. A change
-that, like ``DROPS``, joins signals of two units far apart still needs a
-buffer on the long route, and the plan's 40 ps for a gate with two 20 um
-routes does not hold for it.
+After release 1.4 the plan added the stream control to the control
+registers at the next base-layer revision, which release 2.0 is. Its count
+then read 859 registers, because the pattern for the data words missed the
+result unit's record store (580 registers, ``store[k]``); the corrected set
+is 279. A change that, like ``DROPS``, joins signals of two units far apart
+still needs a buffer on the long route, and the plan's 40 ps for a gate with
+two 20 um routes does not hold for it.
 
 Clock tree
 ----------
@@ -927,6 +1062,16 @@ that layout (``runs/eco1.rst``). Release 1.3 takes revision B into the RTL
 (commit 5b9e93c, the second change after freeze, whose reason is the
 interface revision) and lays the block out again with 48 groups of spare
 cells, with SIGNOFF PASS (``runs/release_1_3.rst``).
+
+The 1.2 GHz grade (release 2.0) freezes its own RTL at commit c277e03, with
+interface revision C and three changes for 833 ps after the trial: the
+detector's thresholds ahead of stage 1 and a detector stage before the
+held beat (cfd8af1), an input register in each interpolator (cfd8af1), and
+stream output registers loaded by select (c277e03). Two full passes of that
+RTL on release 1.3's outline ended in SIGNOFF PASS ``pme_1200``, the second
+with every own check passing (``runs/speed_1200.rst``). Its outline of 485
+rows comes from the first pass's cells (Floorplan, above). Closure at that
+outline and the release follow.
 
 The points that the first reading of the interface left open are settled in
 ``doc/interface.rst``: the overrun promise covers segments of up to 1,024

@@ -131,7 +131,7 @@ Units
 
 ``pme_interp``
     in: ``in_valid``, ``in_desc[71:0]``; out: ``out_valid``,
-    ``out_xing[55:0]``, a fixed 9 cycles later (``LATENCY``, a local
+    ``out_xing[55:0]``, a fixed 10 cycles later (``LATENCY``, a local
     parameter), one a cycle, never stalled.
 
 ``pme_assemble`` (``N_INTERP``)

@@ -12,3 +12,7 @@ run,stage reached,RTL commit,WNS ps,TNS ps,hold ps,overflow,DRC,area um2,cells,r
 11,"ECO 1, interface revision B on the final database of release 1.1: six cones rebuilt, 29 cells in, 19 out, 103 nets touched (29 new, 55 routed again, 19 removed); whole sign-off of both levels and hand-off, SIGNOFF PASS",9d20dc9 and eco/1-revision-b-rtl.patch,+42.3,0,+6.7 (FF),0,0,"8,897.9","56,649",eco1.rst
 12,"revision B in the RTL; 48 spare cell groups (672 cells) after the first placement; clock tree kept at the sink cluster span of least buffer area (35 um of nine); release 1.3, whole sign-off and hand-off, SIGNOFF PASS",5b9e93c,+38.1,0,+8.5 (TT),1,0,"8,989.6","57,943",release_1_3.rst
 13,"ECO 2, interface revision C in metal on the spare cells of release 1.3: 20 spare cells, 64 pins moved, 41 nets routed again, no cell added, removed, moved or resized; release 1.4, whole sign-off of both configurations and hand-off, SIGNOFF PASS",5b9e93c and eco/1-revision-c-rtl.patch,+38.1,0,+8.5 (TT),0,0,"8,989.6","57,943",eco2.rst
+14,"1.2 GHz trial: revision C RTL at 833 ps on release 1.3's floorplan, placed with scan flops, clock gates, OCV and uncertainty; the spare cover's stop made a report for this run",2aecd3e,+5.8,0,,,,"8,855.5","56,669",speed_1200.rst
+15,"detector thresholds formed ahead of stage 1, one detector stage and one interpolator input register added; placed, then the flow to GDS and a whole sign-off run at 833 ps: 28 passed, record failed (no pme_1200 row yet)",cfd8af1,+24.8,0,+8.2 (FF),2,0,"9,559.2","61,509",speed_1200.rst
+16,"stream output registers loaded by select; first full pass of the frozen RTL, SIGNOFF PASS pme_1200 (28 passed); floorplan check (scan enable fanout 65, spare reach 24.6 um) and hand-off build failed",c277e03,+28.0,0,+7.6 (FF),1,0,"9,484.4","60,392",speed_1200.rst
+17,"scan enable tree kept, spare groups on the legalized cells, hand-off SDC reads the period variable; second full pass, SIGNOFF PASS pme_1200 (28 passed), own checks in speed_1200.rst; outline derived at RTL freeze: 485 rows",c277e03 (flow 5d322ef),+27.6,0,+7.6 (FF),1,0,"9,501.8","60,718",speed_1200.rst
