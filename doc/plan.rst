@@ -764,8 +764,9 @@ take 700 cells and 75.8 um2, 0.8% of the cell area. The gates are LVT because
 a change usually lands on a path that already works at speed, and the leakage
 is small either way. Every input of an unused group is held low, so its
 leakage is Liberty's figure for that state at TT (the flop's stored value
-averaged): 11.1 nW a group and 0.53 uW for 48 (``make spare-leakage``). The
-power run of release 1.3 read 0.53 uW. The buffers and the NOR2 and INV
+averaged): 11.1 nW a group, 0.53 uW for 48 and 0.55 uW for 50 (``make
+spare-leakage``). The power runs of release 1.3 and of the second full pass
+of release 2.0 read 0.53 and 0.553 uW, with no internal or switching power. The buffers and the NOR2 and INV
 leak most when their inputs are low, which is why Liberty's mean over all
 input states, 6.8 nW a group, was too low. The gates have x1 drive and the
 buffers x2 and x4, which carry a route across the reach below.
