@@ -259,16 +259,17 @@ At 833 ps every hard loop keeps positive slack at SS with OCV, and none was
 restructured. The loop report times them (``make loop-report`` on the
 placed layout, and on the final one in ``make signoff``).
 
-========================== ==================== ====================
-Loop                       Trial, placed        Second full pass,
-                           (2aecd3e)            final (c277e03)
-========================== ==================== ====================
-Merge loops (least, lane)  +104.9 ps (7)        +110.3 ps (7)
-Merge loop SLVT share      9.4 to 19.5%         10.7 to 16.4%
-Hysteresis state, least    +235.4 ps (L50)      +276.2 ps (L90)
-Assembler state            +446.0 ps            +404.3 ps
-Accumulator slices, least  +81.8 ps (sum)       +69.2 ps (sum)
-========================== ==================== ====================
+========================== ================ ================ ================
+Loop                       Trial, placed    Second full      Third full pass,
+                           (2aecd3e)        pass, final      final, 485 rows
+                                            (c277e03)        (c277e03)
+========================== ================ ================ ================
+Merge loops (least, lane)  +104.9 ps (7)    +110.3 ps (7)    +102.9 ps (0)
+Merge loop SLVT share      9.4 to 19.5%     10.7 to 16.4%    9.9 to 20.0%
+Hysteresis state, least    +235.4 ps (L50)  +276.2 ps (L90)  +211.5 ps (L10)
+Assembler state            +446.0 ps        +404.3 ps        +420.6 ps
+Accumulator slices, least  +81.8 ps (sum)   +69.2 ps (sum)   +83.8 ps (sum)
+========================== ================ ================ ================
 
 Timing budget
 -------------
@@ -594,7 +595,8 @@ the 2.16 um margin on each side, a die of 213.840 x 135.270 um, 28,926.1
 um2. ``flow/settings.tcl`` holds the 485 rows, and the goal ``die_area_um2``
 in ``signoff/pme_1200.toml`` holds the die to 28,863 to 28,927 um2. The
 first placement in it measured 51.4% utilization and passed the floorplan
-check.
+check, and the third full pass, routed in it, measured 9,492.0 um2 of cells
+and passed the goal.
 
 The 1.0625 GHz grade (release 1.4) keeps the outline below, fixed at its RTL
 freeze (commit 4124e9b) with 481 rows, and its locked goal of 28,400 to
@@ -765,8 +767,8 @@ a change usually lands on a path that already works at speed, and the leakage
 is small either way. Every input of an unused group is held low, so its
 leakage is Liberty's figure for that state at TT (the flop's stored value
 averaged): 11.1 nW a group, 0.53 uW for 48 and 0.55 uW for 50 (``make
-spare-leakage``). The power runs of release 1.3 and of the second full pass
-of release 2.0 read 0.53 and 0.553 uW, with no internal or switching power. The buffers and the NOR2 and INV
+spare-leakage``). The power runs of release 1.3 and of the second and third full
+passes of release 2.0 read 0.53, 0.553 and 0.553 uW, with no internal or switching power. The buffers and the NOR2 and INV
 leak most when their inputs are low, which is why Liberty's mean over all
 input states, 6.8 nW a group, was too low. The gates have x1 drive and the
 buffers x2 and x4, which carry a route across the reach below.
@@ -1071,8 +1073,9 @@ held beat (cfd8af1), an input register in each interpolator (cfd8af1), and
 stream output registers loaded by select (c277e03). Two full passes of that
 RTL on release 1.3's outline ended in SIGNOFF PASS ``pme_1200``, the second
 with every own check passing (``runs/speed_1200.rst``). Its outline of 485
-rows comes from the first pass's cells (Floorplan, above). Closure at that
-outline and the release follow.
+rows comes from the first pass's cells (Floorplan, above). A third full pass
+in that outline ended in SIGNOFF PASS ``pme_1200`` with the die-area goal,
+every own check passing. The release follows.
 
 The points that the first reading of the interface left open are settled in
 ``doc/interface.rst``: the overrun promise covers segments of up to 1,024

@@ -18,14 +18,14 @@ overflow of run 12 is one track on one M6 gcell edge at the mouth of segment
 buffer A, over the router's adjusted capacity but with free tracks; detailed
 routing ended with no violation.
 
-Rows 14 to 17 are the 1.2 GHz grade (833 ps). Row 14 gives the placed
-timing of the flow's own report, and rows 15 to 17 the figures of whole
+Rows 14 to 18 are the 1.2 GHz grade (833 ps). Row 14 gives the placed
+timing of the flow's own report, and rows 15 to 18 the figures of whole
 sign-off runs; their overflow is the global router's last figure, one to
 three tracks on as many gcell edges, and detailed routing ended clean.
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of each
-configuration: ``pme_1200`` from the second full pass of the 1.2 GHz grade
-(row 17), ``pme`` (release 1.3, rebuilt) and ``pme_eco2`` from the run of
+configuration: ``pme_1200`` from the third full pass of the 1.2 GHz grade, at
+the frozen outline (row 18), ``pme`` (release 1.3, rebuilt) and ``pme_eco2`` from the run of
 release 1.4, and ``pme_eco1`` from release 1.2. The configurations of
 ``pme``, ``pme_eco2`` and ``pme_eco1`` stay at commits 85c6ead and 0254981. It is written by ``signoff run --record`` and not by hand;
 the check ``record`` holds later runs to it within 2%. ``eco1_region.png``
@@ -34,8 +34,8 @@ is made by ``make spare-picture`` and ``eco2_region.png`` by ``make
 eco2-picture``.
 
 ``hold_census_1.0.txt``, ``hold_census_1.1.txt``, ``hold_census_1.3.txt``,
-``hold_census_1.4.txt`` and ``hold_census_2.0.txt`` (the second full pass of
-the 1.2 GHz grade) are written by ``scripts/hold_census.py`` (``make
+``hold_census_1.4.txt`` and ``hold_census_2.0.txt`` and ``hold_census_2.0_third.txt`` (the second
+and third full passes of the 1.2 GHz grade) are written by ``scripts/hold_census.py`` (``make
 census`` after a sign-off run), and ``slack_drift_1.0.txt`` and ``slack_drift_1.1.txt`` by
 ``scripts/slack_drift.py`` (``make slack-drift``), each from the release run
 that its name gives.

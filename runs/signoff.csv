@@ -18,19 +18,19 @@ pme,wire_length_um,369033
 pme_1200,bench_flat_segment_interval,352
 pme_1200,bench_reread_slack,34
 pme_1200,bench_segment_interval,352
-pme_1200,cell_area_um2,9501.82
-pme_1200,core_area_um2,26985.9
-pme_1200,die_area_um2,28463.3
+pme_1200,cell_area_um2,9492.03
+pme_1200,core_area_um2,27436.6
+pme_1200,die_area_um2,28926.1
 pme_1200,excepted_endpoints,39338
 pme_1200,exceptions,10
-pme_1200,hold_slack_ns,0.007556
+pme_1200,hold_slack_ns,0.006708
 pme_1200,max_delays_ns,5.833
 pme_1200,period_ns,0.833
-pme_1200,power_mw,100.595
-pme_1200,setup_slack_ns,0.027568
+pme_1200,power_mw,100.542
+pme_1200,setup_slack_ns,0.030475
 pme_1200,synth_cells,55245
 pme_1200,timed_endpoints,67434
-pme_1200,wire_length_um,408410
+pme_1200,wire_length_um,414381
 pme_eco1,bench_flat_segment_interval,352
 pme_eco1,bench_reread_slack,33
 pme_eco1,bench_segment_interval,352

@@ -238,7 +238,8 @@ Second full pass
 
 The RTL of c277e03 with the flow of 5d322ef and the hand-off fix of 3d8cbd7,
 on release 1.3's outline, through ``make signoff THREADS=6
-RECORD=--record`` (``runs/signoff.csv``, ``runs/hold_census_2.0.txt``)::
+RECORD=--record`` (``runs/hold_census_2.0.txt``; the third pass's rows have
+since replaced its rows in ``runs/signoff.csv``)::
 
   SIGNOFF PASS pme_1200: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
   signoff: the block and its own checks passed
@@ -309,12 +310,96 @@ outline stays at the first pass's 485 rows, where those cells stand at
 52.1%. a937420 holds the outline in ``flow/settings.tcl`` and the die-area
 goal in ``signoff/pme_1200.toml``. A placement in it measured 51.4%
 utilization, +15.0 ps at SS, 37 groups for control registers, and passed
-the floorplan check 43 of 43. Both full passes ran on release 1.3's outline,
-so they predate the goal and would fail it.
+the floorplan check 43 of 43. The first two full passes ran on release 1.3's
+outline, so they predate the goal and would fail it.
+
+Third full pass, at the frozen outline
+--------------------------------------
+
+A clean clone of e43d667, whose RTL, constraints, flow and scripts equal
+those of a937420, through ``make signoff THREADS=8 RECORD=--record`` on the
+485-row outline, in 50 minutes (``runs/signoff.csv`` holds its pme_1200
+rows, ``runs/hold_census_2.0_third.txt`` its hold census, and
+``doc/placed.png`` its placed layout)::
+
+  PASS  goals        7 of 7 items passed, 0 s
+  SIGNOFF PASS pme_1200: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  signoff: the block and its own checks passed
+
+The goals now include the die area (28,926 um2, within 28,863 to 28,927).
+Every own check passed: scan shift through all eight chains
+(``SCAN PASS``), the four-state check in the six allowed reset orders, the
+hold census (496 cells), the loop report, the hand-off build and read-back
+(``handoff check: PASS``; hand-off SDC +24.8 ps setup at SS, +8.5 ps hold at
+FF) and the floorplan and scan check (43 items, 0 failed; scan enable nets of
+at most 46 loads; 1,915 control registers, the farthest 18.0 um from a group
+centre). Sign-off's ``rtl`` check proved all 12,864 registers, 181 outputs
+and 1,430 macro inputs.
+
+The stages on the way (the flow's own reports, OpenSTA with OCV and
+uncertainty):
+
+============================== ================ ================
+Stage                          Setup at SS, ps  Hold at FF, ps
+============================== ================ ================
+Placement                      +15.0            (not timed)
+Tree, after repair             +21.8            +0.8
+Global route                   +4.8             -4.6
+Global route, repaired         +22.9            +4.5
+Detailed route, extracted      +24.9            +0.9
+ECO stage, extracted           +24.8            +9.8
+============================== ================ ================
+
+====================== =============== =============== ===============
+Sign-off figure        Goal or limit   Second pass     Third pass
+====================== =============== =============== ===============
+Outline                485 rows        481 rows        485 rows
+Die area               28,863 to       28,463.3 um2    28,926.1 um2
+                       28,927 um2
+Setup, func, SS        at least +10 ps +27.6 ps        +30.5 ps
+Hold, func, SS/TT/FF   above 0         +20.6 / +15.5 / +21.4 / +11.4 /
+                                       +7.6 ps         +6.7 ps
+Power                  at most 104 mW  100.59 mW       100.54 mW
+Cell area              at most 10,000  9,501.8 um2     9,492.0 um2
+                       um2
+Placed cells                           60,718          60,486
+Hold-repair cells      at most 2,500   670             496
+IR drop                2%              1.59% (11.2 mV) 1.59% (11.2 mV)
+SLVT share             at most 25%     7.9%            8.3%
+DRC stock markers      not judged      29,504          29,683
+Mutants (control)      bench bars      93.3% (95%)     93.3% (95%)
+Lines, branches                        99.5%, 99.4%    99.5%, 99.4%
+====================== =============== =============== ===============
+
+The worst setup path at SS is now the ready input ``readout_ready`` into
+``u_readout.readout_data[16]`` (+30.5 ps), and the worst hold at FF
+``ring_in_data[21]`` into ``u_ring.ring_out_data[21]`` (+6.7 ps), a port
+path of the ring clock. The flow's own ECO stage read +9.8 ps at FF on the
+same layout with the platform's extraction; sign-off's extraction reads
+3.1 ps less, as on the earlier passes.
+
+The loop report of the final layout (hand-off SPEF, propagated clocks):
+
+========================== ========= ====== =========
+Loop                       Slack ps  Flops  SLVT
+========================== ========= ====== =========
+Merge loops, lanes 0 to 7  +102.9 to        9.9 to
+                           +127.6           20.0%
+Hysteresis L10, L50, L90   +211.5,   1 each
+                           +228.7,
+                           +319.5
+Assembler state            +420.6    80
+Accumulator count          +119.5    294
+Accumulator sum            +83.8     390
+Accumulator sum of squares +112.5    588
+========================== ========= ====== =========
+
+The least merge loop slack is lane 0's, +102.9 ps. Placement at 485 rows
+took the tree's cluster span of 30 um (143.6 um2 of clock buffers) from the
+nine trials.
 
 Not run
 -------
 
-* No layout of the 1.2 GHz grade has been routed or signed off at the
-  frozen outline yet.
 * The trial was not taken through the clock tree or routing.
+* Clock skew and insertion were not read on the third pass.
