@@ -352,7 +352,8 @@ below. The runs are in ``runs/speed_1200.rst``.
        alone, and the 1.0625 GHz grade stays release 1.4 at 85c6ead.
      - The outline derivation in ``doc/plan.rst`` (Floorplan), the frozen
        rows in ``flow/settings.tcl``, the floorplan check, and the goal
-       ``die_area_um2`` in ``signoff/pme_1200.toml``.
+       ``die_area_um2`` in ``signoff/pme_1200.toml``, which the third full
+       pass met at 28,926.1 um2 (``runs/speed_1200.rst``).
    * - SG-2
      - High
      - The first plan gave the reread about 100 spare cycles. At
