@@ -593,7 +593,9 @@ um2 of core. At 1.6 to 1 that is 485 rows of 0.27 um, a core of 209.520 x
 130.950 um (the width on the 0.432 um macro grid, aspect 1.6000) and, with
 the 2.16 um margin on each side, a die of 213.840 x 135.270 um, 28,926.1
 um2. ``flow/settings.tcl`` holds the 485 rows, and the goal ``die_area_um2``
-in ``signoff/pme_1200.toml`` holds the die to 28,863 to 28,927 um2. The
+in the locked limits ``signoff/pme_1200.limits.toml`` holds the die to
+28,863 to 28,927 um2 (until release 2.0 the goal stood in
+``signoff/pme_1200.toml``). The
 first placement in it measured 51.4% utilization and passed the floorplan
 check, and the third full pass, routed in it, measured 9,492.0 um2 of cells
 and passed the goal.

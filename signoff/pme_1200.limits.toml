@@ -59,3 +59,8 @@ max = 352
 [[goal]]
 figure = "bench_flat_segment_interval"
 max = 352
+
+[[goal]]
+figure = "die_area_um2"        # outline fixed at RTL freeze: 52% utilization, 1.6:1, 485 rows
+min = 28863
+max = 28927

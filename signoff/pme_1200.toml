@@ -121,7 +121,8 @@ reason = "Bundle data is held still while its request is up and is captured behi
 # record: setup margin for the estimated SRAM views, release 1.3's 87.29 mW scaled by 1.2 / 1.0625
 # plus about 5% for pipeline registers and sizing, and release 1.3's 8,990 um2 plus about 11%.
 # Hold cells (at most 2,500) and the SLVT share (at most 25% of the block and of every merge loop)
-# are judged by the hold census and the loop report.
+# are judged by the hold census and the loop report. The die-area goal of the outline derived at
+# the RTL freeze stands in the locked limits.
 [[goal]]
 figure = "setup_slack_func_SS_ns"
 min = 0.010
@@ -134,9 +135,3 @@ max = 104
 figure = "cell_area_um2"
 max = 10000
 
-# The outline of the 1.2 GHz grade, derived at its RTL freeze (c277e03) from the measured cells at
-# 52% utilization and 1.6:1: 485 rows, a die of 213.840 x 135.270 um (doc/plan.rst, Floorplan).
-[[goal]]
-figure = "die_area_um2"
-min = 28863
-max = 28927
