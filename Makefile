@@ -106,18 +106,21 @@ cts-check: cts
 
 # SIGN-OFF
 # The whole run and the project's own checks of the final layout. Every step runs, and the target
-# fails at the end if any of them did. RECORD=--record renews runs/signoff.csv.
+# fails at the end if any of them did. RECORD=--record renews runs/signoff.csv, and RELEASE=--release
+# holds the run to the release bars, under which nothing may be open.
 SIGNOFF_OUT := build/signoff/pme
 RECORD ?=
+RELEASE ?=
 
 signoff: signoff-release
 	@echo "signoff: the block and its own checks passed"
 
 signoff-release: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) views
 	@failed=""; \
-	$(SIGNOFF) $(RECORD) --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
+	$(SIGNOFF) $(RECORD) $(RELEASE) --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory scan-sim xcheck NETLIST=$(FINAL_NETLIST) || failed="$$failed netlist-simulation"; \
 	$(MAKE) --no-print-directory census || failed="$$failed hold-census"; \
+	$(MAKE) --no-print-directory clock-tree || failed="$$failed clock-tree"; \
 	scripts/loop_report --def $(FINAL_DEF) --sdc $(FUNC_SDC) --spef $(HANDOFF_SPEF) --clock-tree \
 	    --out $(FINAL_DIR)/loop.rpt || failed="$$failed loop-report"; \
 	$(MAKE) --no-print-directory handoff handoff-check SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json \
@@ -125,6 +128,24 @@ signoff-release: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) vie
 	openroad -python -exit scripts/check_floorplan.py --def $(FINAL_DEF) --chains $(FINAL_CHAINS) \
 	    --settings flow/settings.tcl $(if $(ECO_SPARES),--eco-spares $(ECO_SPARES)) || failed="$$failed floorplan-check"; \
 	if [ -n "$$failed" ]; then echo "signoff-release: failed:$$failed"; exit 1; fi
+
+# CLOCK TREE
+# Skew and insertion delay of each clock on the final layout and its extracted parasitics, a
+# session for each corner.
+TREE_CORNERS := slow typical fast
+TREE_REPORTS := $(TREE_CORNERS:%=$(FINAL_DIR)/clock_tree_%.txt)
+
+.PHONY: clock-tree
+
+clock-tree: $(TREE_REPORTS)
+	cat $^
+
+$(FINAL_DIR)/clock_tree_%.txt: $(FINAL_ODB) $(HANDOFF_SPEF) $(FUNC_SDC) scripts/clock_tree.tcl
+	TREE_CORNER=$* TREE_DB=$(FINAL_ODB) TREE_SDC=$(FUNC_SDC) TREE_SPEF=$(HANDOFF_SPEF) TREE_OUT=$@.part \
+		RESULTS_DIR=$(FINAL_DIR) REPORTS_DIR=$(FINAL_DIR) $(PNR) scripts/clock_tree.tcl \
+		> $(FINAL_DIR)/clock_tree_$*.log 2>&1 || { tail -20 $(FINAL_DIR)/clock_tree_$*.log; exit 1; }
+	test $$(grep -c ' sinks ' $@.part) = 2
+	mv $@.part $@
 
 # HOLD CENSUS
 # Hold-repair cells of the final layout by the pin they protect and the stage that put them in,
