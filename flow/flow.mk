@@ -302,6 +302,16 @@ spare-cover: $(PLACED_DEF)
 outline:
 	python3 scripts/outline.py --report $(SIGNOFF_OUT)/report.json --settings flow/settings.tcl
 
+# Pin places of the final layout against the DEF of another layout (PIN_BASE), such as the
+# floorplan of release 1.4 built at its own commit, for the integration notes.
+PIN_BASE ?=
+
+.PHONY: pin-moves
+
+pin-moves: $(FINAL_DEF)
+	$(call need,PIN_BASE)
+	python3 scripts/pin_moves.py --before $(PIN_BASE) --after $(FINAL_DEF)
+
 # The spare cells' leakage at TT with every input held low, for the plan.
 spare-leakage:
 	python3 scripts/spare_leakage.py --settings flow/settings.tcl --liberty $(call corner_libs,typical)
