@@ -254,3 +254,4 @@ xcheck: $(XCHECK_RUNS)
 
 include tests/schedule/schedule.mk
 include tests/unit/cross_queue.mk
+include tests/survivors/survivors.mk

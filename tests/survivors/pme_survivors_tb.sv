@@ -463,6 +463,124 @@ module pme_survivors_tb;
                      longest, COPY_ROUND_LIMIT));
   endtask
 
+  // KILLED REREADS
+  // Dense noise at hysteresis 0 keeps every reread of a 352-cycle schedule
+  // past its deadline, so both slots are stopped in turn; every fifth segment
+  // is cut short. The probes time how long slot_killed[1] stays set and how
+  // close a lev_valid of buffer A comes to it.
+  localparam int KILL_SEGMENTS = 16;
+
+  longint killed_since = -1;    // edge at which slot_killed[1] was last seen set
+  int     killed_longest = 0;
+  int     killed_run = 0;
+  longint lev_a_least = 1000000;
+  int     kills_b = 0;
+  int     kills_b_unstarted = 0;
+  bit     kill_run = 1'b0;
+
+`ifndef NO_PROBES
+  always @(negedge clk_core) begin
+    if (kill_run) begin
+      if (dut.u_seg_store.slot_killed[1] === 1'b1) begin
+        killed_run++;
+        if (killed_run > killed_longest) killed_longest = killed_run;
+        killed_since = core_edge;
+      end else begin
+        killed_run = 0;
+      end
+      if (dut.u_seg_store.kill === 1'b1 && dut.u_seg_store.kill_slot === 1'b1
+          && !(dut.u_seg_store.rr_end === 1'b1 && dut.u_seg_store.kill_head === 1'b1)) begin
+        kills_b++;
+        if (dut.u_seg_store.kill_head !== 1'b1) kills_b_unstarted++;
+      end
+      if (dut.u_level.lev_valid === 1'b1 && dut.u_level.lev_ctx[28] === 1'b0 && killed_since >= 0
+          && core_edge - killed_since < lev_a_least)
+        lev_a_least = core_edge - killed_since;
+    end
+  end
+`endif
+
+  task automatic run_buffer_kill();
+    pme_ref_segment waves [KILL_SEGMENTS];
+    pme_ref_random rng;
+    bit measured [KILL_SEGMENTS];
+    int seq;
+    int overruns;
+    int complete;
+
+    rng = new(32'h2B1D_0C44);
+    power_on();
+    reg_write(ADDR_HYST, 0);
+    repeat (14) @(negedge clk_ring);
+    idle(200);
+
+    kill_run = 1'b1;
+    for (int s = 0; s < KILL_SEGMENTS; s++) begin
+      waves[s] = new();
+      waves[s].set_noise(200 + 40 * s, 3800 - 40 * s, rng);
+      waves[s].measure(0);
+      // the marker that cuts a segment is dropped, and its beats with it
+      measured[s] = s % 5 != 4 && !(s > 0 && s % 5 == 0);
+      if (s % 5 != 4) begin
+        send_segment(waves[s]);
+        idle(96);
+      end else begin
+        // 100 beats, then the next marker cuts the segment
+        for (int beat = 0; beat < 100; beat++) drive(1'b1, beat == 0, pack_beat(waves[s], beat));
+      end
+    end
+    idle(96);
+    wait_records(KILL_SEGMENTS, 40000);
+    idle(2000);
+    kill_run = 1'b0;
+
+    // every marker has one record
+    seq = 0;
+    overruns = 0;
+    complete = 0;
+    if (records.size() != KILL_SEGMENTS)
+      fail($sformatf("%0d records for %0d markers", records.size(), KILL_SEGMENTS));
+    foreach (records[r]) begin
+      int flags;
+      int number;
+      number = int'(records[r][0][63:48]);
+      flags = int'(records[r][0][47:32]);
+      if (flags[FLAG_LOST]) fail($sformatf("record %0d flags LOST", number));
+      if (number % 5 == 4 && flags[2:0] != 3'b010) fail($sformatf("record %0d of a cut segment has flags %04x", number, flags));
+      if (number > 0 && number % 5 == 0 && flags[2:0] != 3'b001)
+        fail($sformatf("record %0d of a cutting marker has flags %04x", number, flags));
+      if (flags[2:0] == 0) begin
+        int s;
+        s = number;
+        if (s >= KILL_SEGMENTS || !measured[s]) begin
+          fail($sformatf("measured record with sequence %0d", number));
+        end else begin
+          for (int w = 0; w < 2; w++)
+            if (records[r][w] != waves[s].record_word(w, number, flags, 0, 0))
+              fail($sformatf("word %0d of record %0d is %016x, expected %016x", w, number, records[r][w],
+                             waves[s].record_word(w, number, flags, 0, 0)));
+          if (int'(records[r][2][63:48]) > waves[s].crossings)
+            fail($sformatf("record %0d counts %0d crossings, the model %0d", number, records[r][2][63:48],
+                           waves[s].crossings));
+          if (!flags[FLAG_OVERRUN] && int'(records[r][2][63:48]) != waves[s].crossings)
+            fail($sformatf("record %0d counts %0d crossings without OVERRUN, the model %0d", number,
+                           records[r][2][63:48], waves[s].crossings));
+          if (flags[FLAG_OVERRUN]) overruns++;
+          else complete++;
+        end
+      end
+    end
+
+    $display("buffer_kill: %0d records, %0d stopped at their deadline, %0d complete", records.size(), overruns, complete);
+`ifndef NO_PROBES
+    $display("buffer_kill: %0d rereads of buffer B stopped, %0d before they started; slot_killed[1] set for at most %0d edges",
+             kills_b, kills_b_unstarted, killed_longest);
+    $display("buffer_kill: a lev_valid of buffer A came at least %0d edges after slot_killed[1] was last set", lev_a_least);
+    if (kills_b < 4) fail($sformatf("only %0d rereads of buffer B stopped", kills_b));
+`endif
+    if (overruns < 8) fail($sformatf("only %0d rereads stopped at their deadline", overruns));
+  endtask
+
   // RUN
   initial begin
     string test;
@@ -470,6 +588,7 @@ module pme_survivors_tb;
     case (test)
       "level_reset": run_level_reset();
       "status_copy": run_status_copy();
+      "buffer_kill": run_buffer_kill();
       default: begin
         fail($sformatf("unknown test '%s'", test));
         $fatal(1, "SURVIVORS FAIL bad settings");
