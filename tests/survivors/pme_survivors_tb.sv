@@ -76,6 +76,18 @@ module pme_survivors_tb;
     if (failures <= 100) $display("SURVIVORS FAIL %s", reason);
   endfunction
 
+  // OUTPUT DIGEST
+  // Every result word and ring answer, with the edge it came at, so that two
+  // runs that print the same digest saw the same outputs at the same times.
+  bit [63:0] digest = 64'hCBF2_9CE4_8422_2325;
+  int        digest_words = 0;
+
+  function automatic void digest_add(longint at_edge, bit [63:0] value);
+    digest = (digest ^ value) * 64'h0000_0100_0000_01B3;
+    digest = (digest ^ 64'(at_edge)) * 64'h0000_0100_0000_01B3;
+    digest_words++;
+  endfunction
+
   // RING ACCESS
   // A frame driven at a falling ring edge is taken at the next rising edge,
   // and its answer is on ring_out at the falling edge after that. Requests
@@ -97,6 +109,7 @@ module pme_survivors_tb;
           || $isunknown(ring_out_data))
         fail($sformatf("ring frame %012x answered at ring edge %0d with valid %b, frame %012x", sent_frame,
                        ring_edge, ring_out_valid, ring_out_data));
+      digest_add(ring_edge, {16'd0, ring_out_data});
       if (sent_is_poll) begin
         poll_edges.push_back(ring_edge);
         poll_values.push_back(ring_out_data[31:0]);
@@ -188,6 +201,7 @@ module pme_survivors_tb;
     if (result_valid === 1'b1 && result_ready) begin
       if ($isunknown(result_data) || $isunknown(result_last)) fail("unknown result word while valid");
       if (result_last !== (word_count == 2)) fail($sformatf("result_last is %b on word %0d", result_last, word_count));
+      digest_add(core_edge, result_data);
       words[word_count] = result_data;
       word_count++;
       if (word_count == 3) begin
@@ -595,6 +609,7 @@ module pme_survivors_tb;
       end
     endcase
     if (model_faults != 0) fail($sformatf("reference model met %0d crossings without a straddling pair", model_faults));
+    $display("survivors: digest %016x of %0d result words and ring answers", digest, digest_words);
     if (failures == 0) begin
       $display("SURVIVORS %s PASS", test);
       $finish;

@@ -40,6 +40,8 @@ define SURVIVOR_KILL
 	@echo "$(1): $(3) failed on the copy, as it should"
 endef
 
+# The copy must also print the digest of the clean RTL's run: the same result
+# words and ring answers at the same edges.
 # $(call SURVIVOR_KEPT,name,patch,test,probe line that shows the fault acting)
 define SURVIVOR_KEPT
 	$(call SURVIVOR_COPY,$(1),$(2))
@@ -48,7 +50,14 @@ define SURVIVOR_KEPT
 	grep -qx 'SURVIVORS $(3) PASS' $(SURVIVORS_DIR)/$(1)/sim.log
 	grep -E '$(4)' $(SURVIVORS_DIR)/$(1)/sim.log \
 	    || { echo "$(1): the probe did not show the fault acting"; exit 1; }
-	@echo "$(1): $(3) passes on the copy, so the mutant survives it (runs/checks.rst)"
+	$(call SURVIVOR_SIM,rtl,$(3),$(SURVIVORS_DIR)/$(1)/clean.log) \
+	    || { tail -20 $(SURVIVORS_DIR)/$(1)/clean.log; echo "$(1): $(3) failed on rtl/"; exit 1; }
+	grep '^survivors: digest' $(SURVIVORS_DIR)/$(1)/clean.log $(SURVIVORS_DIR)/$(1)/sim.log
+	test -n "$$(grep '^survivors: digest' $(SURVIVORS_DIR)/$(1)/sim.log)"
+	test "$$(grep '^survivors: digest' $(SURVIVORS_DIR)/$(1)/sim.log)" = \
+	    "$$(grep '^survivors: digest' $(SURVIVORS_DIR)/$(1)/clean.log)" \
+	    || { echo "$(1): the outputs differ from the clean RTL's"; exit 1; }
+	@echo "$(1): $(3) passes on the copy with the clean RTL's outputs, so the mutant survives it (runs/checks.rst)"
 endef
 
 test-survivors:
