@@ -377,3 +377,218 @@ and again on cfd8af1, with the same lines (cycle 976 for the threshold).
 
 Void beats inside a segment are held to the RTL's own rule, and a void first
 beat of a longer segment is not sent.
+
+Mutant survivors of release 2.0
+-------------------------------
+
+A sign-off run of the frozen RTL (``--only lock,design,bench,coverage,mutants``
+on ``pme_1200``) caught 28 of 30 mutants in the main draw
+(93.3%) and 19 of 20 in the control draw (95%). Three survived, as
+``mutants/mutants.csv`` gives them::
+
+  8,all,survived,,"rtl/pme_bundle_tx.sv:37: u_status_tx.settle[7] inverted (Yosys's $dff, pin Q, bit 7 of 8)"
+  21,all,survived,,"bit 1 of the value after 'slot_killed[kill_slot] <= 1'b1;' stuck at 0 in 'and',
+     in the logic of u_seg_store.slot_killed (Yosys's $and, pin A, bit 1 of 2)"
+  108,control,survived,,"rtl/pme_level.sv:112: interp[0].u_interp.rst stuck at 0 as the condition of
+     'if (rst) begin', in the logic of u_level.total_valid"
+
+The idle bank reads of earlier draws are not among them. The check now sets
+such mutants aside by its own rule (19 and 104 in this draw), so the list has
+three survivors and not four.
+
+We answer them with a bench of our own, ``tests/survivors/pme_survivors_tb.sv``
+(``make test-survivors``), which runs the full RTL at 833 ps and 20 ns in
+three runs, each of them under a second of simulation. Each mutant is kept
+as a patch of the RTL beside it, and a make target applies it to a copy in
+``build/``.
+
+====== ======================== ====================================== ====================================
+mutant place                    change                                 answer
+====== ======================== ====================================== ====================================
+8      ``pme_bundle_tx.sv:37``, bit 7 of the 8-bit settle counter      ``status_copy`` fails on it (copies
+       ``u_status_tx``          inverted at its output                 11 ring cycles apart, the design's
+                                                                       round is at most 8), killed by
+                                                                       ``make test-survivor-8``
+21     ``pme_seg_store.sv``,    every ``lev_valid`` also clears        written case below, no legal
+       ``slot_killed``          ``slot_killed[1]``                     stimulus reaches it; ``buffer_kill``
+                                                                       passes on it
+108    ``pme_level.sv:112``,    ``total_valid`` loses its reset        written case below, no output
+       ``u_level``                                                     differs; ``level_reset`` passes on it
+                                                                       with the clean RTL's outputs
+====== ======================== ====================================== ====================================
+
+The locked bench ``tb/pme_tb.sv`` does not change, and sign-off counts only
+its runs and those of an extra bench in its configuration. These tests
+therefore leave sign-off's mutant figures as they are (93.3% and 95%).
+
+Runs of the bench
+~~~~~~~~~~~~~~~~~
+
+On the RTL, ``make test-survivors`` passes all three runs:
+
+* ``level_reset``: 21 core resets, each landing in the level walk of a
+  measured segment, with the first reset edge 4 to 84 edges after the
+  segment's last beat in steps of 4, and the pin sampled low at 4, 3 and 5
+  edges in turn. Three edges is what the minimum pulse of 4 cycles gives when
+  both its edges meet the synchronizer's sampling window. The port brings
+  beats at edges 1 to 3 after the rise and a marker at edge 4, and the ring
+  reads ``STATUS`` at every ring cycle through the reset. Each case checks
+  ``result_valid`` and ``readout_valid`` at 0 from edge 3 after the fall to
+  the end of the reset, ``STATUS.ready`` at 0 at ring edges 4 and 5 after the
+  fall and at 1 from ring edge 21 after the rise with one rise between, the
+  marker at edge 4 dropped as sequence 0 with ``NOT_READY``, and the next
+  segment measured whole as sequence 1 with the ring's hysteresis of 5.
+  ``pair_valid`` was high at the first reset edge in 16 of the 21 resets,
+  which the run requires for at least half of them.
+* ``status_copy``: 240 markers 24 core cycles apart, each a record, while the
+  ring reads ``SEGMENTS`` at every ring cycle. All 34 copies timed came 7
+  ring cycles after the one before, and the last read equals the 240 records.
+* ``buffer_kill``: 16 segments of noise at hysteresis 0 at 352-cycle spacing,
+  every fifth cut short after 100 beats. 9 rereads stopped at their deadline,
+  5 of them of buffer B, and every record's levels, flags and counts agree
+  with the reference model.
+
+Every run prints a digest of all result words and ring answers with the edge
+of each, and the survival targets hold the mutant copy to the clean RTL's
+digest.
+
+================================ ============== ======================================================
+target                           copy           result
+================================ ============== ======================================================
+``make test-survivor-8``         mutant 8       ``status_copy`` fails: of 22 copies timed, 5 came 10
+                                                and 17 came 11 ring cycles after the one before, exit 1
+``make test-survivor-108``       mutant 108     ``level_reset`` passes with digest ``d277bb9d71971bc6``,
+                                                as on the RTL; ``total_valid`` was high after the first
+                                                reset edge in 16 resets
+``make test-survivor-21``        mutant 21      ``buffer_kill`` passes with digest ``dd7401c74b1b5037``,
+                                                as on the RTL
+``make test-survivor-faults``    every valid    ``level_reset`` fails at case 16 (first reset edge 68):
+                                 bit of         a third record after the reset, exit 1
+                                 ``u_level``
+                                 unreset
+``make test-survivor-faults``    kills never    ``buffer_kill`` fails: ``1 records for 16 markers``,
+                                 marked         exit 1
+================================ ============== ======================================================
+
+We also ran the three runs on sign-off's own mutated netlist of the block,
+with no mutant and with mutants 8, 21 and 108 switched on
+(``tools/logs/survivors.log``). With no mutant each run gives the RTL's
+digest. Mutant 8 fails ``status_copy`` with the same lines as the patched
+copy, and mutants 21 and 108 give the RTL's digests in all three runs, so the
+patches make the changes that sign-off drew. The digest comparison failed
+once as it should, on a scratch copy that states the reread cycles one
+higher, which ``level_reset`` does not check.
+
+Mutant 8, the status settle counter
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``u_status_tx`` has ``GUARD = 127``, so ``settle`` is ``$clog2(129) = 8``
+bits wide and loads 127 (``0x7F``) in reset. ``settled`` is ``settle == 0``,
+and ``loaded = !rst && settled && !req && !ack_sync`` starts each copy of the
+four counters to the ring. With bit 7 inverted at the register's output the
+counter reads ``0xFF`` after the reset, and each edge stores the reading less
+one, whose top bit then reads inverted. The low seven bits count down from
+127 while bit 7 alternates, so the reading is 0 at the 127th edge after the
+reset, as on the RTL, and the first copy after a core reset leaves at the
+same edge. The hold path then stores 0, which reads ``0x80``, and the count
+begins again: ``settled`` is 1 for one cycle in 129.
+
+A handshake round is at most 145 ns: the ring captures a request by its third
+ring edge and acknowledges at the fourth (80 ns), the core drops the request
+at its third edge after that (2.5 ns), the ring drops the acknowledge at its
+third edge (60 ns), and the core may load again at its third edge (2.5 ns).
+Captures are therefore at most 8 ring cycles apart on the RTL, and 7 was
+measured. The mutant loads only when its pulse meets a finished round, every
+258 core cycles (215 ns), so its copies come 10 or 11 ring cycles apart.
+
+Legal stimulus reaches this mutant, since a ``SEGMENTS`` read returns a
+different copy at many ring edges, but it breaks no rule of the interface:
+copies at least every 16 ring cycles, and the cleared counters from ring edge
+12 after a core reset. ``status_copy`` kills it by holding the copies to the
+design's round of 8 ring cycles, which the interface does not state, beside
+the interface's 16.
+
+Mutant 108, the level finder's ``total_valid``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In ``pme_level`` the lane sum pipeline is ``rdata_valid``, ``pair_valid``,
+``total_valid``, each reset by ``rst`` and otherwise loaded from the stage
+before, and ``word_valid``, reset alone, is the only reader of
+``total_valid``. The mutant loads ``total_valid`` from ``pair_valid`` at
+every edge, in reset too. ``rst`` is ``u_core_reset.rst``: with ``test_mode``
+at 0 it equals ``rst_q``, which is ``!released`` one edge late, and
+``released`` is the pin behind the two flops of ``pme_sync``. If the first
+flop samples the pin low at edges 1 to n after the fall, the registers see
+the reset at edges 4 to n + 3. A pin low for at least 4 cycles gives n of at
+least 3, even when both of its edges fall in the sampling window.
+
+* Edge 4, the first reset edge. Both designs clear ``rdata_valid``,
+  ``pair_valid`` and ``word_valid``, and the walker takes ``WALK_WORDS``
+  with ``walk_measure`` and ``scan_ren`` at 0. The RTL clears
+  ``total_valid``, and the mutant loads the old ``pair_valid``, which is 1
+  when the walk of a measured segment was reading words (first reset edge 7
+  to 70 after the last beat). This is the only register that differs.
+* Edge 5, still in reset. ``word_valid`` is cleared in both, so the stray
+  bit is not taken. The mutant's ``total_valid`` loads ``pair_valid``, 0
+  since edge 4, and equals the RTL's.
+* From edge 5 every register of the two designs is equal, and their next
+  state functions are the same, so no output ever differs.
+
+A difference needs a reset of a single edge: a pin low at fewer than 2 edges,
+which the interface forbids, or a change of ``test_mode`` in functional use.
+After power-on the interface judges no output before the core has clocked 4
+reset edges. ``level_reset`` confirms the case: the stray ``total_valid`` came
+in 16 of its 21 resets, and the outputs were the RTL's at every edge.
+
+Mutant 21, a kill of buffer B
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In ``pme_seg_store`` the mutant forces bit 1 of ``slot_killed`` to 0 in the
+value that ``lev_valid`` writes. It differs from the RTL only at an edge with
+``lev_valid`` at 1, ``lev_ctx[28]`` at 0 (a segment of buffer A) and
+``slot_killed[1]`` at 1 after the edge on the RTL. No legal stimulus gives
+that edge.
+
+* ``slot_killed[1]`` is set only at the edge after ``kill``, which is
+  ``seg_start && slot_pending[1]`` with ``seg_ctx[28]`` at 1: one edge after
+  ``pme_capture`` accepts a marker of buffer B. It is cleared at ``rr_end``
+  with ``head`` at 1.
+* ``lev_valid`` for a segment rises at a fixed time. ``seg_end`` comes 2
+  edges after the segment's last beat P at the port, the walker leaves
+  ``WALK_IDLE`` at the next edge and reads 64 words, and ``lev_valid`` is
+  set at edge P + 75 (``banks_ready`` at P + 72). Only a segment of 256
+  beats has one.
+* ``pme_capture`` accepts a marker only with ``idle_cycles`` (7 bits,
+  saturating at 96, cleared by any beat) at 96 and no segment open. The
+  first marker accepted after an A segment's last beat comes at P + 97 or
+  later, and the kill it makes is at P + 99 or later, after that segment's
+  ``lev_valid``. The next A segment is accepted at least 97 edges after that
+  B marker, and its ``lev_valid`` comes 255 + 75 edges after that, so at
+  least 425 edges after the kill.
+* A kill of B with ``head`` at 1 loads the void last beat at once
+  (``void_load``), and ``rr_end`` follows at the first edge with
+  ``rr_ready``. ``rr_ready`` is ``held_done``, and ``pme_assemble`` holds
+  ``space`` at 1 outside reset, so the queue (12 entries, ``cq_ready`` at 6
+  or fewer) issues at least one entry a cycle. A held beat of at most 24
+  crossings and the end token goes six a cycle, and ``rr_ready`` stays 0 for
+  at most 35 edges, so ``slot_killed[1]`` is set for at most 36.
+* A kill of B with ``head`` at 0 needs buffer A pending ahead of B. ``head``
+  always names the older pending slot, so A would hold the segment before B's,
+  stopped at the acceptance of the A segment after B and ended within 36
+  edges, at least 290 edges before that A segment's ``lev_valid``.
+
+So ``slot_killed[1]`` is never 1 at a ``lev_valid`` of buffer A. ``buffer_kill``
+measured the same: 5 rereads of buffer B stopped, none before it started,
+``slot_killed[1]`` set for at most 4 edges, and a ``lev_valid`` of buffer A at
+least 678 edges after it was last set. A core reset clears ``slot_killed`` in
+both designs alike.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+* Mutant 8 is killed only against a bound that the interface does not give.
+  If the interface kept only its 16 ring cycles, the mutant would meet it.
+* The cases of mutants 21 and 108 are argued from the RTL and measured in
+  simulation, not proved. Sign-off's own proof left both undecided.
+* ``level_reset`` does not check the reread cycles of a record, and no run
+  stalls ``result_ready`` or ``readout_ready``.
