@@ -1,6 +1,5 @@
 `timescale 1ns/1ps
 
-// Directed runs aimed at the survivors of the mutant check, on the full block.
 module pme_survivors_tb;
   import pme_ref_pkg::*;
 

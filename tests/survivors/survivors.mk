@@ -1,12 +1,4 @@
 # MUTANT SURVIVORS
-# tests/survivors/pme_survivors_tb.sv runs the full RTL with +test=NAME:
-#   level_reset  core resets swept through the level walk (mutant 108)
-#   status_copy  the interval between counter copies on the ring (mutant 8)
-#   buffer_kill  rereads of both buffers stopped at their deadlines (mutant 21)
-# Each patch here makes a copy of rtl/ under build/. A kill target passes only
-# when its test fails on the copy with a non-zero exit. A survival target
-# passes only when the test passes on the copy and the probe line shows that
-# the run reached the changed logic.
 .PHONY: test-survivors test-survivor-8 test-survivor-21 test-survivor-108 test-survivor-faults
 
 SURVIVORS_DIR := $(BUILD)/survivors
@@ -27,6 +19,8 @@ define SURVIVOR_COPY
 	diff -r rtl $(SURVIVORS_DIR)/$(1)/rtl | grep '^[<>]' || { echo "$(1): $(2) changed nothing"; exit 1; }
 endef
 
+# Each patch makes a copy of rtl/ under build/. A kill target passes only
+# when its test fails on the copy with a non-zero exit.
 # $(call SURVIVOR_KILL,name,patch,test,expected text)
 define SURVIVOR_KILL
 	$(call SURVIVOR_COPY,$(1),$(2))
@@ -40,8 +34,9 @@ define SURVIVOR_KILL
 	@echo "$(1): $(3) failed on the copy, as it should"
 endef
 
-# The copy must also print the digest of the clean RTL's run: the same result
-# words and ring answers at the same edges.
+# A survival target passes only when the test passes on the copy, the probe
+# line shows that the run reached the changed logic, and the copy prints the
+# clean RTL's digest: the same result words and ring answers at the same edges.
 # $(call SURVIVOR_KEPT,name,patch,test,probe line that shows the fault acting)
 define SURVIVOR_KEPT
 	$(call SURVIVOR_COPY,$(1),$(2))
