@@ -30,7 +30,8 @@ need = @test -n '$($(1))' || { echo '$(1) is not defined (flow/flow.mk)'; exit 1
 # CONTINUOUS INTEGRATION
 # Steps run in this order and the first failure ends the run.
 CI_STEPS := test-model test-units test-cross-queue test-cross-queue-fault test-cross-queue-fault-hold schedule \
-	schedule-fault bench synth check loop-report cts-check scan-sim xcheck early equiv
+	schedule-fault test-survivors test-survivor-8 test-survivor-21 test-survivor-108 test-survivor-faults bench synth \
+	check loop-report cts-check scan-sim xcheck early equiv
 
 ci:
 	@passed=0; \
