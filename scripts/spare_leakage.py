@@ -7,8 +7,20 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from eco_diff import group_body  # noqa: E402
 from spare_cover import read_settings  # noqa: E402
+
+
+def group_body(text, brace):
+    depth = 0
+    for index in range(brace, len(text)):
+        if text[index] == "{":
+            depth += 1
+        elif text[index] == "}":
+            depth -= 1
+            if depth == 0:
+                return text[brace + 1:index]
+    raise ValueError("unbalanced Liberty group")
+
 
 def library_text(path):
     opener = gzip.open if path.endswith(".gz") else open
