@@ -10,11 +10,13 @@ module pme_xcheck_tb;
   localparam int LATE_EDGES = 40;    // ring edge after which the later pin rises
   localparam longint EXCLUDED_TIME = 10_000_000;  // ps of traffic after the excluded order
   localparam longint LIMIT = 400_000_000;  // ps
+  localparam int CORE_PERIOD = 833;  // ps, the 1.2 GHz grade
 
   // ORDER
   string order;
   bit excluded;
   int bound;  // edges of the other clock that core_first and core_clock_late wait for, +bound= to change
+  int core_period;  // ps, +core_period_ps= to change
 
   // CLOCKS
   // Each clock waits for its own flag, so that an order can start it late.
@@ -26,8 +28,8 @@ module pme_xcheck_tb;
   initial begin
     wait (core_running);
     forever begin
-      #471 clk_core = 1'b1;
-      #470 clk_core = 1'b0;
+      #(core_period - core_period / 2) clk_core = 1'b1;
+      #(core_period / 2) clk_core = 1'b0;
     end
   end
 
@@ -602,10 +604,15 @@ module pme_xcheck_tb;
       $fatal(1, "no +order= given");
     if (!$value$plusargs("bound=%d", bound))
       bound = RESET_EDGES;
+    if (!$value$plusargs("core_period_ps=%d", core_period))
+      core_period = CORE_PERIOD;
+    if (core_period < 2)
+      $fatal(1, "core period of %0d ps", core_period);
     excluded = order == "core_early";
     $display("order %s%s", order, excluded ? ", outside the power-on rule" : "");
     if (bound != RESET_EDGES)
       $display("bound of %0d edges in place of %0d", bound, RESET_EDGES);
+    $display("core clock %0d ps", core_period);
     run_order();
     wait_core_edges(100);
     foreach (bad_count[name])
