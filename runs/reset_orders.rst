@@ -6,15 +6,19 @@ reset order that the power-on rule allows, and once for an order that the
 rule excludes. The rule is that both reset pins are low at power-on and
 that neither rises before the other clock has had 4 rising edges with its
 pin low. After power-on each reset may be applied alone for at least 4
-cycles of its own clock. The figures below come from the routed netlist of
-92821b2 (``build/pme/final/pme.v``). The placed netlist gave the same counts
-in every order.
+cycles of its own clock. The figures below come from the final routed
+netlist of 5727363, the frozen RTL of c277e03 in the 485-row outline
+(``build/pme/final/pme.v``), with ``clk_core`` at 833 ps, the period of the
+1.2 GHz grade. The clock-tree netlist of the same build (``4_cts.v``) gave
+the same counts and messages in every order.
 
 Orders
 ------
 
 Both pins are low from time 0. Edges are rising edges counted from the start
-of each clock.
+of each clock. ``clk_core`` runs at 833 ps unless ``+core_period_ps=`` gives
+another period, and ``clk_ring`` at 20 ns, so a ring cycle holds 24 core
+cycles.
 
 =================== ==========================================================
 order               pins and clocks
@@ -70,17 +74,30 @@ Results
 order               control data    records    readouts ring    time (s) result
                     samples samples (measured)          answers
 =================== ======= ======= ========== ======== ======= ======== ========
-``ring_first``      34,926  2,342   21 (10)    13       127     2.5      PASS
-``core_first``      34,926  2,383   22 (10)    13       115     2.4      PASS
-``core_clock_late`` 32,262  2,327   21 (12)    14       120     2.7      PASS
-``together``        32,271  2,477   20 (12)    14       120     2.3      PASS
-``ring_reset``      66,064  5,646   42 (22)    30       251     3.1      PASS
-``core_reset``      66,064  5,578   42 (22)    29       252     2.9      PASS
-``core_early``      44,572  1,689   28 (14)    0        159     5.0      reported
+``ring_first``      34,899  1,970   20 (10)    12       116     18.2     PASS
+``core_first``      34,899  1,815   22 (10)    12       104     19.4     PASS
+``core_clock_late`` 32,219  2,292   21 (12)    13       108     23.0     PASS
+``together``        32,228  2,071   20 (12)    12       108     25.9     PASS
+``ring_reset``      65,984  4,332   42 (22)    26       221     44.9     PASS
+``core_reset``      65,984  4,301   42 (22)    25       221     32.4     PASS
+``core_early``      50,128  1,753   32 (16)    0        159     52.0     reported
 =================== ======= ======= ========== ======== ======= ======== ========
 
-``make xcheck`` took 19 s on the routed netlist and 21 to 23 s on the placed
-one, one run after the other. With ``-j4`` the placed netlist took 10 s.
+``make xcheck`` took 3 min 36 s on the routed netlist, one order after the
+other. Each order elaborates the netlist again, and the machine was shared
+with other runs, so the times above stand for the build more than for the
+simulation.
+
+At 941 ps the earlier netlist of 92821b2 gave 2.3 to 3.1 s an order, 13 to 14
+readouts after the power-on orders and 251 or 252 ring answers after a
+single reset. Records come at a fixed number of core cycles, so at 833 ps
+each order reaches its 20 records in fewer ring cycles and sees fewer
+readouts and ring answers.
+With ``+core_period_ps=941`` the routed netlist of 5727363 gives
+``ring_first`` the figures of the 941 ps table (34,926 control samples, 21
+records, 13 readouts, 127 ring answers) but 2,334 data samples, and the
+bench with the period fixed at 941 ps gives the same log but for the line
+that names the period.
 
 Excluded order
 --------------
@@ -90,17 +107,19 @@ unknown. The ring's requests are unknown, so the core's synchronized
 requests are too, and the reset keeps an unknown acknowledge
 (``ack <= ack && req_sync``)::
 
-  result_data is 0000000000000xxx at core edge 26, 18 after rst_core_n rose (24466 ps)
-  readout_valid is 000000000000000X at core edge 91, 83 after rst_core_n rose (85631 ps)
-  readout_last is 000000000000000X at core edge 93, 85 after rst_core_n rose (87513 ps)
-  ring_out_data is 0000c0020000000X at ring edge 13, 9 after rst_ring_n rose (455728 ps)
+  result_data is 0000000000000xxx at core edge 26, 18 after rst_core_n rose (21658 ps)
+  readout_valid is 000000000000000X at core edge 91, 83 after rst_core_n rose (75803 ps)
+  readout_last is 000000000000000X at core edge 93, 85 after rst_core_n rose (77469 ps)
+  ring_out_data is 0000c0020000000X at ring edge 13, 9 after rst_ring_n rose (433264 ps)
 
 The hysteresis in a dropped record is unknown, because the configuration
 receiver captured an unknown bundle. In the command path the acknowledge of
 ``u_command_rx`` is unknown from the first edge and never becomes known, and
 ``waiting`` turns unknown at core edge 12. ``core_ready`` follows at edge 82,
 then the readout's ``waiting`` and ``busy``, and ``readout_valid`` at edge
-91. Both readout outputs are still unknown at the end of the run, 10 us after
+91. This internal sequence was traced at 941 ps on the netlist of 92821b2
+and not traced again. At 833 ps the outputs turn unknown at the same edges.
+Both readout outputs are still unknown at the end of the run, 10 us after
 the ring reset, and no command was executed. In silicon these flops hold
 random values instead, so the core can take a random configuration or
 command bundle at the release. ``result_valid``, ``result_last`` and
@@ -109,21 +128,34 @@ command bundle at the release. ``result_valid``, ``result_last`` and
 Bound of the rule
 -----------------
 
-The bound on ``rst_core_n`` (4 ring edges) is tight in this netlist.
-``core_first`` with ``+bound=3`` raises ``rst_core_n`` after ring edge 3,
-one edge before the ring's requests are cleared, and fails::
+The bound on ``rst_core_n`` (4 ring edges) is tight in this netlist at 833
+ps, as it was at 941 ps. ``core_first`` with the bound of 4 passes (the
+table above). With ``+bound=3`` it raises ``rst_core_n`` after ring edge 3
+(core edge 61), one edge before the ring's requests are cleared, and
+fails::
 
-  result_valid is 000000000000000X at core edge 474, 420 after rst_core_n rose (446034 ps)
-  readout_valid is 000000000000000X at core edge 937, 883 after rst_core_n rose (881717 ps)
+  result_valid is 000000000000000X at core edge 474, 413 after rst_core_n rose (394842 ps)
+  result_last is 000000000000000X at core edge 476, 415 after rst_core_n rose (396508 ps)
+  readout_valid is 000000000000000X at core edge 1056, 995 after rst_core_n rose (879648 ps)
+  readout_last is 000000000000000X at core edge 1058, 997 after rst_core_n rose (881314 ps)
   ring_out_data is 0000c0030000000X at ring edge 45, 5 after rst_ring_n rose (900000 ps)
-  261880 control and 1649 data samples checked, 256664 unknown or wrong
+  traffic did not come through after both resets within 60000 ns
+  295388 control and 1649 data samples checked, 289934 unknown or wrong
+  XCHECK core_first FAIL
+
+No record and no readout came in the 60 us, and the run exits 1. At 941 ps
+the netlist of 92821b2 failed too, with ``result_valid`` unknown
+from the same core edge 474 and ``ring_out_data`` from the same ring edge
+45. The run went by hand, with the simulator command of the ``xcheck-%``
+rule and ``+bound=3`` added, into a folder of its own, since each make run
+of an order writes the file list and clears the check's folder again.
 
 The bound on ``rst_ring_n`` (4 core edges) has slack here.
 ``core_clock_late`` with ``+bound=3`` (the ring rises after core edge 3)
-passes, because the ring holds its internal reset for 3 ring edges (60 ns)
-after the pin rises, and the core's requests are cleared at its fourth edge,
-long before. Nothing in these runs calls for a longer bound than 4 edges on
-either side.
+passes at 833 ps with the counts of the bound of 4, because the ring holds
+its internal reset for 3 ring edges (60 ns) after the pin rises, and the
+core's requests are cleared at its fourth edge, long before. Nothing in
+these runs calls for a longer bound than 4 edges on either side.
 
 Not checked
 -----------
@@ -132,4 +164,6 @@ Not checked
   capturing edge is taken one way only. Each pin changes half a cycle of its
   own clock away from its rising edges.
 * One seed of traffic, and one phase between the clocks in each order.
+* One core period at a time. The table is at 833 ps, and only
+  ``ring_first`` was run again at 941 ps on this netlist.
 * ``scan_out``, which carries chain data and is read only in shift mode.
