@@ -192,41 +192,70 @@ The ``config_wait`` run (DR-14) releases six short core resets in the
 configuration round in flight and reads ``STATUS`` at every ring edge of the
 wait. Before the last two (windows 4 and 5) the command round is moved three
 ring edges behind the configuration round. On the RTL as it stands every
-marker in the wait is dropped ``NOT_READY`` and the run passes. We ran it
-once on each copy below at the sign-off clock (``+test=config_wait
-+period_ns=0.941``). The commands and the full messages are in
-``tools/logs/config_wait_faults.log``.
+marker in the wait is dropped ``NOT_READY`` and the run passes, at 0.833 ns
+in the simulator and in Verilator.
+
+We first ran it once on each copy below at 0.941 ns, the core clock of the
+earlier releases (``+test=config_wait +period_ns=0.941``). Those runs had
+windows 0 to 3 alone on the RTL of the time, whose core copy of ``HYST``
+reset to 16, and windows 4 and 5 followed on ``command from the banks``.
+For the 1.2 GHz grade each copy was made again from the frozen RTL and run
+with all six windows at ``+period_ns=0.833``, where a ring cycle holds 24
+core cycles in place of 21. The commands and messages are in
+``tools/logs/config_wait_faults.log`` (0.941 ns) and
+``tools/logs/config_wait_faults_833.log`` (0.833 ns).
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 38 42
+   :widths: 14 26 32 28
 
    * - Copy
      - Edit
-     - Result
+     - Result at 0.833 ns, six windows
+     - Result at 0.941 ns, as first run
    * - wait removed
      - ``assign seg_ready = banks_ready;`` in ``pme_capture``
-     - 4 errors, one for each reset, ``record 0, marker at edge 72 after the core
-       reset, states hysteresis 16, the ring holds 40``, and the same in
+     - 14 errors in all six windows, ``record 0, marker at edge 72 after the
+       core reset, states hysteresis 8, the ring holds 40`` (edge 96 in window
+       1, 118 in windows 4 and 5), and in window 5 ``CLEAR_STATS at ring edge
+       7 after the rise, in the configuration wait, answered 1``, the same in
+       Verilator
+     - 4 errors, one for each reset, ``record 0, marker at edge 72 after the
+       core reset, states hysteresis 16, the ring holds 40``, and the same in
        Verilator
    * - before the fix
-     - the RTL of the parent of commit 9d20dc9
+     - the RTL change of commit 9d20dc9 taken back (at 0.941 ns the RTL of
+       its parent)
+     - the same 14 errors
      - the same 4 errors
    * - ready from the banks
      - ``.seg_ready (banks_ready)`` at ``u_command``, and
        ``core_ready <= cleared;`` in ``pme_command``
+     - 12 errors in windows 1, 4 and 5, first ``configuration window 1:
+       STATUS reads 00000009 at ring edge 6 after the rise, before the
+       dropped marker``
      - 1 error, ``configuration window 1: STATUS reads 00000001 at ring edge
        7 after the rise, before the dropped marker``
    * - busy rule without ready
      - ``assign command_free = command == 2'd0;`` in ``pme_regs``
+     - 60 errors in windows 0 to 4, first ``CLEAR_STATS at ring edge 5
+       after the rise, in the configuration wait, answered 1``
      - ``CLEAR_STATS at ring edge 5 after the rise, in the configuration
        wait, answered 1``
    * - ready held at 0
      - ``core_ready <= 1'b0;`` in ``pme_command``
+     - 50 errors in all six windows, ``STATUS reads 00000008 at ring edge 20
+       after the rise, past the configuration bound``, and ``STATUS.ready
+       still 0 after the long reset`` before windows 4 and 5
      - ``STATUS reads 00000000 at ring edge 20 after the rise, past the
        configuration bound``
    * - command from the banks
      - ``.seg_ready (banks_ready)`` at ``u_command``, the rest as in ``rtl/``
+     - windows 0 to 3 pass, 4 and 5 fail (11 errors): ``configuration window
+       4: STATUS reads 00000009 at ring edge 6 after the rise, before the
+       dropped marker``, the same at edge 7, and in window 5 ``STATUS`` at
+       edge 6 and ``CLEAR_STATS at ring edge 7 after the rise, in the
+       configuration wait, answered 1``, the same at 0.75, 0.8 and 0.85 ns
      - windows 0 to 3 pass, 4 and 5 fail: ``configuration window 4: STATUS
        reads 00000001 at ring edge 7 after the rise, before the dropped
        marker`` and ``configuration window 5: CLEAR_STATS at ring edge 7
@@ -234,12 +263,30 @@ once on each copy below at the sign-off clock (``+test=config_wait
        0.9, 1.0 and 1.1 ns
    * - slow core clock
      - none, the RTL as it stands with ``+period_ns=1.25``
+     - run at 1.25 ns on the frozen RTL, the same 2 errors in windows 1 and
+       3, and windows 4 and 5 pass with the marker at edge 78
      - 2 of 6 resets miss the round, ``marker at edge 96 measured with 40,
        so the reset missed the configuration round``
 
-The placement holds at core clocks of 0.85, 0.9, 0.941, 1.0 and 1.1 ns,
-where all six resets land in the wait on the RTL, and the four of windows 0
-to 3 on the copy without the wait. At 1.25 ns edge 72 comes after the configuration has crossed.
+A second pass of the new copies at 0.941 ns fails the same windows as at
+0.833 ns, with 14, 14, 10, 63, 50 and 9 errors. In the two copies whose flag
+skips the configuration, the flag reaches the ring one edge later at 0.941
+ns, so ``STATUS`` at ring edge 6 passes in every window and window 4 fails
+on the read at edge 7 alone. ``busy rule without ready`` fails window 4 at
+0.941 ns on ``STATUS`` at ring edge 3 alone, while at 0.833 ns the
+``CLEAR_STATS`` at ring edge 5 of that window is executed as well.
+``STATUS`` now has bit 3 (``rejected``, set by a busy ``CLEAR_STATS``),
+which the RTL of the first runs did not have.
+
+The slow-clock row still makes sense as the far end of the windows'
+placement, though the grade now runs faster than 0.941 ns. We also ran the
+RTL and the copies ``wait removed`` and ``command from the banks`` at 0.75
+and 0.8 ns, beyond the grade, for the other end.
+
+The placement holds at core clocks from 0.75 to 1.1 ns (0.75, 0.8, 0.833,
+0.85, 0.9, 0.941, 1.0 and 1.1 ns), where all six resets land in the wait on
+the RTL, and every window fails on the copy without the wait. At 1.25 ns
+edge 72 comes after the configuration has crossed.
 
 Windows 0 to 3 miss one fault: ``u_command`` fed from ``banks_ready`` with
 the rest of the ready flag unchanged, as before commit 9d20dc9. The flag also
@@ -249,7 +296,8 @@ a six-edge round in step, so after the short reset that bundle arrives with
 the next configuration and ``STATUS`` reads the same as on the RTL. The
 ``STATUS`` reads separate the configuration wait from the bank clear only
 with the marker at edge 96, because after the banks are clear the wait lasts
-26 to 40 ns and the ring's copy of the flag lags by two ring edges.
+36 to 49 ns at 0.833 ns (25 to 40 ns at 0.941 ns) and the ring's copy of the
+flag lags by two ring edges.
 
 Windows 4 and 5 hold a ``START_READOUT`` behind a stalled readout, which stops
 the command round alone, and end the stall just after the second ring edge
@@ -258,26 +306,33 @@ past a configuration request. The core takes the command between edges 3 and
 configuration round. The bench reads this phase back from the first
 ``STATUS`` read that shows the command retired and fails on any other. With
 C the configuration request edge, the short reset then runs as follows at
-0.941 ns.
+0.833 ns.
 
-* The core acknowledges the configuration of C about 4 ns after C and keeps
-  the acknowledge through the reset (``rst_core_n`` low from 10 to 14 ns).
+* The core acknowledges the configuration of C about 3 ns after C and keeps
+  the acknowledge through the reset (``rst_core_n`` low from about 10 to 14
+  ns).
 * The core's flag falls at about 13 ns, so the ring's copy is 0 after edge
   C+2 and the command bundle loaded at C+3 carries it. The core has it
-  about 4 ns later.
-* The banks are clear at edge 72 after the rise, about 82 ns after C,
-  between C+4 and C+5. A flag fed from the banks rises there, while the
-  configuration crosses only in the round of C+6.
-* A marker at the falling ring edge after C+5 is dropped ``NOT_READY``, and
-  the frame at C+7 sees the ring's sample of C+5. Window 4 reads ``STATUS``
-  there and window 5 writes ``CLEAR_STATS``. On the copy they see ready at
-  1 and the command is executed. On the RTL they see 0 and busy, and
-  ``STATUS.ready`` returns at ring edge 9 as in the other windows.
+  about 3 ns later.
+* The banks are clear at edge 72 after the rise, about 73 ns after C,
+  between C+3 and C+4. At 0.941 ns this was about 82 ns, between C+4 and
+  C+5. A flag fed from the banks rises there, while the configuration
+  crosses only in the round of C+6, about 122 ns after C.
+* The ring samples the copy's flag at C+4 (C+5 at 0.941 ns). A marker at the
+  falling ring edge after C+5 (edge 118 after the rise, 104 or 105 at 0.941
+  ns) is dropped ``NOT_READY``, and the frames at C+6 and C+7 see the ring's
+  samples of C+4 and C+5. Window 4 reads ``STATUS`` at both, and window 5
+  reads it at C+6 and writes ``CLEAR_STATS`` at C+7. On the copy they see
+  ready at 1 and the command is executed, at 0.941 ns from C+7 only. On the
+  RTL they see 0 and busy, and ``STATUS.ready`` returns at ring edge 9 as in
+  the other windows.
 
 The marker of windows 4 and 5 is placed by the ring clock, so the two windows
-hold from 0.85 to 1.1 ns. At 1.25 ns the banks clear after C+5, the copy's
-``STATUS.ready`` returns at ring edge 8 instead of 9, past the edge that the
-marker bounds, and the copy passes.
+hold from 0.75 to 1.1 ns, with the marker at edge 132 at 0.75 ns and at edge
+89 at 1.1 ns. The copy's ``STATUS.ready`` returns at ring edge 6 at 0.85 ns
+and faster, and at edge 7 or 8 from 0.9 ns. At 1.25 ns the banks clear after
+C+5, the copy's ``STATUS.ready`` returns at ring edge 8 instead of 9, past
+the edge that the marker bounds, and the copy passes.
 
 The interface names bit 0 of ``STATUS`` core ready and makes a command busy
 while the ring's synchronized copy of the core's ready flag is 0, which
@@ -286,7 +341,7 @@ core reset, and the command round in the flag is not mentioned. The run
 checks what the design implies: 0 from ring edge 3 after the rise to one edge
 past a marker dropped ``NOT_READY``, 1 from ring edge 20 (the bound of edge 17
 plus the synchronizer), and a single rise. ``STATUS.ready`` returned at ring
-edge 8 or 9.
+edge 8 or 9 at both clocks.
 
 With the run in the bench, sign-off's mutants read 90.0% (27 of 30) and
 95.0% in control logic (19 of 20), and coverage 99.49% of lines and 99.36%
