@@ -17,7 +17,7 @@ KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "endmodule"}
 
 def parse_arguments():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--netlist", required=True, nargs="+")
     parser.add_argument("--cells", required=True, help="folder of the kit's cell models")
     parser.add_argument("--macros", required=True, help="folder of the project's SRAM models")
     parser.add_argument("--out", required=True, help="folder for the flavor modules and file list")
@@ -46,15 +46,18 @@ def kit_models(folder):
     return files, ports
 
 
-def used_cells(netlist):
+def used_cells(netlists):
     cells = set()
-    with open(netlist) as handle:
-        for line in handle:
-            match = INSTANCE.match(line)
-            if match and match.group(1) not in KEYWORDS:
-                cells.add(match.group(1))
-    if not cells:
-        sys.exit(f"netlist_files: no cell instances found in {netlist}")
+    for netlist in netlists:
+        found = False
+        with open(netlist) as handle:
+            for line in handle:
+                match = INSTANCE.match(line)
+                if match and match.group(1) not in KEYWORDS:
+                    cells.add(match.group(1))
+                    found = True
+        if not found:
+            sys.exit(f"netlist_files: no cell instances found in {netlist}")
     return cells
 
 
@@ -99,7 +102,7 @@ def main():
     # Library files are given with -v, so that none of their modules becomes a top.
     lines = [f"-v {os.path.abspath(path)}" for path in model_files + macro_files]
     lines.append(f"-v {os.path.abspath(flavors)}")
-    lines.append(os.path.abspath(arguments.netlist))
+    lines += [os.path.abspath(path) for path in arguments.netlist]
     lines += [os.path.abspath(path) for path in arguments.bench]
     (out / "files.f").write_text("\n".join(lines) + "\n")
     print(f"netlist_files: {len(modules)} flavor modules, {len(lines)} files")
