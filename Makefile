@@ -120,6 +120,7 @@ signoff-release: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) vie
 	@failed=""; \
 	$(SIGNOFF) $(RECORD) $(RELEASE) --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory scan-sim xcheck NETLIST=$(FINAL_NETLIST) || failed="$$failed netlist-simulation"; \
+	$(MAKE) --no-print-directory scan-capture NETLIST=$(FINAL_NETLIST) || failed="$$failed scan-capture"; \
 	$(MAKE) --no-print-directory census || failed="$$failed hold-census"; \
 	$(MAKE) --no-print-directory clock-tree || failed="$$failed clock-tree"; \
 	scripts/loop_report --def $(FINAL_DEF) --sdc $(FUNC_SDC) --spef $(HANDOFF_SPEF) --clock-tree \
@@ -200,6 +201,13 @@ CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SCAN_SIM_DIR := $(NETSIM_DIR)/scan
 XCHECK_DIR := $(NETSIM_DIR)/xcheck
 
+# CAPTURE
+# The netlist's capture is compared with that of the synthesized netlist from the same state.
+# REFERENCE names another synthesized netlist, of the same build as NETLIST.
+REFERENCE := $(SYNTH_NETLIST)
+CAPTURE_DIR := $(NETSIM_DIR)/capture
+CAPTURE_PATTERNS := 320
+
 # RESET ORDERS
 # The four-state check runs once for each order that the power-on rule allows, and once for
 # core_early, which the rule excludes and which is reported without being judged.
@@ -211,7 +219,7 @@ XCHECK_RUNS := $(addprefix xcheck-,$(XCHECK_ORDERS) $(XCHECK_EXCLUDED))
 NETLIST_FILES = python3 scripts/netlist_files.py --netlist $(NETLIST) --cells $(CELL_MODELS) \
 	--macros rtl/macros --out $(1) --bench $(2)
 
-.PHONY: scan-sim xcheck $(XCHECK_RUNS)
+.PHONY: scan-sim scan-capture xcheck $(XCHECK_RUNS)
 
 scan-sim: $(NETLIST) $(CHAINS)
 	rm -rf $(SCAN_SIM_DIR)
@@ -222,6 +230,18 @@ scan-sim: $(NETLIST) $(CHAINS)
 		|| { tail -30 $(SCAN_SIM_DIR)/sim.log; exit 1; }
 	cat $(SCAN_SIM_DIR)/sim.log
 	grep -qx 'SCAN PASS' $(SCAN_SIM_DIR)/sim.log
+
+scan-capture: $(NETLIST) $(CHAINS) $(REFERENCE)
+	rm -rf $(CAPTURE_DIR)
+	python3 scripts/capture_bench.py --netlist $(NETLIST) --chains $(CHAINS) --reference $(REFERENCE) \
+		--cells $(CELL_MODELS) --macros rtl/macros --spare-prefix '$(SPARE_PREFIX)' \
+		--patterns $(CAPTURE_PATTERNS) --out $(CAPTURE_DIR)
+	python3 scripts/netlist_files.py --netlist $(NETLIST) $(CAPTURE_DIR)/pme_reference.v --cells $(CELL_MODELS) \
+		--macros rtl/macros --out $(CAPTURE_DIR) --bench $(CAPTURE_DIR)/pme_capture_tb.sv
+	$(call SIMULATE_NETLIST,pme_capture_tb,$(CAPTURE_DIR)/files.f) > $(CAPTURE_DIR)/sim.log 2>&1 \
+		|| { tail -40 $(CAPTURE_DIR)/sim.log; exit 1; }
+	cat $(CAPTURE_DIR)/sim.log
+	grep -qx 'CAPTURE PASS' $(CAPTURE_DIR)/sim.log
 
 $(XCHECK_DIR)/files.f: $(NETLIST) FORCE
 	rm -rf $(XCHECK_DIR)
