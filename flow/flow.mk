@@ -52,7 +52,7 @@ CTS_CHECK = openroad -python -exit scripts/check_floorplan.py --def $(CTS_DEF) \
 	--chains $(FINAL_CHAINS) --settings flow/settings.tcl
 LOOP_REPORT = scripts/loop_report --def $(PLACED_DEF) --sdc $(FUNC_SDC) --out $(LAYOUT_REPORTS)/loop.rpt
 
-.PHONY: floorplan place cts route eco final loop-report picture spare-picture spare-leakage spare-cover
+.PHONY: floorplan place cts route eco final loop-report picture routed-picture spare-picture spare-leakage spare-cover
 
 # $(call RUN_LAYOUT,script,log[,more environment])
 RUN_LAYOUT = mkdir -p $(LAYOUT_DIR) $(LAYOUT_REPORTS) $(LAYOUT_LOGS); \
@@ -322,6 +322,15 @@ picture: $(PLACED_DEF)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$(abspath $(LAYOUT_REPORTS))/placed_full.png \
 		openroad -no_init -gui -exit scripts/placed_picture.tcl > $(LAYOUT_LOGS)/picture.log 2>&1
 	klayout -zz -rd source=$(LAYOUT_REPORTS)/placed_full.png -rd target=doc/placed.png -rd width=720 \
+		-r scripts/shrink_picture.py
+
+# doc/routed.png is made here from the final layout, whose fill cells take the rows' gaps.
+routed-picture: $(FINAL_DEF)
+	rm -f $(FINAL_DIR)/routed_full.png
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) \
+		PICTURE_PNG=$(abspath $(FINAL_DIR))/routed_full.png \
+		openroad -no_init -gui -exit scripts/placed_picture.tcl > $(LAYOUT_LOGS)/routed_picture.log 2>&1
+	klayout -zz -rd source=$(FINAL_DIR)/routed_full.png -rd target=doc/routed.png -rd width=720 \
 		-r scripts/shrink_picture.py
 
 # Worst setup slack and failing endpoints at SS for each class of path (start unit to end unit),
