@@ -375,8 +375,9 @@ The worst setup path at SS is now the ready input ``readout_ready`` into
 ``u_readout.readout_data[16]`` (+30.5 ps), and the worst hold at FF
 ``ring_in_data[21]`` into ``u_ring.ring_out_data[21]`` (+6.7 ps), a port
 path of the ring clock. The flow's own ECO stage read +9.8 ps at FF on the
-same layout with the platform's extraction; sign-off's extraction reads
-3.1 ps less, as on the earlier passes.
+same layout with the platform's extraction, at another endpoint. The flow
+put the ring port register at +12.0 ps, so sign-off's extraction reads it
+5.3 ps lower (``runs/release_2_0.rst``, Hold at FF).
 
 The loop report of the final layout (hand-off SPEF, propagated clocks):
 
