@@ -18,14 +18,15 @@ overflow of run 12 is one track on one M6 gcell edge at the mouth of segment
 buffer A, over the router's adjusted capacity but with free tracks; detailed
 routing ended with no violation.
 
-Rows 14 to 18 are the 1.2 GHz grade (833 ps). Row 14 gives the placed
-timing of the flow's own report, and rows 15 to 18 the figures of whole
-sign-off runs; their overflow is the global router's last figure, one to
+Rows 14 to 19 are the 1.2 GHz grade (833 ps), and row 19 is the release run
+of release 2.0 (``release_2_0.rst``). Row 14 gives the placed timing of the
+flow's own report, and rows 15 to 19 the figures of whole sign-off runs; their overflow is the global router's last figure, one to
 three tracks on as many gcell edges, and detailed routing ended clean.
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of each
 configuration: ``pme_1200`` from the third full pass of the 1.2 GHz grade, at
-the frozen outline (row 18), ``pme`` (release 1.3, rebuilt) and ``pme_eco2`` from the run of
+the frozen outline (row 18), which the release run of release 2.0 (row 19)
+gave again in every figure, ``pme`` (release 1.3, rebuilt) and ``pme_eco2`` from the run of
 release 1.4, and ``pme_eco1`` from release 1.2. The configurations of
 ``pme``, ``pme_eco2`` and ``pme_eco1`` stay at commits 85c6ead and 0254981. It is written by ``signoff run --record`` and not by hand;
 the check ``record`` holds later runs to it within 2%. ``eco1_region.png``
@@ -35,7 +36,8 @@ eco2-picture``.
 
 ``hold_census_1.0.txt``, ``hold_census_1.1.txt``, ``hold_census_1.3.txt``,
 ``hold_census_1.4.txt`` and ``hold_census_2.0.txt`` and ``hold_census_2.0_third.txt`` (the second
-and third full passes of the 1.2 GHz grade) are written by ``scripts/hold_census.py`` (``make
-census`` after a sign-off run), and ``slack_drift_1.0.txt`` and ``slack_drift_1.1.txt`` by
-``scripts/slack_drift.py`` (``make slack-drift``), each from the release run
-that its name gives.
+and third full passes of the 1.2 GHz grade, the release run of 2.0 giving the third's again) are
+written by ``scripts/hold_census.py`` (``make census`` after a sign-off run), and
+``slack_drift_1.0.txt``, ``slack_drift_1.1.txt`` and ``slack_drift_2.0.txt`` by
+``scripts/slack_drift.py`` (``make slack-drift``), each from the release run that its name gives.
+``releases.rst`` keeps the history of releases 1.0 to 1.4, the 1.0625 GHz grade.
