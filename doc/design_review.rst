@@ -352,8 +352,9 @@ below. The runs are in ``runs/speed_1200.rst``.
        alone, and the 1.0625 GHz grade stays release 1.4 at 85c6ead.
      - The outline derivation in ``doc/plan.rst`` (Floorplan), the frozen
        rows in ``flow/settings.tcl``, the floorplan check, and the goal
-       ``die_area_um2`` in ``signoff/pme_1200.toml``, which the third full
-       pass met at 28,926.1 um2 (``runs/speed_1200.rst``).
+       ``die_area_um2`` of the locked limits
+       ``signoff/pme_1200.limits.toml``, which the release run of release
+       2.0 met at 28,926.1 um2 (``runs/release_2_0.rst``).
    * - SG-2
      - High
      - The first plan gave the reread about 100 spare cycles. At
@@ -366,7 +367,9 @@ below. The runs are in ``runs/speed_1200.rst``.
      - The schedule table in the plan, the bench's ``reread_slack``, and
        ``make schedule``: a 12-sample period at 352-cycle spacing on the
        RTL, which measured a reread margin of 33 cycles on the trial RTL and
-       34 on the pipelined one, and a re-arm margin of 25 on both.
+       34 on the pipelined one, and a re-arm margin of 25 on both. ``make
+       schedule`` runs in CI, and the release run's bench gave a
+       ``reread_slack`` of 34.
    * - SG-3
      - High
      - A register between the crossing detector and the queue lets a write
@@ -381,7 +384,7 @@ below. The runs are in ``runs/speed_1200.rst``.
      - ``make test-cross-queue``: full queues with a stalling reader and every
        one of the five detector stages holding data in a stall, and the copy
        whose threshold admits one write too many, which fails it
-       (``runs/checks.rst``).
+       (``runs/checks.rst``). Both run in CI.
    * - SG-4
      - Low
      - The first plan put the ordinary paths' loss at 103 ps. Slack falls
@@ -395,18 +398,22 @@ below. The runs are in ``runs/speed_1200.rst``.
      - Row added, and each ready input goes straight into registers. The
        trial showed ``result_ready`` 20.1 ps short at a clock gate's enable
        after the tree, so the stream output registers now load by select.
-     - Sign-off's port budgets in ``func`` at 833 ps.
+     - Sign-off's port budgets in ``func`` at 833 ps, which the release run
+       of release 2.0 passed with +30.5 ps of setup at SS, worst at
+       ``readout_ready`` into the readout register.
    * - SG-6
      - Low
      - The first plan said IR drop stood as written and also raised the
        macro powers.
      - The 1.2 GHz limits scale the macro powers with the clock (1.7 and 4.6
        mW), and the 1.0625 GHz limits keep 1.5 and 4.0 mW.
-     - Sign-off's IR check at the 1.2 GHz limits.
+     - Sign-off's IR check at the 1.2 GHz limits, 1.59% in the release run
+       of release 2.0.
    * - SG-7
      - Low
      - The first plan said parts that miss 1.2 GHz are sold at 1.0625 GHz,
        but scan captures at 10 ns and nothing screens parts at 833 ps.
      - The claim was dropped with the dual sign-off (SG-1).
-     - None needed.
+     - None needed. Capture-mode scan is simulated at zero delay
+       (``make scan-capture``), which screens no speed.
 

@@ -2,47 +2,77 @@ Integration notes
 =================
 
 The parametric measurement engine (``pme``) is delivered as one flat ASAP7
-hard macro, one instance per input channel. Its die is 212.11 x 134.19 um
-with a core of 207.79 x 129.87 um, fixed from the measured cells at RTL
-freeze. All
-wide interfaces are on the south edge, facing the acquisition fabric, and
-the ring, clocks and scan are on the north edge. The supplies are M7 straps,
-and the block uses nothing above M7.
+hard macro, one instance per input channel. Release 2.0 is the 1.2 GHz grade
+for a 9.6 GS/s part. Its die is 213.840 x 135.270 um with a core of 209.520 x
+130.950 um, fixed from the measured cells at its RTL freeze. All wide
+interfaces are on the south edge, facing the acquisition fabric, and the
+ring, clocks and scan are on the north edge. The supplies are M7 straps, and
+the block uses nothing above M7.
 
 The behaviour at the ports is specified in "Interface of the parametric
 measurement engine" (``doc/interface.rst``). These notes cover what the chip
 needs to place, clock, power and test the block. Figures come from the
-whole sign-off run of release 1.3 (commit 40883d2) unless marked planned
-or given for an earlier release.
+release run of release 2.0 (2ff1292) unless marked planned or given
+for an earlier release. The 1.0625 GHz grade is release 1.4, built from its
+own commit (85c6ead). Its figures are in ``runs/releases.rst`` and in these
+notes as they stood at that commit.
 
-1.2 GHz grade
--------------
+Release 2.0 against release 1.4
+-------------------------------
 
-The sources now build release 2.0, the 1.2 GHz grade of the block, which is
-not signed off yet. The 1.0625 GHz grade stays release 1.4, built from its
-own commit (85c6ead), and the rest of these notes describe it unless a
-figure is marked for 2.0. For the chip the 1.2 GHz grade differs as below.
+A chip that moves from release 1.4 to release 2.0 takes every view anew. It
+sees these changes:
 
-* ``clk_core`` runs at 1.2 GHz (833 ps), the sample clock of a 9.6 GS/s
-  part divided by eight. ``clk_ring`` (50 MHz), scan shift (100 MHz) and
-  every port budget in picoseconds are unchanged, so every port path keeps
-  108 ps less. The sample pin to its register has about 390 ps, the last
-  register to an output pin about 250 ps, and ``result_ready`` and
-  ``readout_ready`` about 300 ps, the tightest inputs. Each ready input goes
-  straight into registers through one gate and an enable select tree.
-* The RTL holds interface revision C, so the register map is release 1.4's
-  (``ID`` ``0x504D4503``). Throughput in cycles is unchanged, one segment per
-  352 cycles. Crossings and end tokens pass one more detector stage and one
-  more interpolator stage, so a record leaves two cycles later after its
-  segment than in release 1.4.
-* The SRAM powers for the IR drop limit scale with the clock, to 1.7 mW a
-  bank and 4.6 mW a segment buffer, and the block's own power target is at
-  most 104 mW on the workload.
-* The outline is the grade's own, derived at its RTL freeze from its
-  measured cells at 52% utilization and 1.6 to 1 (``doc/plan.rst``,
-  Floorplan). Pins, their order, sides and layers are unchanged.
-* The block carries 50 groups of spare cells, the stream control among the
-  registers they cover, and each tie-high cell stands on a net of its own.
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Item
+     - Release 2.0
+     - Release 1.4
+   * - ``clk_core``
+     - 833 ps (1.2 GHz)
+     - 941 ps (1.0625 GHz)
+   * - Die
+     - 213.840 x 135.270 um, 28,926.1 um2
+     - 212.112 x 134.190 um, 28,463.3 um2
+   * - Pins
+     - Same order, sides and layer (M5). South pins lie 0 to 1.728 um
+       further east, north pins 0.864 um
+     - Release 1.3's places, which the edit of release 1.4 kept
+   * - SRAM power for the IR drop limit
+     - 1.7 mW a bank, 4.6 mW a segment buffer
+     - 1.5 mW and 4 mW
+   * - Power on the workload (estimate)
+     - 100.54 mW
+     - 87.29 mW
+   * - Static IR drop (estimate)
+     - 1.59% (11.2 mV)
+     - 1.41% (9.9 mV)
+   * - Spare cells
+     - 50 groups, 700 cells, the stream control among the registers they
+       cover
+     - 48 groups, 672 cells, 20 of them used by the edit of release 1.4
+
+The pin moves come from ``make pin-moves`` with the floorplan of release 1.4
+built at 85c6ead as the base. Every pin keeps its edge and its place in the
+order. The south pins spread over the longer edge, and the north pins move
+east together.
+
+The port budgets in picoseconds, ``clk_ring`` (50 MHz), scan shift (100 MHz)
+and the interface revision (C, ``ID`` ``0x504D4503``) are unchanged. Every
+latency that the interface specification states is unchanged, since each is
+counted in clock edges: the release of each port after a reset, the
+configuration's crossing, the command and status bounds and the throughput
+of one segment per 352 cycles. A record leaves two core cycles later after
+its segment than in release 1.4, because crossings and end tokens pass one
+more detector stage and one more interpolator stage. The interface does not
+bound that delay, and at 833 ps the record still leaves earlier in time.
+At 833 ps every port path keeps 108 ps less than at 941 ps. The sample pin
+to its register has about 390 ps, the last register to an output pin about
+250 ps, and ``result_ready`` and ``readout_ready`` about 300 ps, the tightest
+inputs. Each ready input goes straight into registers through one gate and
+an enable select tree.
 
 Revision B
 ----------
@@ -230,8 +260,8 @@ Clocks
 =============== ============ ============ ===========================================
 Clock           Functional   Shift        Delivered as
 =============== ============ ============ ===========================================
-``clk_core``    941 ps       10 ns        The 8.5 GHz sample clock divided by eight
-                (1.0625 GHz)              in the chip, at the block boundary
+``clk_core``    833 ps       10 ns        The 9.6 GHz sample clock divided by eight
+                (1.2 GHz)                 in the chip, at the block boundary
 ``clk_ring``    20 ns        10 ns        The register ring's clock, asynchronous to
                 (50 MHz)                  ``clk_core``
 =============== ============ ============ ===========================================
@@ -246,30 +276,38 @@ have any phase relation. ``clk_ring`` must not run faster than 50 MHz.
 
 Each clock has its own buffer tree inside the block, built on M4 and above.
 The clock pins are on the north edge (``clk_ring`` at position 1,
-``clk_core`` at 101). Figures of the signed-off run of release 1.3:
+``clk_core`` at 101). Figures of the release run:
 
 =============================== ================ ================ ================
 Figure                          SS               TT               FF
 =============================== ================ ================ ================
-``clk_core`` mean arrival at    357.4 ps         257.2 ps         199.8 ps
+``clk_core`` mean arrival at    327.9 ps         233.9 ps         180.3 ps
 the port registers
-``clk_core`` port register      22.1 ps          14.1 ps          9.8 ps
-farthest from the mean (243)
-``clk_ring`` mean arrival at    215.9 ps         147.8 ps         109.1 ps
+``clk_core`` port register      5.7 ps           5.4 ps           5.9 ps
+farthest from the mean (377)
+``clk_ring`` mean arrival at    163.9 ps         111.9 ps         82.5 ps
 the port registers
-``clk_ring`` port register      3.3 ps           2.4 ps           1.5 ps
+``clk_ring`` port register      11.4 ps          8.5 ps           6.7 ps
 farthest from the mean (67)
+``clk_core`` insertion delay,   335.5 to 384.4   235.2 to 267.2   178.5 to 204.2
+least to greatest               ps               ps               ps
+``clk_ring`` insertion delay,   167.4 to 183.9   113.1 to 125.6   82.6 to 92.7
+least to greatest               ps               ps               ps
 =============================== ================ ================ ================
 
 The port registers are those that a stream or ring input reaches, or that
-reach a stream or ring output, in the func mode. Sign-off allows 47.05 ps
-from the mean for ``clk_core``. The skew between any two registers of the
-block is at most 32.6 ps, and the latest insertion delay is 357 ps at SS.
-The chip's tree must balance ``clk_core`` at the pin against the mean
+reach a stream or ring output, in the func mode. Sign-off allows 41.65 ps
+from the mean for ``clk_core``, 5% of the period. The ``clk_ring`` port
+register farthest from the mean is ``u_regs.rejected``, the spare flop
+that release 1.4's edit would have joined to the ungated leaf of
+``aborted`` and which release 2.0 has in its RTL. Sign-off's figure of skew
+between the block's registers is 28.3 ps at SS. The insertion delays come
+from ``make clock-tree`` on the final database and its extracted parasitics,
+with the late derate, over every clock pin of a register or SRAM (12,626 on
+``clk_core``, 226 on ``clk_ring``). The greatest is at an SRAM clock pin at
+SS. The chip's tree must balance ``clk_core`` at the pin against the mean
 arrival, which the Liberty models carry as insertion delay, so that the
-fabric that drives the sample bus launches at the block's mean. The
-``clk_ring`` tree is about 60 ps later than in release 1.1 (156.2 ps at SS),
-which its 20 ns period absorbs.
+fabric that drives the sample bus launches at the block's mean.
 
 Resets
 ------
@@ -299,15 +337,15 @@ that a tester controls them.
 Scan
 ----
 
-The block has eight scan chains, with every flop on a chain but the 48 spare
+The block has eight scan chains, with every flop on a chain but the 50 spare
 flops, whose clock and scan pins are tied low (Spare cells, below).
 
 ======== ============ ==================== ==========================
 Chain    Clock        Pins                 Length
 ======== ============ ==================== ==========================
-0 to 6   ``clk_core`` ``scan_in[6:0]``,     1,684 or 1,685 flops
+0 to 6   ``clk_core`` ``scan_in[6:0]``,     1,801 or 1,802 flops
                       ``scan_out[6:0]``
-7        ``clk_ring`` ``scan_in[7]``,       225 flops (226 in release 1.4)
+7        ``clk_ring`` ``scan_in[7]``,       226 flops
                       ``scan_out[7]``
 ======== ============ ==================== ==========================
 
@@ -338,25 +376,24 @@ Static IR drop    At most 2% of the supply on each rail, from the M7 pins
 Routing layers    Signals on M2 to M7 inside the block, nothing above M7; the
                   LEF blocks M1 to M7 over the core, so the chip may route
                   over the block on M8 and M9 only
-Macro power       1.5 mW for each of the 8 banks and 4 mW for each of the 2
-                  buffers (20 mW), added to the workload's power
+Macro power       1.7 mW for each of the 8 banks and 4.6 mW for each of the 2
+                  buffers (22.8 mW), added to the workload's power
 ================= ===============================================================
 
 The block's 2% is measured from its M7 pins. Static drops add through the
 hierarchy, so the drop of the chip grid on M8 and M9 down to those pins comes
 on top and must fit in the chip's budget beside the block's share. On the
-workload run the block draws 87.3 mW, of which 72.8 mW is the macro power
-above, and its own drop from the M7 pins is 1.41% (9.9 mV) on ``VDD``, worst
-at the bank of lane 6, and 1.20% (8.4 mV) on ``VSS``, worst at the clock
-buffer of the lane 3 bank. The drop is static,
-with ideal supplies at the 19 ``VDD`` and 20 ``VSS`` pin shapes on M7, and
+workload run the block draws 100.54 mW, of which 82.27 mW is the macros'
+power, and its own drop from the M7 pins is 1.59% (11.2 mV) on ``VDD`` and
+1.26% (8.9 mV) on ``VSS``, both worst at the bank of lane 6. The drop is
+static, with ideal supplies at the 20 ``VDD`` and 20 ``VSS`` pin shapes on M7, and
 with the activity of the sustained workload at TT. Both figures rest on the
 SRAMs' stated power, so they are estimates.
 
 Spare cells
 -----------
 
-The block carries 48 groups of spare cells for changes of function that are
+The block carries 50 groups of spare cells for changes of function that are
 made in metal alone, without new base layers. Each group is 14 cells in two
 rows of 2.86 um: one SDFHx1 scan flop (RVT), one each of AOI22x1, OAI22x1 and
 AO22x1, two each of NAND2x1, NOR2x1 and INVx2, one BUFx2 and one BUFx4 (all
@@ -365,8 +402,9 @@ constant one. The cells are named ``spare_NN_*`` with NN the group, are fixed
 in place, and drive nothing. The spare flops are off the clock tree and the
 scan chains, with their clock, data, scan input and scan enable pins tied low.
 Every register of the control logic (ring node, register file, sequencer,
-level finder, assembler and the statistics units' flags, 1,635 registers)
-stands within 20 um of a group's centre. ``doc/plan.rst`` (Spare cells) gives
+stream control, level finder, assembler and the statistics units' flags,
+1,915 registers) stands within 20 um of a group's centre, the farthest
+at 18.0 um. ``doc/plan.rst`` (Spare cells) gives
 the derivation.
 
 The hand-off lists every spare cell in ``spares.txt`` with its group, name,
@@ -389,7 +427,8 @@ cell, lower-left corner in die coordinates (um) and orientation (``N`` or
   block's sign-off on it.
 
 Release 1.4 followed this procedure with a script (``eco/eco2.mk``,
-``scripts/eco_map.py``, ``flow/eco2.tcl``). It takes each cell as the
+``scripts/eco_map.py``, ``flow/eco2.tcl``, which stand at its commit
+85c6ead and not in release 2.0's sources). It takes each cell as the
 nearest free one of its function within 20 um of what it drives, writes the
 cells it used with the net on each pin (``eco_spares.tsv``), and times the
 changed end points and the sinks of any clock leaf it touched before the edit
@@ -442,9 +481,9 @@ because with two corners loaded the fast model took the slow
 clock-to-output. The clocks are propagated, so every arc carries the
 insertion delay from the clock pin, and the constraints are read without
 their driving cell, whose delay would otherwise enter every arc. The latest
-clock-to-output is 647 ps at SS, 339 ps at FF and 444 ps at TT, from
-``clk_core`` to a scan output (at FF a readout output) at a 4 fF load, and
-555 ps at SS from ``clk_ring`` to ``ring_out_valid``.
+clock-to-output from ``clk_core`` is 637.5 ps at SS, 327.9 ps at FF and
+438.4 ps at TT, to ``scan_out[0]`` at a 4 fF load, and from ``clk_ring`` to
+``ring_out_valid`` 657.0, 313.9 and 438.7 ps.
 
 The committed constraints count the port budgets from the mean clock arrival
 at the block's registers, through a procedure of the sign-off command, so
@@ -457,42 +496,40 @@ output delay subtracts it. These arrivals are a property of the corner:
 Corner      ``clk_core``, ps        ``clk_ring``, ps
             early / late            early / late
 =========== ======================= =======================
-SS          326.0 / 383.1           197.8 / 235.3
-TT          236.0 / 273.4           135.8 / 160.5
-FF          182.1 / 212.8           100.5 / 118.1
+SS          300.2 / 351.2           150.4 / 181.1
+TT          212.1 / 251.6           102.8 / 123.0
+FF          165.2 / 191.7           76.2 / 90.3
 =========== ======================= =======================
 
 A corner's file therefore holds for that corner alone. The 380 ps input
-budget of the sample bus is written as 763.1 ps at SS, for example. Clocks
+budget of the sample bus is written as 731.2 ps at SS, for example. Clocks
 are propagated, every exception keeps the reason of the committed SDC as a
 comment above it, and times are in ps and loads in fF. The crossings are
 bounded with ``set_max_delay -ignore_clock_latency``, which is an OpenSTA
 option. The timer that sign-off runs counts an output's ``-max`` budget
 from the late arrival, and the numbers follow it. Counted from the early
-arrival, output setup would lose up to 57.1 ps at SS, against a worst output
-setup slack of 143 ps.
+arrival, output setup would lose up to 51.1 ps at SS, against a worst output
+setup slack of 109.5 ps.
 
 ``make handoff-check`` reads each view back once and fails if a read-back
-fails. In the release run of commit 40883d2 it gave:
+fails. In the release run of 2ff1292 it gave:
 
-* GDS and LEF in KLayout: cell ``pme``, 212.112 x 134.190 um as the DEF's
+* GDS and LEF in KLayout: cell ``pme``, 213.840 x 135.270 um as the DEF's
   die, and the DEF's 386 pins.
-* The spare list: all 672 cells found in the GDS as instances of their cell
+* The spare list: all 700 cells found in the GDS as instances of their cell
   at the listed corner and orientation, and in the netlist with their cell.
 * Each Liberty model in the timer: the 384 signal ports and all 702 timing
   groups of the file as arcs.
 * Each SDC in the timer with the hand-off netlist, the SPEF, the platform's
   Liberty of the corner and the SRAMs' views: the same worst slack as the
   committed SDC on the same layout in every mode and corner. Setup is
-  +32.4 ps at SS and hold +9.3 ps at FF in the func mode.
+  +24.8 ps at SS and hold +8.5 ps at FF in the func mode.
 
 Sign-off extracts its own parasitics, with less capacitance than the flow's
-extraction, and reads +38.1 ps of setup at SS and +8.9 ps of hold at FF on the
-same layout (+8.5 ps at TT). In release 1.1 the hand-off SDC read +33.1 ps
-and +9.6 ps, and sign-off +42.4 ps and +7.7 ps (``runs/recovery.rst``). On
-the earlier layout of commit 2a947b0, read with sign-off's SS parasitics, the
-hand-off SDC gave sign-off's +32.2 ps on the same path (``runs/handoff.rst``,
-``runs/release.rst``).
+extraction, and reads +30.5 ps of setup at SS and +6.7 ps of hold at FF on the
+same layout (+11.4 ps at TT). The hold figures differ at the ring's port
+registers, which ``doc/plan.rst`` (Hold repair) sets against the flow's
+margins.
 
 The SRAM macros have typical-only Liberty, so arcs of the Liberty models
 that pass through them are estimates.

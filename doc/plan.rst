@@ -541,6 +541,8 @@ Global route estimate to extracted         0.0      -6.1         -20.8
 Routed to after the ECO                    0.0      -1.3         -9.5
 Flow, extracted, to sign-off (func)        -0.6     -2.9         -7.2
 Flow, extracted, to sign-off (shift)       -0.6     -3.2         -8.1
+Release 2.0, flow to sign-off (func)       -0.6     -2.2         -5.3
+Release 2.0, flow to sign-off (shift)      -0.6     -2.2         -5.3
 ========================================== ======== ============ =============
 
 At SS the moves are alike, but only about 800 endpoints come within 50 ps
@@ -565,6 +567,19 @@ With 10 ps at every stage and the padding left on, a trial run gave 2,916
 hold cells. With the margins above it gave 529, and with the port buffers
 taking over their delay cells, 449. On that layout the moves to sign-off at
 FF were at most 5.3 ps (``runs/slack_drift_1.1.txt``).
+
+The release 2.0 rows come from its release layout (``runs/slack_drift_2.0.txt``).
+There the flow's last stage reads +9.8 ps of hold at FF and sign-off +6.7 ps,
+at different endpoints. Sign-off's least is the ring port register
+``u_ring.ring_out_data[21]``, fed from ``ring_in_data[21]``, which the flow's
+extraction put at +12.0 ps. The move of -5.3 ps is the largest at FF of any
+endpoint within 50 ps. Sign-off extracts the wires itself, with less
+capacitance than the flow's extraction, and a data path that is mostly the
+wire from a port to its register gains most from that. The floor of
+8 ps covers these moves at FF. At SS the same register moves by -9.3 ps,
+beyond the floor, but it still holds +21.4 ps there. Sign-off judges hold
+against zero, so +6.7 ps is a pass with 6.7 ps to spare and not a miss of
+the flow's floor, which applies to the flow's own figure.
 
 Setup is repaired 10 ps beyond zero on global routes, and the ECO aims at
 20 ps. On release 1.0 sign-off read setup at SS better than the flow's
@@ -671,9 +686,11 @@ Release 1.0      9d20dc9    64,568       9,523.1   53.1%        ``runs/recovery.
 Release 1.1      9d20dc9    56,639       8,897.1   50.7%        ``runs/recovery.rst``
 Release 1.2      ECO 1      56,649       8,897.9   50.7%        ``runs/eco1.rst``
 Release 1.3      5b9e93c    57,943       8,989.6   51.1%        ``runs/release_1_3.rst``
+Release 2.0      c277e03    60,486       9,492.0   52.1%        ``runs/release_2_0.rst``
 ================ ========== ============ ========= ============ =========================
 
-Release 1.3's cells include the 672 spare cells (72.8 um2).
+Release 1.3's cells include the 672 spare cells (72.8 um2), and release 2.0's
+the 700 of its 50 groups. Release 2.0 has its own outline (below).
 
 The hold allowance proved generous. Release 1.1 has 189 hold-repair cells at
 SRAM pins and 449 in all, 30.1 um2 together (``runs/recovery.rst``).
@@ -1077,7 +1094,10 @@ RTL on release 1.3's outline ended in SIGNOFF PASS ``pme_1200``, the second
 with every own check passing (``runs/speed_1200.rst``). Its outline of 485
 rows comes from the first pass's cells (Floorplan, above). A third full pass
 in that outline ended in SIGNOFF PASS ``pme_1200`` with the die-area goal,
-every own check passing. The release follows.
+every own check passing. Release 2.0 was signed off at commit 2ff1292: its
+release run on a clean checkout ended in SIGNOFF PASS ``pme_1200`` under the
+release bars, with the locked die-area goal and every own check passing,
+capture-mode scan among them (``runs/release_2_0.rst``).
 
 The points that the first reading of the interface left open are settled in
 ``doc/interface.rst``: the overrun promise covers segments of up to 1,024
