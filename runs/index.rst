@@ -25,8 +25,8 @@ three tracks on as many gcell edges, and detailed routing ended clean.
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of each
 configuration: ``pme_1200`` from the third full pass of the 1.2 GHz grade, at
-the frozen outline (row 18), which the release run of release 2.0 (row 19)
-gave again in every figure, ``pme`` (release 1.3, rebuilt) and ``pme_eco2`` from the run of
+the frozen outline (row 18), written again unchanged by ``--record`` on the
+release layout of release 2.0 (row 19), ``pme`` (release 1.3, rebuilt) and ``pme_eco2`` from the run of
 release 1.4, and ``pme_eco1`` from release 1.2. The configurations of
 ``pme``, ``pme_eco2`` and ``pme_eco1`` stay at commits 85c6ead and 0254981. It is written by ``signoff run --record`` and not by hand;
 the check ``record`` holds later runs to it within 2%. ``eco1_region.png``

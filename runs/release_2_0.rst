@@ -52,8 +52,10 @@ which held the run's main figures to ``runs/signoff.csv`` of the third full
 pass (18 of 18 within 2%). Nothing else differed, so nothing had to be
 fixed for the release. Every figure of the run equals that of the third full pass, and the
 final DEF equals that of a build of 5727363 to the byte (MD5
-``5188026d...``), so ``runs/signoff.csv`` was not written again. The
-placed picture drawn from the release run equals the committed one.
+``5188026d...``). ``signoff run signoff/pme_1200.toml --record`` on the
+release build afterwards (SIGNOFF PASS, 28 passed) wrote ``runs/signoff.csv``
+again, and the file came out unchanged. The placed picture drawn from the
+release run equals the committed one.
 
 Before and after
 ----------------
