@@ -403,4 +403,5 @@ Not run
 -------
 
 * The trial was not taken through the clock tree or routing.
-* Clock skew and insertion were not read on the third pass.
+* Clock skew and insertion were not read on the third pass. The release run
+  of the same layout reads them (``runs/release_2_0.rst``, Clock tree).
