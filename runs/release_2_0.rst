@@ -163,6 +163,8 @@ Not checked
 * The survivor cases of mutants 21 and 108 are argued and simulated, not
   proved, and mutant 8 is killed only against a bound that the interface
   does not state.
-* The faulty copies of the four-state check were last run at 941 ps.
+* The faulty copies of the four-state check, run again at 833 ps on the
+  release netlist, each fail it, two of them at only one or two samples
+  (``runs/checks.rst``).
 * Power, IR drop and every path through an SRAM rest on the SRAMs'
   typical-only views and stated power, so they are estimates.
