@@ -107,10 +107,10 @@ change of the architecture gets the same review.
        snapshot equal to the model's
    * - DR-8
      - Medium
-     - With ``N_INTERP`` = 2, a 12-sample period gives 1,024 crossings a
-       segment, and two interpolators finish 716 in the 358-cycle reread
-       window. About 300 crossings were lost in each segment of legal
-       traffic.
+     - With ``N_INTERP`` = 2, a 12-sample period gives 1,021 to 1,026
+       crossings a segment, and two interpolators finish 716 in the
+       358-cycle reread window. About 300 crossings were lost in each segment
+       of legal traffic.
      - ``N_INTERP`` is set between 3 and 6 (the accepted range is 2 to 6).
        Three finish 1,074 in the window.
      - ``workload`` run with a 12-sample period at 352-cycle spacing and the

@@ -183,14 +183,16 @@ accumulate over all segments until they are cleared.
 
 Schedule and overrun. A segment is written into one of two segment buffers
 and reread once its levels are known, at up to one beat a cycle. The reread
-of a segment must end before the marker of the segment after next is
-accepted, because that segment is written into the same buffer. Every
-accepted marker counts here, also one whose segment is later cut short. If it has not
-ended by then, it stops one cycle after that acceptance, before the new
-segment's first beat reaches the buffer. The crossings not yet measured are
-lost and the record carries ``OVERRUN``. No crossing is lost in any other way. At 352-cycle
-spacing a segment with at most 1,024 crossings (a 12-sample period) never
-overruns with the delivered ``N_INTERP``.
+of a segment must end by the cycle after the marker of the segment after
+next is accepted, because that segment is written into the same buffer.
+Every accepted marker counts here, also one whose segment is later cut short.
+If it has not ended by then, it stops at that cycle, before the new segment's
+first beat reaches the buffer. The crossings not yet measured are lost and
+the record carries ``OVERRUN``. No crossing is lost in any other way. At
+352-cycle spacing a signal with a period of 12 samples or more that crosses
+each level once each way a period never overruns with the delivered
+``N_INTERP``. Crossings crowded into fewer beats can overrun with fewer in the
+segment.
 
 Configuration. The hysteresis in force for a segment is the value that the
 core held when the segment's marker was accepted, and the record states it.
@@ -224,7 +226,8 @@ word bits     content
 1    31:16    L90 (0 in a dropped record)
 1    15:0     hysteresis in force, in codes, in bits 11:0 (in a dropped
               record, the core's value when the drop was found)
-2    63:48    crossings counted in the segment (0 in a dropped record)
+2    63:48    crossings counted in the segment (0 in a dropped record; in
+              an ``OVERRUN`` record, the crossings measured before the stop)
 2    47:32    reread cycles: cycles from the marker's acceptance to the end
               of the reread, or to the cycle at which it stopped at its
               deadline (0 in a dropped record)
@@ -232,7 +235,7 @@ word bits     content
 ==== ======== =============================================================
 
 The reread cycles let a testbench measure the reread's margin against its
-deadline, the acceptance of the marker two segments later.
+deadline, the cycle after the acceptance of the marker two segments later.
 
 ==== ============= =========================================================
 flag name          set when
@@ -250,10 +253,10 @@ lost whole, counted in ``LOST_RECORDS`` and flagged ``LOST`` in the next
 record written. The output stream therefore never carries part of a record.
 Neither the reread nor the sample port waits for the result buffer, so a
 stall on ``result_ready`` never causes a drop or an ``OVERRUN``. Records can
-also be lost with ``result_ready`` held at 1, when markers come faster than
-one in three cycles (``sample_first`` held at 1 gives a dropped segment at
-every beat). Backpressure is free otherwise: the stream may stall for any
-time.
+also be lost with ``result_ready`` held at 1, but only when markers come
+faster than one in three cycles (``sample_first`` held at 1 gives a dropped
+segment at every beat). Backpressure is free otherwise: the stream may stall
+for any time.
 
 Readout stream
 --------------
@@ -263,7 +266,8 @@ one cycle and sends it as 30 words, five a unit in unit order, with
 ``readout_last`` on the last. The handshake is the same as the result
 stream's. A snapshot never holds a measurement in one accumulator of a unit
 and not in another. Measurements that reach the units after the snapshot
-cycle count only in later snapshots.
+cycle count only in later snapshots. A segment's measurements are in the
+units 16 ``clk_core`` cycles after its record's first word is valid.
 
 ==== ======== =============================================================
 word bits     content
@@ -332,19 +336,21 @@ This table is revision C's, the interface of these sources. ``STATUS`` and
 ``DROPS`` are set out under Revisions.
 
 The four counters are 32 bits and wrap, kept in ``clk_core``, cleared by a core reset,
-and copied to the ring at least every 16 ``clk_ring`` cycles. From 12
-``clk_ring`` cycles after ``rst_core_n`` rises the copies show the cleared
-counters. A ring reset
-sets the copies to 0 until the next copy arrives.
+and copied to the ring at least every 16 ``clk_ring`` cycles. Outside
+resets, a read shows each counter as it stood at most 16 ``clk_ring`` cycles
+before. From 12 ``clk_ring`` cycles after ``rst_core_n`` rises the copies
+show the cleared counters. A ring reset sets the copies to 0 until the next
+copy arrives. The first copy after a ring reset can show the counters from
+before ``rst_ring_n`` fell.
 
 ``STATUS`` bit 0 is the ring's synchronized copy of the core's ready flag.
 After a core reset the core is ready again once its banks are clear, the
 configuration has crossed and the next command bundle has shown it that the
-ring saw it not ready. The bit reads 0 from the third ``clk_ring`` edge after
+ring saw it not ready. The bit reads 0 from the fourth ``clk_ring`` edge after
 ``rst_core_n`` falls at the latest, and 1 again by the 20th ``clk_ring`` edge
 after ``rst_core_n`` rises, provided that the ring is out of reset. A
 marker that the core drops with ``NOT_READY`` in that wait therefore falls
-while the bit reads 0.
+while the bit reads 0. A ring reset leaves bit 0 following the core's flag.
 
 Commands. One command is in flight at a time. A write to ``CMD`` answers busy
 and executes nothing while a command is pending or while the ring's
@@ -353,10 +359,16 @@ banks after the reset or waiting for its configuration). Otherwise it answers ex
 core executes a pending command exactly once. ``START_READOUT`` waits until
 the readout stream has sent the previous snapshot's last word. A
 ``CLEAR_STATS`` clears all six units at one cycle; measurements that reach
-them after it count. A pending command stops being pending when the core has
-taken it. If a core reset withdraws it first, it is not executed and
-``STATUS.aborted`` is set. After a core reset the core never executes a
-command that was sent before the reset.
+them after it count. A pending command stops being pending once the ring has
+seen the core take it. If the ring sees a core reset first, ``STATUS.aborted``
+is set, and the command was not executed unless the core took it within one
+``clk_ring`` cycle of ``rst_core_n`` falling. A write answered executed after
+``rst_core_n`` falls, while bit 0 still reads 1, is withdrawn and sets
+``aborted``. After a core reset the core never executes a command that was
+sent before the reset. A command stops pending, and a ``START_READOUT``'s
+first word is valid, within 12 ``clk_ring`` cycles of the write's response
+leaving the ring, or of the previous snapshot's last word for a
+``START_READOUT`` that waits for it.
 
 Resets
 ------
@@ -382,13 +394,14 @@ ring has clocked its reset in can take an unknown request, and with it a
 random command or configuration. After power-on each reset may be asserted
 alone, as below.
 
-``clk_core`` alone. By the third rising edge after ``rst_core_n`` falls,
-``result_valid`` and ``readout_valid`` are 0, and they stay 0 until the reset
-has ended. A core reset clears the pipelines, the statistics, the counters,
-the sequence number and both output buffers, then clears the eight histogram
-banks. The ring keeps running and keeps its registers, and the core takes the
-configuration again from the next transfer across the crossing. Sample port:
-beats at edges 1 to 3 are ignored, and markers from edge 4 on are dropped with
+``clk_core`` alone. After the third rising edge after ``rst_core_n`` falls,
+``result_valid`` and ``readout_valid`` are 0 (a word can still be transferred
+at that edge), and they stay 0 until the reset has ended. A core reset clears
+the pipelines, the statistics, the counters, the sequence number and both
+output buffers, then clears the eight histogram banks. The ring keeps running
+and keeps its registers, and the core takes the configuration again from the
+next transfer across the crossing. Sample port: beats at edges 1 to 3 are
+ignored, also by the gap rule, and markers from edge 4 on are dropped with
 ``NOT_READY`` until the banks are clear and the configuration has arrived.
 The banks are clear from edge 72. The configuration has arrived by the 17th
 rising edge of ``clk_ring`` after ``rst_core_n`` rises, provided that the ring
@@ -396,13 +409,18 @@ is out of reset. The first accepted marker therefore comes at edge 72 or
 later, and a marker from edge 72 on that also comes after that ``clk_ring``
 edge is accepted if it meets the gap rule.
 
-``clk_ring`` alone. By the third rising edge after ``rst_ring_n`` falls,
-``ring_out_valid`` is 0, and it stays 0 until the reset has ended. The ring
-registers return to their reset values. Frames at edges 1 to 3 are not taken
-and leave nothing on ``ring_out``; a frame at edge 4 is the first that is
-taken. The core keeps measuring with the configuration it holds and takes the
-reset values from the next transfer across the crossing; a segment uses them
-from the first marker after that.
+``clk_ring`` alone. After the third rising edge after ``rst_ring_n`` falls,
+``ring_out_valid`` is 0 (a frame can still leave at that edge), and it stays 0
+until the reset has ended. The ring registers return to their reset values.
+Frames at the first two ``clk_ring`` edges after ``rst_ring_n`` falls can
+still be taken and answered. Later frames during the reset, and those at
+edges 1 to 3 after it rises, are lost and leave nothing on ``ring_out``; a
+frame at edge 4 is the first that is taken. The core keeps measuring with the
+configuration it holds, and holds the reset value of ``HYST`` from the 6th
+``clk_ring`` edge after ``rst_ring_n`` rises; a segment uses it from the first
+marker after that. A ``HYST`` write answered less than 12 ``clk_ring`` cycles
+before ``rst_ring_n`` falls may never reach the core. A command pending when
+``rst_ring_n`` falls is executed once or not at all.
 
 Where requests meet
 -------------------
@@ -412,18 +430,20 @@ Where requests meet
   one cycle, and a measurement belongs wholly before or wholly after it.
   Which one is free.
 * Command against core reset: a command taken before the reset is executed or
-  not, as the reset's timing falls; one withdrawn sets ``aborted``; none is
-  executed after the reset.
+  not, as the reset's timing falls; ``aborted`` is set as under Commands; none
+  is executed after the reset.
 * Configuration write against marker: a segment uses the old or the new
   hysteresis, as the crossing's timing falls; the record says which. After
   the 12-cycle bound above it is the new one.
 * Core reset against configuration: markers are dropped with ``NOT_READY``
   until the configuration has crossed after the reset, so every segment
-  accepted after a core reset uses the ring's hysteresis.
+  accepted after a core reset uses a value of the ring's ``HYST``, as the
+  12-cycle bound above allows, never the core's own reset value.
 * Result backpressure against a new record: a record that does not fit is
   lost whole, counted and flagged in the next record.
-* Ring frame against ring reset: frames during the reset and at edges 1 to 3
-  are lost.
+* Ring frame against ring reset: frames at the first two ``clk_ring`` edges
+  after ``rst_ring_n`` falls can still be taken and answered. Later frames
+  during the reset, and those at edges 1 to 3 after it rises, are lost.
 
 Revisions
 ---------
@@ -482,10 +502,11 @@ Software tells revision C from revision B by ``ID``.
 bit   name         access content
 ===== ============ ====== ====================================================
 0     ready        R      the ring's synchronized copy of the core's ready
-                          flag
+                          flag; the clear after a ``SHORT`` segment leaves
+                          it at 1
 1     pending      R      a command is pending
-2     aborted      R,W1C  sticky; set when a core reset withdraws a pending
-                          command
+2     aborted      R,W1C  sticky; set when a core reset meets a pending
+                          command (see Commands)
 3     rejected     R,W1C  sticky; set when a write to ``CMD`` is answered busy
                           (revision C; bit 3 reads 0 in revision B)
 31:4               R      0

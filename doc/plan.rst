@@ -122,8 +122,8 @@ about 345 to 600  Reread of buffer X at one beat a cycle, with crossings,
                   interpolation, assembly and statistics behind it
 352 to 607        Segment N+1 written to buffer Y and merged into the cleared banks
 about 613 to 697  Levels of N+1 found
-704               Segment N+2 starts writing buffer X, which is the deadline of
-                  the reread of N
+704               Marker of N+2 accepted; the reread of N must end by cycle 705,
+                  before N+2's first beat reaches buffer X
 ================= ================================================================
 
 The scan and clear end about 20 cycles before N+1 starts merging, which is
@@ -131,25 +131,25 @@ what the 96 idle cycles are for. An unstalled reread ends near cycle 600,
 which leaves about 100 spare cycles before its deadline. The
 crossing queue spends them as stalls when a beat brings more crossings than
 the interpolators take. The margins of the busiest legal traffic are derived
-below. If the reread of N has not ended when the marker of
-N+2 is accepted, it stops there, the remaining crossings are dropped and the
+below. If the reread of N has not ended by the cycle after the marker of N+2
+is accepted, it stops there, the remaining crossings are dropped and the
 record of N carries ``OVERRUN``. No crossing is lost in any other way.
 
 Two margins pay for the stages that pipelining adds. The re-arm margin is
 the time from the end of the bank clear (the banks report ready) to the next
 marker at the minimum spacing. A stage in the bank scan or clear counts
 against it. The reread margin is the time from the end of the reread to its
-deadline, for a 12-sample period at ``N_INTERP`` = 3, which brings 1,023 or
-1,024 crossings a segment. We derive it as 703 minus the reread's start
-minus its drain time, counted from the accepted marker. A stage in the bank
+deadline, for a 12-sample period at ``N_INTERP`` = 3, which brings 1,021 to
+1,026 crossings a segment, by phase. We derive it as 703 minus the reread's
+start minus its drain time, counted from the accepted marker. A stage in the bank
 scan, the level finding, the reread, the detector, the queue, the
 interpolators or the assembler can count here, so a scan stage counts
 against both. Below 8 cycles ``N_INTERP`` goes to 4.
 
 ``make schedule`` measures both on the RTL, with 14 such segments at 352-cycle
-spacing, and prints the reread's start and end and the bench's slack (the
-deadline, edge 704, less the finish edge, which counts two cycles more than
-the derivation) for each segment (``runs/checks.rst``).
+spacing, and prints the reread's start and end and the bench's slack (edge
+704, the acceptance of the marker of N+2, less the finish edge, which counts
+two cycles more than the derivation) for each segment (``runs/checks.rst``).
 
 ============= ============================ ======= ====== ======= ======== =======
 RTL           Stages added                 Reread  Drain  Reread  Reread   Re-arm
@@ -200,9 +200,10 @@ N_INTERP   Crossings in 358 cycles      Shortest period kept up with
 6          2,148                        about 5.7 samples
 ========== ============================ ===================================
 
-A 12-sample period gives 2,048 / 12 x 6 = 1,024 crossings a segment (four a
-beat). Two interpolators finish 716 of them, and three finish 1,074. An
-8-sample period, with six crossings in each beat, gives 1,536 and needs five.
+A 12-sample period gives 1,021 to 1,026 crossings a segment, by phase (341 or
+342 edges of three crossings in the 2,047 sample pairs, about four a beat).
+Two interpolators finish 716 of them, and three finish 1,074. An 8-sample
+period, with six crossings in each beat, gives 1,536 and needs five.
 Queue depth and the interpolator latency shift these figures by a few cycles.
 
 A beat can bring far more than six crossings. Alternating codes 0 and 4095
@@ -436,10 +437,10 @@ are held stable while the request is up, and the receiving side samples them
 once the synchronized request arrives. The core latches the configuration at
 each accepted marker. One command is in flight at a time, and the ring answers
 a command write with busy while a command is pending or while its synchronized
-copy of the core ready flag is low. A pending command that a core reset
-withdraws sets ``STATUS.aborted``. After a core reset the core acknowledges a
-handshake already in flight without acting on it, so a command is executed at
-most once and never lost without a trace. The sample port stays closed after
+copy of the core ready flag is low. A core reset that meets a pending
+command sets ``STATUS.aborted`` (the interface, Commands). After a core reset
+the core acknowledges a handshake already in flight without acting on it, so
+a command is executed at most once and never lost without a trace. The sample port stays closed after
 a core reset until the configuration bundle has delivered the ring's values,
 because the core's reset value of ``HYST`` may differ from the ring's.
 
@@ -1100,10 +1101,10 @@ release bars, with the locked die-area goal and every own check passing,
 capture-mode scan among them (``runs/release_2_0.rst``).
 
 The points that the first reading of the interface left open are settled in
-``doc/interface.rst``: the overrun promise covers segments of up to 1,024
-crossings, a record carries one drop flag with ``GAP`` first, bit 0 of every
-south bus lies furthest west, and the end token's count sits clear of the
-kind field. The second reading settled four more (DR-12 to DR-15): the marker
+``doc/interface.rst``: the overrun promise covers signals with a period of 12
+samples or more, a record carries one drop flag with ``GAP`` first, bit 0 of
+every south bus lies furthest west, and the end token's count sits clear of
+the kind field. The second reading settled four more (DR-12 to DR-15): the marker
 that cuts a segment is dropped with it, a sample on a level begins a pair, no
 marker is accepted after a core reset before the configuration has crossed,
 and a record is reserved whole in the result buffer. At power-on neither
