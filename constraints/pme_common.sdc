@@ -58,11 +58,8 @@ set_output_delay {*}$ring_outside -max 200 [get_ports {scan_out[7]}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[7]}]
 
 # CLOCK CROSSINGS
-# clk_ring is asynchronous to clk_core. Each crossing ends in a synchronizer or is a bundle held still by its handshake, so it is bounded by one functional core period without clock latency, in both modes.
+# No edge of clk_ring has a fixed time against an edge of clk_core: in functional use they are asynchronous, and in scan test their capture edges come apart by the capture rule of pme_shift.sdc. Each crossing ends in a synchronizer or is a bundle held still by its handshake, so it is bounded by one functional core period without clock latency, in both modes.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
 # Same bound from the ring side.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
-# Hold has no meaning between asynchronous clocks, so the crossings get no hold check.
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
-# Same for the ring side.
-set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
+# Hold between the two clocks is set in each mode's file, with that mode's reason.

@@ -14,6 +14,12 @@ set_case_analysis 0 [get_ports test_mode]
 set ring_budget 8000
 source [file join [file dirname [info script]] pme_common.sdc]
 
+# CROSSING HOLD
+# Hold has no meaning between asynchronous clocks, so the crossings get no hold check.
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
+# Same for the ring side.
+set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
+
 # RESETS
 # The reset pins are asynchronous and reach only the first stage of their own synchronizer. One core period bounds the wire to it.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}]

@@ -14,6 +14,12 @@ set_case_analysis 1 [get_ports test_mode]
 set ring_budget 2000
 source [file join [file dirname [info script]] pme_common.sdc]
 
+# CAPTURE RULE
+# The two clocks share one waveform here, but the test never gives them a capture edge together: in a capture cycle clk_ring's capture edge comes at least 2 ns after clk_core's (doc/integration.rst, Scan). No clk_ring register that feeds a clk_core register changes before the latter has captured, since 2 ns exceeds clk_core's greatest insertion delay less clk_ring's least (217 ps at SS). Every clk_ring register that reads a clk_core register takes the value of clk_core's capture edge: the one-period bound above brings it within 1,218 ps of that edge (384 ps of tree and 833 ps at SS), and clk_ring's edge reaches its registers 2,167 ps after it at the earliest. A hold check at one common edge describes neither, so the crossings get none.
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
+# Same for the ring side.
+set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
+
 # TEST CONTROLS
 set_input_delay {*}$core_outside -max 2000 [get_ports {scan_en rst_core_n}]
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_en rst_core_n}]

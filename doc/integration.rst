@@ -355,6 +355,21 @@ Chain    Clock        Pins                 Length
 * In functional use ``scan_en`` and ``test_mode`` must be tied or driven to 0.
 * No chain crosses a clock domain, and the chains need no lockup latch at
   the block boundary.
+* Capture rule: the two clocks never give a capture edge together. In a
+  capture cycle ``clk_core`` gives its edge first and ``clk_ring`` its own at
+  least 2 ns later. 18 ``clk_core`` registers capture ``clk_ring`` data and
+  132 ``clk_ring`` registers capture ``clk_core`` data, flop to flop, and
+  these crossings have no hold check in either mode. 2 ns covers
+  ``clk_core``'s greatest insertion delay less ``clk_ring``'s least (217 ps
+  at SS, Clocks above), so a ``clk_core`` register has captured before the
+  ``clk_ring`` data it reads changes. It also covers that tree with the
+  one-period crossing bound that sign-off checks in the shift mode (1,218 ps
+  from ``clk_core``'s edge at SS), so every ``clk_ring`` register takes the
+  ``clk_core`` data of that capture edge. Patterns that pulse both clocks at
+  one edge can fail on good parts. The shift-mode constraints and the
+  hand-off shift SDC give this rule as the reason of the crossings' hold
+  exception, and ``make scan-capture`` simulates this order, with
+  ``clk_ring`` 4 ns after ``clk_core``.
 
 The chains are stitched after the clock tree, a leaf of the tree at a time,
 so that the order follows the tree rather than the floorplan. The chain order

@@ -478,8 +478,10 @@ interface.
      - Same delays on the 10 ns clocks
    * - Crossings
      - ``set_max_delay`` of one core period without clock latency, with
-       ``set_false_path -hold``
-     - Same
+       ``set_false_path -hold``, since the clocks are asynchronous
+     - The same bound and ``set_false_path -hold``, since the test gives
+       ``clk_ring``'s capture edge at least 2 ns after ``clk_core``'s
+       (``doc/integration.rst``, Scan)
    * - Reset pins
      - Bounded in the same way as the crossings
      - Timed inputs on the 10 ns clocks, because ``test_mode`` routes them
