@@ -2,8 +2,8 @@ Integration notes
 =================
 
 The parametric measurement engine (``pme``) is delivered as one flat ASAP7
-hard macro, one instance per input channel. Release 2.0 is the 1.2 GHz grade
-for a 9.6 GS/s part. Its die is 213.840 x 135.270 um with a core of 209.520 x
+hard macro, one instance per input channel. Release 2.1 is the 1.2 GHz grade
+for a 9.6 GS/s part, on the layout of release 2.0. Its die is 213.840 x 135.270 um with a core of 209.520 x
 130.950 um, fixed from the measured cells at its RTL freeze. All wide
 interfaces are on the south edge, facing the acquisition fabric, and the
 ring, clocks and scan are on the north edge. The supplies are M7 straps, and
@@ -12,10 +12,22 @@ the block uses nothing above M7.
 The behaviour at the ports is specified in "Interface of the parametric
 measurement engine" (``doc/interface.rst``). These notes cover what the chip
 needs to place, clock, power and test the block. Figures come from the
-release run of release 2.0 (2ff1292) unless marked planned or given
-for an earlier release. The 1.0625 GHz grade is release 1.4, built from its
+release run of release 2.0 (2ff1292), which the layout of release 2.1
+repeats, unless marked planned or given for an earlier release. The 1.0625 GHz grade is release 1.4, built from its
 own commit (85c6ead). Its figures are in ``runs/releases.rst`` and in these
 notes as they stood at that commit.
+
+Release 2.1 against release 2.0
+-------------------------------
+
+The layout is release 2.0's: the DEF is the same to the byte, and the GDS,
+LEF, netlist, SPEF and Liberty models are built from it as before. The
+shift-mode SDCs give the crossings' hold exception the capture rule as its
+reason (Scan), where release 2.0's gave the clocks as asynchronous; their
+commands and numbers are unchanged. A test that pulses ``clk_core`` and
+``clk_ring`` at one capture edge breaks the rule. The interface
+specification states the design's behaviour at its ports more exactly in
+nineteen places; the behaviour, the revision (C) and ``ID`` are unchanged.
 
 Release 2.0 against release 1.4
 -------------------------------

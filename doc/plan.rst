@@ -1100,7 +1100,9 @@ in that outline ended in SIGNOFF PASS ``pme_1200`` with the die-area goal,
 every own check passing. Release 2.0 was signed off at commit 2ff1292: its
 release run on a clean checkout ended in SIGNOFF PASS ``pme_1200`` under the
 release bars, with the locked die-area goal and every own check passing,
-capture-mode scan among them (``runs/release_2_0.rst``).
+capture-mode scan among them (``runs/release_2_0.rst``). Release 2.1 keeps
+that layout to the byte and gives the shift mode's hold exception between the
+clocks the capture rule as its reason (``runs/release_2_1.rst``).
 
 The points that the first reading of the interface left open are settled in
 ``doc/interface.rst``: the overrun promise covers signals with a period of 12

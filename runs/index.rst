@@ -18,15 +18,19 @@ overflow of run 12 is one track on one M6 gcell edge at the mouth of segment
 buffer A, over the router's adjusted capacity but with free tracks; detailed
 routing ended with no violation.
 
-Rows 14 to 19 are the 1.2 GHz grade (833 ps), and row 19 is the release run
-of release 2.0 (``release_2_0.rst``). Row 14 gives the placed timing of the
-flow's own report, and rows 15 to 19 the figures of whole sign-off runs; their overflow is the global router's last figure, one to
+Rows 14 to 20 are the 1.2 GHz grade (833 ps), row 19 is the release run
+of release 2.0 (``release_2_0.rst``), and row 20 the full run of release 2.1's
+constraints on the same layout (``release_2_1.rst``). Row 14 gives the placed
+timing of the flow's own report, and rows 15 to 20 the figures of whole
+sign-off runs; their overflow is the global router's last figure, one to
 three tracks on as many gcell edges, and detailed routing ended clean.
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of each
 configuration: ``pme_1200`` from the third full pass of the 1.2 GHz grade, at
 the frozen outline (row 18), written again unchanged by ``--record`` on the
-release layout of release 2.0 (row 19), ``pme`` (release 1.3, rebuilt) and ``pme_eco2`` from the run of
+release layout of release 2.0 (row 19) and written by the run of row 20 with
+the exception count of the per-mode hold exceptions (12, where it was 10),
+``pme`` (release 1.3, rebuilt) and ``pme_eco2`` from the run of
 release 1.4, and ``pme_eco1`` from release 1.2. The configurations of
 ``pme``, ``pme_eco2`` and ``pme_eco1`` stay at commits 85c6ead and 0254981. It is written by ``signoff run --record`` and not by hand;
 the check ``record`` holds later runs to it within 2%. ``eco1_region.png``

@@ -22,7 +22,7 @@ pme_1200,cell_area_um2,9492.03
 pme_1200,core_area_um2,27436.6
 pme_1200,die_area_um2,28926.1
 pme_1200,excepted_endpoints,39338
-pme_1200,exceptions,10
+pme_1200,exceptions,12
 pme_1200,hold_slack_ns,0.006708
 pme_1200,max_delays_ns,5.833
 pme_1200,period_ns,0.833

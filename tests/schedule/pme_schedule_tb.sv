@@ -489,9 +489,8 @@ module pme_schedule_tb;
     // Six samples low and six high, the phase moved by five samples a
     // segment, so that the edges fall in other lanes from one segment to
     // the next. The model counts the crossings at the reset hysteresis.
-    // Phases 5 and 11 put 1,026 crossings in a segment, past the 1,024 that
-    // the interface guarantees at this spacing, so they are passed over:
-    // every segment sent has 1,023 crossings and at most six in a beat.
+    // Phases 5 and 11 put 1,026 crossings in a segment and are passed over,
+    // so every segment sent has 1,023 crossings and at most six in a beat.
     step = 0;
     for (int s = 0; s < segments; s++) begin
       waves[s] = new();
