@@ -12,9 +12,9 @@ the block uses nothing above M7.
 The behaviour at the ports is specified in "Interface of the parametric
 measurement engine" (``doc/interface.rst``). These notes cover what the chip
 needs to place, clock, power and test the block. Figures come from the
-release run of release 2.0 (2ff1292), which the layout of release 2.1
-repeats, unless marked planned or given for an earlier release. The 1.0625 GHz grade is release 1.4, built from its
-own commit (85c6ead). Its figures are in ``runs/releases.rst`` and in these
+release run of release 2.1 (0d99b72), which gave those of release 2.0's
+(2ff1292), unless marked planned or given for an earlier release. The
+1.0625 GHz grade is release 1.4, built from its own commit (85c6ead). Its figures are in ``runs/releases.rst`` and in these
 notes as they stood at that commit.
 
 Release 2.1 against release 2.0
@@ -539,7 +539,7 @@ arrival, output setup would lose up to 51.1 ps at SS, against a worst output
 setup slack of 109.5 ps.
 
 ``make handoff-check`` reads each view back once and fails if a read-back
-fails. In the release run of 2ff1292 it gave:
+fails. In the release run of 0d99b72 it gave:
 
 * GDS and LEF in KLayout: cell ``pme``, 213.840 x 135.270 um as the DEF's
   die, and the DEF's 386 pins.

@@ -18,11 +18,11 @@ overflow of run 12 is one track on one M6 gcell edge at the mouth of segment
 buffer A, over the router's adjusted capacity but with free tracks; detailed
 routing ended with no violation.
 
-Rows 14 to 20 are the 1.2 GHz grade (833 ps), row 19 is the release run
-of release 2.0 (``release_2_0.rst``), and row 20 the full run of release 2.1's
-constraints on the same layout (``release_2_1.rst``). Row 14 gives the placed
-timing of the flow's own report, and rows 15 to 20 the figures of whole
-sign-off runs; their overflow is the global router's last figure, one to
+Rows 14 to 21 are the 1.2 GHz grade (833 ps), row 19 is the release run
+of release 2.0 (``release_2_0.rst``), row 20 the full run of release 2.1's
+constraints on the same layout and row 21 the release run of release 2.1
+(``release_2_1.rst``). Row 14 gives the placed timing of the flow's own
+report, and rows 15 to 21 the figures of whole sign-off runs; their overflow is the global router's last figure, one to
 three tracks on as many gcell edges, and detailed routing ended clean.
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of each

@@ -80,3 +80,41 @@ check (43 items, 0 failed). ``signoff run signoff/pme_1200.toml --record``
 on the same build then passed (``SIGNOFF PASS pme_1200: 28 passed``) and
 wrote ``runs/signoff.csv`` again, with ``exceptions`` at 12 and every other
 figure unchanged.
+
+Release run
+-----------
+
+``make signoff THREADS=8 RELEASE=--release`` ran on a clean checkout of
+0d99b72 with an empty build folder and an empty home, in 42 minutes, beside
+CI on another clean checkout. The sign-off ran under the release bars::
+
+  PASS  slack        36 of 36 items passed, 346 s
+  PASS  ir           2 of 2 items passed, 922 s
+  PASS  mutants      2 of 2 items passed, 1226 s
+  PASS  goals        7 of 7 items passed, 0 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS pme_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+and the run ended in "signoff: the block and its own checks passed". The
+final DEF is release 2.0's to the byte (MD5 ``5188026d...``), and every
+figure equals release 2.0's release run (``runs/release_2_0.rst``): setup
++30.5 ps at SS, hold +21.4 / +11.4 / +6.7 ps at SS / TT / FF, 100.54 mW,
+9,492.0 um2, 60,486 cells, 496 hold-repair cells, 8.3% SLVT, 1.59% IR drop.
+Every own check passed:
+
+* scan shift, ``SCAN PASS``; capture-mode scan, ``CAPTURE PASS`` (12,450
+  flops compared, 384 masked, 3,984,000 unloaded bits, none wrong), with 18
+  ``clk_core`` flops that read ``clk_ring`` flops and 132 the other way;
+* the four-state check, ``xcheck: 6 orders passed, core_early reported``;
+* the hold census (496 cells), the loop report (least +102.9 ps, lane 0),
+  the clock tree figures (as above);
+* the hand-off build and read-back, ``handoff check: PASS``, with the
+  hand-off SDCs giving the committed SDC's worst slacks in every mode and
+  corner. Both shift-mode SDCs of each corner carry the capture rule above
+  the two hold exceptions. The worst setup path of the shift mode at SS is
+  a crossing, ``u_regs.u_config_tx.data[5]`` to ``u_config_rx.out[5]``, at
+  +576.1 ps against the one-period bound;
+* the floorplan and scan check, 43 items, 0 failed (spare reach 18.0 um).
+
+CI (``.ci/run`` with an empty home) passed 21 of 21 steps on a clean
+checkout of 0d99b72 in 792 s.

@@ -19,3 +19,4 @@ run,stage reached,RTL commit,WNS ps,TNS ps,hold ps,overflow,DRC,area um2,cells,r
 18,"third full pass, the frozen RTL on the frozen 485-row outline; SIGNOFF PASS pme_1200 (28 passed, goals 7 of 7 with the die area), every own check passing",c277e03 (flow a937420),+30.5,0,+6.7 (FF),1,0,"9,492.0","60,486",speed_1200.rst
 19,"release 2.0: clean checkout through make signoff with the release bars; SIGNOFF PASS pme_1200 (29 passed, the locked die-area goal among the goals), every own check passing, capture-mode scan and clock tree figures among them",c277e03 (release 2ff1292),+30.5,0,+6.7 (FF),1,0,"9,492.0","60,486",release_2_0.rst
 20,"shift mode's cross-clock hold exception moved into the mode files with the capture rule as its reason; make signoff rebuilt the same DEF, sign-off failed only record (exceptions 12, recorded 10), every own check passing; signoff run --record then passed (28 passed)",c277e03 (7b28af3),+30.5,0,+6.7 (FF),1,0,"9,492.0","60,486",release_2_1.rst
+21,"release 2.1: clean checkout through make signoff with the release bars; the same DEF as release 2.0, SIGNOFF PASS pme_1200 (29 passed, record 18 of 18 with the renewed exception count), every own check passing",c277e03 (release 0d99b72),+30.5,0,+6.7 (FF),1,0,"9,492.0","60,486",release_2_1.rst
